@@ -1,0 +1,183 @@
+Design review
+=============
+
+Before design work the slice's design description was reviewed, with the
+requirements as the only other input. The review worked concrete cases through
+the design (area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's hazards)
+and kept only faults that it could show with a failing case. Rows R1 to R10 are
+its findings. The design was later changed in the express ring, the Cm
+handling, the credits on resize, the output page numbers and the map commit,
+and those changes went through the same kind of review. Rows S1 to S5 are the
+cases of that second review. The design was fixed for each row.
+
+The runs named below are bench runs, described in the specification, section
+Test plan.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Client c on slots 10 and 12, client d on slot 11. Slot 12 reads the
+       context at M0 while slot 10 writes it at M2, and a bypass at M1 sees
+       only slot 11. Slot 12 reuses slot 10's accumulator and pointer, and c
+       loses an advance in each page. Slots 78 and 0 fail the same way across
+       the page wrap.
+     - high
+     - The M0 read is written through from the M2 write, and M1 still
+       bypasses from M2.
+     - mapping
+   * - R2
+     - With only local clients G3 is stopped, and a swap that waits for both
+       writers does not come. The line gets no data after one page. An
+       express-only slice hangs on the mapper the same way. Express has no
+       backpressure. A faster source has nowhere to write its next page and a
+       slower one holds up the swap.
+     - high
+     - The reader decides the swap and waits for the mapper only while G2
+       runs. Express pages are kept apart from the reader's swap, with
+       whole-page discards and repeats counted (a three-page ring since S1).
+       A map entry that names a stopped source is flagged in STATUS.
+     - express_slip, with mapped traffic only (G3 stopped), express only (G1
+       and G2 stopped), and express faster and slower than the line
+   * - R3
+     - In the capacity run the mapper starts a page only at the swap. Its
+       writes land eight cycles after the reader could begin, and 80 slot-words
+       take 88 cycles, 909 per 1,000 against the goal of 1,000.
+     - high
+     - The mapper starts its next page when the reader has at most eight
+       reads left and the egress FIFO has room for them.
+     - capacity, by its slot-words per 1,000 cycles
+   * - R4
+     - The credit round trip is about 15 core cycles. With six words per
+       client, an ODUflex on seven consecutive slots takes 112 bytes from a
+       96-byte ring in seven cycles and underflows, and above about 38 slots
+       the credit rate falls below the client's rate in any slot order.
+     - high
+     - Six words per tributary slot. A client on s slots owns s contiguous
+       blocks, a ring of 6 s words, and the banks still alternate.
+     - flex
+   * - R5
+     - The JC slot-word carries six overhead bytes, but the loop advanced over
+       16 positions. About six client bytes per period were lost, and the
+       accumulator ended each period out of step with the far end.
+     - high
+     - A second constant pair K_J, Q_J over the 10 payload positions of the
+       JC slot-word, decisions that skip the JC bytes, and the constants
+       with a next-period copy in flip-flops, changed at the mapper's own
+       period boundary.
+     - mapping, with each client's bytes recovered exactly and the JC bytes
+       and CRCs checked
+   * - R6
+     - Client 3 has its six credits spread over the framer, the ingress FIFO,
+       the buffer and the credit return. After ``core_rst_n`` alone the block
+       cannot know what the framer holds. A new grant of six overruns the
+       ring and no grant stalls the client. After ``cli_rst_n`` alone the
+       buffered words and core-side counters face a framer that has
+       restarted.
+     - high
+     - The output ``cli_cr_reset``, high from either reset until both sides
+       are out of reset and cleared. The framer clears its credits, arriving
+       words are dropped, either reset clears the client state on both sides,
+       and the full credit is granted when it falls.
+     - resets, with each reset alone in mid-traffic and the credit count and
+       each word checked
+   * - R7
+     - G1 is stopped with the ingress FIFO empty and both pointers at 37, and
+       ``cli_rst_n`` pulses. The core side's clock was forced on only for a
+       core reset, and its read pointer stays at 37 while the write pointer
+       returns to 0. When G1 starts, the FIFO appears to hold 91 entries, and
+       stale words and tags go into the rings of random clients.
+     - high
+     - A region's clock is forced on while any reset that clears logic in it
+       is asserted, including the other side's reset of a crossing.
+     - gating, with ``cli_rst_n`` while G1 is stopped and traffic after G1
+       starts
+   * - R8
+     - An ODU0 at +20 ppm fills its 96-byte ring. From then on arrivals equal
+       what the mapper takes. The count then equals Cm, Cm does not move
+       towards the client's rate, and the framer's backlog grows without bound.
+       Started from Cm = 0, a client does not reach its rate either.
+     - high
+     - Cm adds a term for the ring's fill against its target of 48 s bytes,
+       and starts from the provisioned nominal value.
+     - cm_tracking, with fast and slow clients from nominal and from zero
+   * - R9
+     - About 2,500 sinks per node need two or more buffer levels below a gate.
+       An enable flip-flop clocked at the node therefore gets its clock 70 to
+       90 ps before the registers that feed it, which alone breaks the 80 ps
+       skew target.
+     - high
+     - Each enable flip-flop is clocked from an ordinary balanced leaf of the
+       ungated branch. The enable keeps about 700 ps and closes without a
+       timing exception.
+     - The trunk report and the skew measurement in both modes, and the gate
+       enable paths in the sign-off timing
+   * - R10
+     - A 40 ps clock lead for the macros, built from tree cells, shrinks to
+       about 20 ps at FF while the macro hold stays 55 ps. About 23 ps of
+       delay is still needed on 1,800 to 2,900 macro inputs, and the lead
+       takes half the skew target at SS.
+     - medium
+     - No intentional lead. The macros are balanced with the registers and
+       count in the skew, unused write masks are tied, and 2,000 to 3,000
+       hold cells are in the area estimate.
+     - Fast-corner hold in sign-off, and the hold-cell count in the run
+       records
+   * - S1
+     - Two express pages, equal rates, and express pages that start half a page
+       after the reader's. The writer completes a page while the reader is on
+       the other one, and at the next slot 0 no page is free. Half of the
+       express pages are discarded and each kept page is read twice, although
+       the rates match.
+     - high
+     - An express ring of three pages, from which the reader takes the oldest
+       complete unread page.
+     - express_slip, with equal rates at several phases and no slip counted
+   * - S2
+     - Cm taken straight from the measurement changes at the line's strobe,
+       which falls anywhere in the mapper's period. A client whose JC bytes in
+       period t carried 117 can be mapped in period t+1 with 118, while the
+       far end demaps with 117, and its stream breaks.
+     - high
+     - ``Cm_sent`` is latched at the client's JC slot-word and carried in its
+       JC bytes, and becomes the Cm in use at the start of the next period.
+     - mapping and cm_tracking, with the Cm used in each period checked
+       against the Cm sent in the one before
+   * - S3
+     - Client 5 is resized from two slots to one while the framer holds 12
+       credits, and the framer sends 12 words towards a ring of six. A client
+       that is disabled and enabled again keeps its old credits in the framer
+       and is granted 6 s more.
+     - high
+     - A per-client credit-clear, a drain of 128 core cycles, a flush of the
+       client's state and a grant of 6 s credits when it is enabled again.
+       The grant after ``cli_cr_reset`` goes to the enabled clients, and a
+       client enabled later is granted at its enable.
+     - credit_resize, and resets for the grant after ``cli_cr_reset``
+   * - S4
+     - With one multiframe marker per output page, an express repeat or
+       discard moves the express tributaries by one page against the marker.
+       An express client's JC slot-word then arrives in the line's page 1,
+       and the far end reads its JC bytes in the wrong place.
+     - high
+     - Each output slot-word carries a page number on
+       ``line_out_page``, and express pages keep the number of their incoming
+       multiframe.
+     - express_slip, with the page number of each output slot checked across
+       slips
+   * - S5
+     - Software writes the map, commits, and writes one more entry before the
+       swap. Depending on when the swap falls, the late entry goes live with
+       the commit or lands in the half that has just been retired, and
+       software cannot tell which.
+     - medium
+     - A commit-pending status bit. MAP writes while a commit is pending
+       return SLVERR and change nothing.
+     - map_commit
