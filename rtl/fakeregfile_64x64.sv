@@ -1,0 +1,32 @@
+// Simulation model of the 64 x 64 register-file macro
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [5:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [63:0] wdata_in,
+  input  logic [5:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wclk
+);
+
+  logic [63:0] memory [64];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      for (int b = 0; b < 64; b++) begin
+        if (wmask_in[b]) begin
+          memory[waddr_in][b] <= wdata_in[b];
+        end
+      end
+    end
+  end
+
+endmodule
