@@ -1,0 +1,36 @@
+# Tool names and their command lines
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# synthesis: netlist, stages for the equivalence checker, reports
+define run_synthesis
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	CLIENT_COUNT=$(CLIENT_COUNT) MACROS="$(MACROS)" MODEL_DIR=rtl RTL="$(RTL)" SDC=$(SDC_FUNC) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+endef
+
+# layout step: $(1) script under flow/, $(2) database in, $(3) database out
+define run_layout
+	mkdir -p $(dir $(3))
+	$(if $(2),LAYOUT_IN=$(2)) LAYOUT_OUT=$(3) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(dir $(3)) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl \
+	  > $(dir $(3))/$(1).log 2>&1 || { tail -40 $(dir $(3))/$(1).log; exit 1; }
+	grep -E '^(Floorplan|Scan|Pins|Place|Clock gates|Timing):' $(dir $(3))/$(1).log || true
+	! grep -E 'STA-036[0-9]|STA-047[0-9]' $(dir $(3))/$(1).log || { echo "constraints name objects that do not exist"; exit 1; }
+endef
+
+# equivalence of a netlist with the RTL
+define run_equivalence
+	TOP=$(TOP) RTL="$(RTL)" MACROS="$(MACROS)" MODEL_DIR=rtl PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLIENT_COUNT=$(CLIENT_COUNT) THREADS=$(THREADS) STAGES=$(SYNTH_DIR)/stages \
+	sh tools/equivalence.sh $(1) $(2)
+endef
