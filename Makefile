@@ -1,0 +1,111 @@
+# oduxc: synthesis, layout and sign-off
+
+include flow/config.mk
+
+BUILD := build
+FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR := $(BUILD)/synth
+SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place cts route final signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
+.DELETE_ON_ERROR:
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds the inputs' sums and is rewritten only when these differ.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/synth.sum: $(RTL) $(MODELS) $(SDC_ALL) tools/synth.tcl flow/config.mk FORCE
+	$(content_stamp)
+$(SYNTH_DIR)/$(TOP).v: $(FLOW_DIR)/synth.sum
+	$(run_synthesis)
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Floorplan, scan swap, taps, power grid and pins
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/$(TOP).v $(SETUP) flow/floorplan.tcl flow/scan_domains.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/pins.tcl FORCE
+	$(content_stamp)
+$(BUILD)/floorplan/$(TOP).odb: $(FLOW_DIR)/floorplan.sum
+	$(call run_layout,floorplan,,$@)
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+# Placement, clock gates and scan chains
+$(FLOW_DIR)/place.sum: $(BUILD)/floorplan/$(TOP).odb $(SETUP) flow/place.tcl flow/clock_gates.tcl flow/scan_domains.tcl flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+$(BUILD)/place/$(TOP).odb: $(FLOW_DIR)/place.sum
+	$(call run_layout,place,$(BUILD)/floorplan/$(TOP).odb,$@)
+place: $(BUILD)/place/$(TOP).odb
+
+# Clock tree
+$(FLOW_DIR)/cts.sum: $(BUILD)/place/$(TOP).odb $(SETUP) flow/clock.tcl FORCE
+	$(content_stamp)
+$(BUILD)/cts/$(TOP).odb: $(FLOW_DIR)/cts.sum
+	$(call run_layout,clock,$(BUILD)/place/$(TOP).odb,$@)
+cts: $(BUILD)/cts/$(TOP).odb
+
+# Routing
+$(FLOW_DIR)/route.sum: $(BUILD)/cts/$(TOP).odb $(SETUP) flow/route.tcl FORCE
+	$(content_stamp)
+$(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
+	$(call run_layout,route,$(BUILD)/cts/$(TOP).odb,$@)
+route: $(BUILD)/route/$(TOP).odb
+
+# Fill, extraction, reports and views
+$(FLOW_DIR)/final.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/final.tcl flow/merge_gds.py FORCE
+	$(content_stamp)
+$(BUILD)/final/$(TOP).odb: $(FLOW_DIR)/final.sum
+	$(call run_layout,final,$(BUILD)/route/$(TOP).odb,$@)
+	$(PYTHON) flow/merge_gds.py $(PLATFORM_DIR) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+final: $(BUILD)/final/$(TOP).odb
+
+# Checks on the placed design
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/oduxc.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+equiv: $(BUILD)/place/$(TOP).odb
+	$(call run_equivalence,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
+
+# The case under tests/cases must make the check fail on routing_layers.
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD)/place/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/place/check_floorplan.log; exit $$status
+	SETTINGS=tests/cases/settings_top_layer_m8.tcl $(CHECK_FLOORPLAN) > $(BUILD)/place/check_floorplan_case.log 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL routing_layers' $(BUILD)/place/check_floorplan_case.log && \
+	  echo "check_floorplan refuses tests/cases/settings_top_layer_m8.tcl"
+
+ci-flow: place
+	$(MAKE) early equiv check-floorplan
+
+# Sign-off of the whole block from a clean build
+signoff: final
+	signoff run signoff/oduxc.toml
+
+ci-signoff:
+	signoff run signoff/oduxc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+# Landing checks, each run even when an earlier one fails
+CI_STEPS := ci-signoff place early equiv check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "=== $$result: make $$target, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/equiv
+
+FORCE:

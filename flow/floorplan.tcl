@@ -1,0 +1,146 @@
+# Outline, macros, taps, power grid and pins
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Area from the synthesized netlist
+# Flops are counted at the size of their scan twins, and the growth allowance
+# covers the clock tree, hold buffers and repair.
+set twin_area {}
+foreach {flop twin} $scan_swap {
+    foreach vt $vt_suffixes {
+        set master [[ord::get_db] findMaster ${twin}_ASAP7_75t_$vt]
+        dict set twin_area ${flop}_ASAP7_75t_$vt [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[dict exists $twin_area [$master getName]]} {
+        set cell_area [expr {$cell_area + [dict get $twin_area [$master getName]]}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area * (1.0 + $layout_growth) + $macro_area) / $core_utilization}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+
+# Outline
+# The die is 4:1 and the core sits one margin inside it. Rows come in pairs
+# so that every rail pair of the grid is whole.
+set row_height 0.270
+set site_width 0.054
+set margin $core_margin
+set die_height [expr {(2.0 * $margin * ($aspect_ratio + 1.0) + sqrt(pow(2.0 * $margin * ($aspect_ratio + 1.0), 2) - 4.0 * $aspect_ratio * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect_ratio)}]
+set row_pairs [expr {int(ceil(($die_height - 2.0 * $margin) / (2.0 * $row_height)))}]
+set core_height [expr {$row_pairs * 2.0 * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_width [expr {floor(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+source flow/scan_swap.tcl
+
+# Macros
+# Each group stands along the north or south edge of its unit, in pairs
+# whose pin edges face a shared channel: the west macro of a pair is
+# mirrored (MY) so that its pins, on the west edge in R0, face east. A group
+# is centred on its unit unless the group west of it on the same edge
+# pushes it east.
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set edge_free [dict create north $core_west south $core_west]
+
+proc place_macro_row {names edge centre} {
+    global block dbu core_south core_north macro_channel macro_pair_gap edge_free
+    set widths [lmap name $names { expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)} }]
+    set gaps {}
+    set row_width 0.0
+    set index 0
+    foreach width $widths {
+        set gap [expr {$index == 0 ? 0.0 : ($index % 2 ? $macro_channel : $macro_pair_gap)}]
+        lappend gaps $gap
+        set row_width [expr {$row_width + $gap + $width}]
+        incr index
+    }
+    set x [expr {max($centre - $row_width / 2.0, [dict get $edge_free $edge] + $macro_channel)}]
+    set index 0
+    foreach name $names width $widths gap $gaps {
+        set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
+        set x [expr {$x + $gap}]
+        # place_macro moves a macro onto the pin tracks by up to half a
+        # track, so it starts one track inside the core edge.
+        set y [expr {$edge eq "north" ? $core_north - $height - 0.048 : $core_south + 0.048}]
+        set orientation [expr {$index % 2 ? "R0" : "MY"}]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+        set x [expr {$x + $width}]
+        incr index
+    }
+    dict set edge_free $edge $x
+}
+
+foreach {group master pattern edge share} $macro_groups {
+    set names [lsort -dictionary [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} continue
+        $inst getName
+    }]]
+    if {![llength $names]} {
+        error "Floorplan: no $master macro matches $pattern"
+    }
+    set centre [expr {$core_west + $share * ($core_east - $core_west)}]
+    if {$edge eq "both"} {
+        # Whole pairs go north, so that the two halves of a word stay together.
+        set half [expr {2 * ([llength $names] / 4)}]
+        place_macro_row [lrange $names 0 $half-1] north $centre
+        place_macro_row [lrange $names $half end] south $centre
+    } else {
+        place_macro_row $names $edge $centre
+    }
+    puts "Floorplan: $group [llength $names] macros, $edge, centre [format %.1f $centre] um"
+}
+
+dict for {edge x} $edge_free {
+    if {$x > $core_east} {
+        error "Floorplan: the $edge macro row ends at [format %.1f $x] um, past the core"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+        error "Floorplan: macro [$inst getName] is in no group"
+    }
+}
+
+# Taps
+# The halo cuts the rows round every macro; it keeps cells off the pin
+# edges by one micron and leaves the channel for hold buffers.
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+source flow/power_grid.tcl
+source flow/pins.tcl
+
+source flow/checks.tcl
+check_macros
+check_supplies
+
+write_db $::env(LAYOUT_OUT)
+write_def [file rootname $::env(LAYOUT_OUT)].def

@@ -1,0 +1,66 @@
+# Layout settings by stage
+
+# Setup
+set design oduxc
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set thread_count 4
+set corners {slow SS fast FF}
+set vt_suffixes {R L SL}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set typical_macro_derate 0.10
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 4.0
+set core_margin 1.08
+set layout_growth 0.10
+set macro_halo 1.0
+set macro_channel 15.0
+set macro_pair_gap 2.0
+set tap_distance 25
+
+# Macro groups, west to east: name, master, instance pattern, edge, centre as a share of the core width
+set macro_groups {
+    ingress  fakeregfile_64x64  *ingress*  north 0.09
+    elastic  fakeregfile_128x64 *elastic*  both  0.22
+    measure  fakeregfile_128x64 *measure*  south 0.38
+    switch   fakeregfile_128x64 *switch*   both  0.70
+    egress   fakeregfile_64x64  *egress*   south 0.91
+}
+
+# Pins: interface, port patterns, edge, span as shares of the edge
+set pin_groups {
+    config  {axi_* cfg_phase core_clk core_rst_n} west  {0.10 0.90}
+    scan    {scan_*}                              west  {0.05 0.10}
+    client  {cli_*}                               north {0.02 0.48}
+    express {exp_*}                               south {0.35 0.60}
+    line    {line_*}                              south {0.62 0.98}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6 M7}
+set supply_pin_layer M7
+
+# Scan
+set scan_chain_count 8
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# Clock gates: region, gate pattern, trunk node (1 to 4, west to east), side
+set clock_gates {
+    g1 *u_g1_gate*  1 centre
+    g2 *u_g2_gate*  2 centre
+    g3 *u_g3_gate*  3 south
+}
+
+# Placement
+set place_density 0.60
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4

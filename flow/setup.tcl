@@ -1,0 +1,50 @@
+# Libraries, design and constraints for every layout stage
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Corners
+# The macros have a typical view only, so it serves both corners under a
+# wider derate that the constraints set.
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+    foreach vt $vt_suffixes {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+        foreach group {INVBUF AO OA SIMPLE} date {220122 211120 211120 211120} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+# Physical views
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $vt_suffixes {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+}
+
+# Design
+if {[info exists ::env(LAYOUT_IN)]} {
+    read_db $::env(LAYOUT_IN)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $design
+}
+
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+
+source $platform_dir/setRC.tcl
+if {[info exists ::env(LAYOUT_IN)]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+}

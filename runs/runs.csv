@@ -1,0 +1,17 @@
+run,stage,clock,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+synth-1,synthesis,core_clk,-75,,,,,19134,99794,first_synthesis.rst
+place-1,placement,core_clk,-64.0,-552.2,,0.099,,,121215,first_synthesis.rst
+place-2,placement,core_clk,-38.8,-204.5,26.8,0.099,,22238,122174,first_synthesis.rst
+place-2,placement,cfg_clk,314.6,0,,,,,,first_synthesis.rst
+place-2,placement,cli_clk,364.1,0,,,,,,first_synthesis.rst
+place-2,placement,line_clk,271.4,0,,,,,,first_synthesis.rst
+cts-1,clock tree,core_clk,-493.6,-2406018.1,,,,,,first_clock_tree.rst
+synth-2,synthesis,core_clk,1,,,,,19232,101830,placement_repair.rst
+place-3,placement,core_clk,-181.5,-5530.7,,0.099,,,,placement_repair.rst
+cts-2,clock tree,core_clk,-257.0,-1392261.2,10.0,,,,,first_clock_tree.rst
+synth-3,synthesis,core_clk,3,,,,,19160,99965,placement_repair.rst
+place-4,placement,core_clk,31.3,0,,0.099,,22434,122352,placement_repair.rst
+place-5,placement,core_clk,40.3,0,28.9,0.0995,,22491,122720,placement_repair.rst
+place-5,placement,cfg_clk,263.7,0,,,,,,placement_repair.rst
+place-5,placement,cli_clk,399.8,0,,,,,,placement_repair.rst
+place-5,placement,line_clk,245.2,0,,,,,,placement_repair.rst

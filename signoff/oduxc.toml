@@ -1,0 +1,76 @@
+include = "signoff/oduxc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/oduxc.v"
+def = "build/final/oduxc.def"
+gds = "build/final/oduxc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oduxc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oduxc_shift.sdc"]
+
+# Register-file macros: the kit's LEF and Liberty, our own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after placement; the RTL ties scan_out low"
+
+# Crossings between unrelated clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray", "u_ingress_fifo.read_gray"]
+reason = "Gray pointers of the ingress FIFO, each synchronized by two flops on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray", "u_egress_fifo.line_running"]
+reason = "Gray pointers of the egress FIFO and the line side's run flag, each synchronized by two flops on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit_return.write_gray", "u_credit_return.read_gray", "u_credit_return.ready", "u_credit_return.cli_cr_reset"]
+reason = "Gray pointers of the credit FIFO and the credit reset handshake, each synchronized by two flops on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_mfs_toggle"]
+reason = "the line multiframe strobe, carried into core_clk as a toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cli_rst_n", "line_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.tags"]
+to = ["u_ingress_fifo.word_tag"]
+reason = "client tags held in flops beside the FIFO macros, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.labels"]
+to = ["u_egress_fifo.fetched_label"]
+reason = "slot and page labels held in flops beside the FIFO macros, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_return.tokens"]
+to = ["u_credit_return.cli_cr_clear", "u_credit_return.cli_cr_tag"]
+reason = "credit words held in the credit FIFO's flops, read only behind the synchronized write pointer"
