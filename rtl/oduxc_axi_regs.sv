@@ -107,6 +107,9 @@ module oduxc_axi_regs #(
   } sequence_state_t;
 
   // Write channel
+  logic         write_address_ready;
+  logic         write_data_ready;
+  logic         write_response_valid;
   logic         have_address;
   logic         have_data;
   logic [11:0]  write_address;
@@ -119,6 +122,8 @@ module oduxc_axi_regs #(
   logic         write_cli_config;
 
   // Read channel
+  logic         read_address_ready;
+  logic         read_data_valid;
   logic         read_busy;
   logic         read_wait;
   logic         read_map;
@@ -142,6 +147,7 @@ module oduxc_axi_regs #(
   logic                    job_found;
   logic [6:0]              job_next;
   logic                    config_changed;
+  logic                    write_joins_flush;
 
   // Core-side status
   logic         cli_cr_reset_core;
@@ -178,6 +184,16 @@ module oduxc_axi_regs #(
     end
   end
 
+  // Handshakes held off in reset
+  // cfg_clk stands still during a core reset, so the handshake flops cannot
+  // clear until it restarts. The outputs are also gated by the cfg reset
+  // synchronizer, which asserts at once and releases on cfg_clk.
+  assign axi_awready = write_address_ready && !cfg_reset;
+  assign axi_wready = write_data_ready && !cfg_reset;
+  assign axi_bvalid = write_response_valid && !cfg_reset;
+  assign axi_arready = read_address_ready && !cfg_reset;
+  assign axi_rvalid = read_data_valid && !cfg_reset;
+
   assign write_execute = have_address && have_data;
   assign write_error = write_kind == REG_NONE || write_kind == REG_READ_ONLY
                        || (write_kind == REG_MAP && commit_pending);
@@ -188,39 +204,40 @@ module oduxc_axi_regs #(
   // either order. wstrb is ignored: every write is a full word.
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_bvalid <= 1'b0;
+      write_address_ready <= 1'b0;
+      write_data_ready <= 1'b0;
+      write_response_valid <= 1'b0;
       axi_bresp <= OKAY;
       have_address <= 1'b0;
       have_data <= 1'b0;
     end else begin
-      if (axi_awvalid && axi_awready) begin
+      if (axi_awvalid && write_address_ready) begin
         have_address <= 1'b1;
-        axi_awready <= 1'b0;
+        write_address_ready <= 1'b0;
       end
-      if (axi_wvalid && axi_wready) begin
+      if (axi_wvalid && write_data_ready) begin
         have_data <= 1'b1;
-        axi_wready <= 1'b0;
+        write_data_ready <= 1'b0;
       end
       if (write_execute) begin
         have_address <= 1'b0;
         have_data <= 1'b0;
-        axi_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         axi_bresp <= write_error ? SLVERR : OKAY;
       end
-      if (axi_bvalid && axi_bready) begin
-        axi_bvalid <= 1'b0;
+      if (write_response_valid && axi_bready) begin
+        write_response_valid <= 1'b0;
       end
-      if (!have_address && !have_data && !axi_bvalid && !axi_awready && !axi_wready && !core_reset) begin
-        axi_awready <= 1'b1;
-        axi_wready <= 1'b1;
+      if (!have_address && !have_data && !write_response_valid && !write_address_ready && !write_data_ready
+          && !core_reset) begin
+        write_address_ready <= 1'b1;
+        write_data_ready <= 1'b1;
       end
     end
-    if (axi_awvalid && axi_awready) begin
+    if (axi_awvalid && write_address_ready) begin
       write_address <= axi_awaddr;
     end
-    if (axi_wvalid && axi_wready) begin
+    if (axi_wvalid && write_data_ready) begin
       write_data <= axi_wdata;
     end
   end
@@ -278,11 +295,16 @@ module oduxc_axi_regs #(
 
   // Flush jobs
   // A write that enables, disables, moves or resizes a client queues a job
-  // for it. A write during the job changes the registers at once and queues
-  // another job, which runs when this one ends.
+  // for it. A write while the job waits, sends its clear or drains joins
+  // that job, which reads the registers only at its clear step. A write
+  // after the clear step queues another job.
   assign config_changed = write_data[31] != cli_enable[write_index]
                           || write_data[14:8] != cli_slots[write_index]
                           || write_data[6:0] != cli_base[write_index];
+
+  assign write_joins_flush = job_pending[write_index]
+                             || (job_client == write_index
+                                 && (sequence_state == SEQ_SEND_CLEAR || sequence_state == SEQ_DRAIN));
 
   always_comb begin
     job_found = 1'b0;
@@ -348,7 +370,8 @@ module oduxc_axi_regs #(
           end
         end
       endcase
-      if (write_cli_config && config_changed && (write_data[31] || cli_enable[write_index])) begin
+      if (write_cli_config && config_changed && (write_data[31] || cli_enable[write_index])
+          && !write_joins_flush) begin
         job_pending[write_index] <= 1'b1;
       end
     end
@@ -378,15 +401,15 @@ module oduxc_axi_regs #(
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
-      axi_arready <= 1'b0;
-      axi_rvalid <= 1'b0;
+      read_address_ready <= 1'b0;
+      read_data_valid <= 1'b0;
       axi_rresp <= OKAY;
       read_busy <= 1'b0;
       read_wait <= 1'b0;
       map_read_request <= 1'b0;
     end else begin
-      if (axi_arvalid && axi_arready) begin
-        axi_arready <= 1'b0;
+      if (axi_arvalid && read_address_ready) begin
+        read_address_ready <= 1'b0;
         read_busy <= 1'b1;
         read_wait <= 1'b1;
         map_read_request <= axi_araddr[11:10] == 2'b11 && axi_araddr[8:2] < 7'd80;
@@ -394,17 +417,17 @@ module oduxc_axi_regs #(
       if (read_finish) begin
         read_wait <= 1'b0;
         map_read_request <= 1'b0;
-        axi_rvalid <= 1'b1;
+        read_data_valid <= 1'b1;
       end
-      if (axi_rvalid && axi_rready) begin
-        axi_rvalid <= 1'b0;
+      if (read_data_valid && axi_rready) begin
+        read_data_valid <= 1'b0;
         read_busy <= 1'b0;
       end
-      if (!read_busy && !axi_arready && !core_reset) begin
-        axi_arready <= 1'b1;
+      if (!read_busy && !read_address_ready && !core_reset) begin
+        read_address_ready <= 1'b1;
       end
     end
-    if (axi_arvalid && axi_arready) begin
+    if (axi_arvalid && read_address_ready) begin
       read_address <= axi_araddr;
     end
     if (read_finish) begin

@@ -1,7 +1,7 @@
 // Clock root: scan selection of the four functional clocks, the divide-by-two
-// cfg_clk, and the core-domain phase of cfg_clk. The divider stays stopped
-// while the core reset is held, so every cfg_clk edge falls on a known core
-// edge and cfg_phase is exact from the first edge on.
+// cfg_clk, and the core-domain phase of cfg_clk. The divider holds cfg_clk
+// high while the core reset is held and restarts from there, so every cfg_clk
+// edge falls on a known core edge and cfg_phase is exact from the first edge on.
 
 module oduxc_clock_root (
   input  logic core_clk,
@@ -50,11 +50,14 @@ module oduxc_clock_root (
   // Divider
   // The divider runs one cycle after the core reset ends, so the phase flops
   // below know in advance which core edge is the first cfg_clk rising edge.
+  // It is held high in reset, not low. Going high gives the cfg reset
+  // synchronizer a clock edge inside the reset even when the reset pin has
+  // not changed, as at power-on.
   always_ff @(posedge core_root) begin
     divider_run <= core_reset_n;
   end
 
-  assign divider_next = divider_run && !divider;
+  assign divider_next = !(divider_run && divider);
 
   always_ff @(posedge core_clk) begin
     divider <= divider_next;
@@ -70,7 +73,7 @@ module oduxc_clock_root (
   // Phase of cfg_clk
   // Both flops are high in the core cycle that ends on a cfg_clk rising edge.
   // cfg_phase drives the port only, cfg_strobe the internal transfers.
-  assign edge_next = core_reset_n && !divider_next;
+  assign edge_next = !divider_next;
 
   always_ff @(posedge core_root) begin
     cfg_phase <= edge_next;

@@ -65,6 +65,7 @@ module oduxc_switch #(
 
   // Page state
   logic         read_page;
+  logic         read_page_mapped;
   logic         other_page;
   logic [1:0]   fresh;
   logic         fill_page;
@@ -209,6 +210,7 @@ module oduxc_switch #(
     if (reset) begin
       slot <= '0;
       read_page <= 1'b0;
+      read_page_mapped <= 1'b0;
       reader_page_valid <= 1'b0;
       reader_page <= '0;
       express_number <= '0;
@@ -223,6 +225,7 @@ module oduxc_switch #(
       end
       if (swap) begin
         pages_read <= pages_read + 16'd1;
+        read_page_mapped <= mapped_run;
         if (mapped_run && other_ready) begin
           read_page <= other_page;
           page_number <= mapped_number[other_page];
@@ -335,11 +338,13 @@ module oduxc_switch #(
   end
 
   // R1: map entry
-  // An invalid entry, or one that names a stopped source, reads as zero.
+  // An invalid entry, or one that names a stopped source, reads as zero. The
+  // mapped source keeps the state it had at the page start, so a G2 start
+  // or stop takes effect at the next page.
   assign r1_entry = active_half ? map_rdata[63:32] : map_rdata[31:0];
-  assign r1_mapped = r1_entry[31] && !r1_entry[30] && mapped_run;
+  assign r1_mapped = r1_entry[31] && !r1_entry[30] && read_page_mapped;
   assign r1_express = r1_entry[31] && r1_entry[30] && express_run && reader_page_valid;
-  assign r1_stopped = r1_entry[31] && (r1_entry[30] ? !express_run : !mapped_run);
+  assign r1_stopped = r1_entry[31] && (r1_entry[30] ? !express_run : !read_page_mapped);
 
   always_comb begin
     case (reader_page)
