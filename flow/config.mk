@@ -1,7 +1,7 @@
 # Design and build settings for make
 
 TOP := oduxc
-CLIENT_COUNT ?= 80
+CLIENT_COUNT ?= 48
 THREADS := 4
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)

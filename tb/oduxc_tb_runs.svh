@@ -1,0 +1,826 @@
+// Runs of the slice testbench
+
+  function automatic int full_rate(int slots);
+    return oduxc_gmp_reference::payload_positions(slots) - 2;
+  endfunction
+
+  function automatic int nominal_odu0();
+    return 118;
+  endfunction
+
+  // Slips seen by the checker before and after a status read, to bound the counts in it
+  int discards_seen_read;
+  int repeats_seen_read;
+  int discards_seen_late;
+  int repeats_seen_late;
+
+  task automatic clear_slips();
+    int discards;
+    int repeats;
+    read_slips(discards, repeats);
+    discards_seen_read = express.discards;
+    repeats_seen_read = express.repeats;
+    wait_pages(5);
+    discards_seen_late = express.discards;
+    repeats_seen_late = express.repeats;
+  endtask
+
+  // The status counts lie between what the output showed at the two reads and five pages after each
+  task automatic compare_slips(string when, output int discards, output int repeats);
+    int discards_now;
+    int repeats_now;
+    read_slips(discards, repeats);
+    discards_now = express.discards;
+    repeats_now = express.repeats;
+    wait_pages(5);
+    check(discards >= discards_now - discards_seen_late && discards <= express.discards - discards_seen_read,
+          $sformatf("%s: %0d discards counted, the output showed %0d to %0d", when, discards,
+                    discards_now - discards_seen_late, express.discards - discards_seen_read));
+    check(repeats >= repeats_now - repeats_seen_late && repeats <= express.repeats - repeats_seen_read,
+          $sformatf("%s: %0d repeats counted, the output showed %0d to %0d", when, repeats,
+                    repeats_now - repeats_seen_late, express.repeats - repeats_seen_read));
+    discards_seen_read = discards_now;
+    repeats_seen_read = repeats_now;
+    discards_seen_late = express.discards;
+    repeats_seen_late = express.repeats;
+    $display("%t %s: %0d express pages discarded, %0d repeated", $realtime, when, discards, repeats);
+  endtask
+
+  // The switch counts one page per 80 output slot-words
+  task automatic check_page_counter(int pages);
+    logic [31:0] first;
+    logic [31:0] last;
+    longint words;
+    int counted;
+    read_ok(PAGES, first);
+    words = line_words;
+    wait_pages(pages);
+    read_ok(PAGES, last);
+    words = line_words - words;
+    counted = int'(last[15:0] - first[15:0]) & 16'hFFFF;
+    check(counted >= words / 80 - 2 && counted <= words / 80 + 2,
+          $sformatf("PAGES advanced by %0d while %0d slot-words left", counted, words));
+  endtask
+
+  task automatic start_express();
+    express_rate = matched_express_rate();
+    express_on = 1;
+  endtask
+
+  // Sustained traffic on all 80 slots from clients and express, at nominal rates
+  task automatic run_workload();
+    int discards;
+    int repeats;
+    watchdog_ns = 40000.0;
+    for (int c = 0; c < 30; c++)
+      add_client(c, 2 + c, 1, 1, nominal_odu0(), nominal_odu0());
+    add_client(30, 79, 3, 1, 370, 370);
+    add_client(31, 32, 8, 1, 1000, 1000);
+    add_client(32, 40, 8, 2, 1000, 1000);
+    add_client(33, 41, 8, 2, 990, 990);
+    map_mixed(1);
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(40);
+    expect_no_errors("workload start");
+    clear_slips();
+    check_page_counter(100);
+    wait_pages(120);
+    compare_slips("workload", discards, repeats);
+    check(discards == 0, "express pages discarded at matched rates");
+    expect_tracking("workload end");
+    expect_no_errors("workload end");
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  // Line faster than the core, so the mapper and switch set the rate
+  task automatic run_capacity();
+    longint words;
+    longint cycles;
+    int figure;
+    watchdog_ns = 40000.0;
+    slot_ns = core_period;
+    for (int c = 0; c < 24; c++)
+      add_client(c, c, 1, 1, nominal_odu0(), nominal_odu0());
+    add_client(24, 24, 16, 1, 2000, 2000);
+    add_client(25, 40, 10, 2, 1250, 1250);
+    map_mixed(3);
+    power_on();
+    start_express();
+    express_rate = 1.0;
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    core_wait(3000);
+    line_words_at_mark = line_words;
+    core_cycles_at_mark = core_cycles;
+    while (line_words - line_words_at_mark < 12000)
+      core_wait(100);
+    words = line_words - line_words_at_mark;
+    cycles = core_cycles - core_cycles_at_mark;
+    figure = int'(1000.0 * real'(words) / real'(cycles));
+    $display("capacity: %0d slot-words in %0d core cycles", words, cycles);
+    $display("FIGURE slot_words_per_kcycle %0d", figure);
+    expect_tracking("capacity end");
+    expect_no_errors("capacity end");
+  endtask
+
+  // Clients on consecutive slots, two apart, and across the page wrap
+  task automatic run_adjacent();
+    watchdog_ns = 30000.0;
+    set_line_duty(0.95);
+    add_client(0, 2, 7, 1, full_rate(7), full_rate(7));
+    add_client(1, 10, 8, 2, 1010, 1010);
+    add_client(2, 11, 8, 2, 1000, 1000);
+    add_client(3, 77, 3, 2, 370, 370);
+    add_client(4, 78, 2, 2, 248, 248);
+    add_client(5, 26, 2, 1, 248, 248);
+    add_client(6, 28, 1, 1, nominal_odu0(), nominal_odu0());
+    add_client(7, 30, 1, 1, nominal_odu0(), nominal_odu0());
+    map_mixed(7);
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(150);
+    expect_tracking("adjacent end");
+    expect_no_errors("adjacent end");
+    for (int c = 0; c < 8; c++)
+      $display("client %0d on %0d slots: %0d periods checked, last Cm %0d", c, client_slots[c], demapper.periods[c],
+               demapper.last_cm[c]);
+  endtask
+
+  // One ODUflex on all 80 slots at full rate, mapped traffic only
+  task automatic run_flex80();
+    logic [31:0] status;
+    watchdog_ns = 30000.0;
+    add_client(0, 0, 80, 1, 10200, 10200);
+    map_mixed(1);
+    power_on();
+    start_express();
+    start_traffic(0);
+    wait_pages(130);
+    read_ok(STATUS, status);
+    check(status[4] == 0, "a stopped source is flagged with every map entry on the mapper");
+    expect_tracking("flex80 end");
+    expect_no_errors("flex80 end");
+    $display("client 0 on 80 slots: %0d periods checked, last Cm %0d", demapper.periods[0], demapper.last_cm[0]);
+  endtask
+
+  // Express only, at matched, fast and slow rates, with a map commit and a flagged entry
+  task automatic run_express();
+    int discards;
+    int repeats;
+    logic [31:0] value;
+    logic [1:0] response;
+    watchdog_ns = 40000.0;
+    for (int k = 0; k < 80; k++) begin
+      map_valid[k] = 1;
+      map_express[k] = 1;
+      map_row[k] = (k * 7) % 80;
+    end
+    power_on();
+    demapper.mapped_stopped = 1;
+    provision();
+    start_express();
+    set_ctrl(0, 0, 1);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    wait_pages(12);
+    clear_slips();
+
+    // matched rates lose no page
+    wait_pages(40);
+    compare_slips("matched", discards, repeats);
+    check(discards == 0, "express pages discarded at matched rates");
+
+    // faster than the line
+    express_rate = matched_express_rate() * 1.04;
+    wait_pages(50);
+    express_rate = matched_express_rate() * 0.97;
+    wait_pages(8);
+    express_rate = matched_express_rate();
+    wait_pages(10);
+    compare_slips("express fast", discards, repeats);
+    check(discards > 0, "no express page discarded while express ran faster than the line");
+
+    // slower than the line
+    express_rate = matched_express_rate() * 0.96;
+    wait_pages(50);
+    express_rate = matched_express_rate() * 1.03;
+    wait_pages(8);
+    express_rate = matched_express_rate();
+    wait_pages(10);
+    compare_slips("express slow", discards, repeats);
+    check(repeats > 0, "no express page repeated while express ran slower than the line");
+
+    // map writes while a commit is pending
+    for (int k = 0; k < 80; k++) begin
+      map_row[k] = (k * 3 + 1) % 80;
+      write_ok(map_address(k), map_entry(k));
+      express.set_next_map(k, 1, 1, map_row[k]);
+    end
+    write_ok(MAP_COMMIT, 32'h1);
+    axi_write(map_address(4), 32'hC000_0000 | 32'd9, response);
+    check(response == 2'b10, $sformatf("map write during a pending commit answered %0d", response));
+    axi_read(map_address(4), value, response);
+    check(value == map_entry(4), $sformatf("map entry 4 reads %08h after a refused write, expected %08h", value,
+                                          map_entry(4)));
+    read_ok(STATUS, value);
+    check(value[0] == 1, "commit not pending right after MAP_COMMIT");
+    do
+      read_ok(STATUS, value);
+    while (value[0]);
+    for (int k = 0; k < 80; k += 9) begin
+      read_ok(map_active_address(k), value);
+      check(value == map_entry(k), $sformatf("active map entry %0d reads %08h, expected %08h", k, value,
+                                             map_entry(k)));
+    end
+    write_ok(map_address(4), 32'hC000_0000 | 32'd9);
+    wait_pages(8);
+    check(express.map_swaps == 1, $sformatf("%0d map swaps seen at the output", express.map_swaps));
+
+    // an entry naming the stopped mapper
+    for (int k = 0; k < 80; k++)
+      write_ok(map_address(k), map_entry(k));
+    map_express[5] = 0;
+    map_row[5] = 5;
+    write_ok(map_address(5), map_entry(5));
+    for (int k = 0; k < 80; k++)
+      express.set_next_map(k, map_valid[k], map_express[k], map_row[k]);
+    commit_map();
+    wait_pages(2);
+    demapper.set_map(5, 1, 0, 5);
+    check(express.map_swaps == 2, $sformatf("%0d map swaps seen at the output", express.map_swaps));
+    wait_pages(2);
+    read_ok(STATUS, value);
+    check(value[4] == 1, "an entry naming the stopped mapper is not flagged");
+    wait_pages(4);
+    compare_slips("express end", discards, repeats);
+    expect_no_errors("express end");
+  endtask
+
+  // Mapped traffic with express stopped, then a client reset with the ingress stopped
+  task automatic run_gating();
+    logic [31:0] status;
+    int overflows;
+    int underflows;
+    int guard;
+    watchdog_ns = 30000.0;
+    for (int c = 0; c < 4; c++)
+      add_client(c, 10 * c, 1, 1, nominal_odu0(), nominal_odu0());
+    add_client(4, 50, 4, 1, 490, 490);
+    add_client(5, 60, 2, 3, 248, 248);
+    for (int k = 0; k < 80; k++) begin
+      map_valid[k] = 1;
+      map_express[k] = 0;
+      map_row[k] = (k + 40) % 80;
+    end
+    map_express[75] = 1;
+    map_row[75] = 75;
+    power_on();
+    start_express();
+    start_traffic(0);
+    wait_pages(30);
+    read_ok(STATUS, status);
+    check(status[4] == 1, "the entry naming the stopped express input is not flagged");
+    expect_tracking("mapped traffic with express stopped");
+    expect_no_errors("mapped traffic with express stopped");
+
+    // every client disabled, then G1 and G2 stopped
+    framer.late_allowed = 2;
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c]) begin
+        demapper.stop(c);
+        framer.enabled[c] = 0;
+        write_ok(client_address(c, 0), client_config(c, 0));
+      end
+    guard = 0;
+    do begin
+      read_ok(STATUS, status);
+      guard++;
+    end while (status[3] && guard < 500);
+    check(!status[3], "flushes never ended");
+    read_errors(overflows, underflows);
+    $display("%t after the flushes: %0d overflows, %0d underflows, %0d words sent after a clear", $realtime,
+             overflows, underflows, framer.late_sent.sum());
+    check(overflows >= framer.late_sent.sum(), "words sent after a clear were not all counted as overflows");
+    set_ctrl(0, 0, 0);
+    core_wait(200);
+
+    // client reset with the ingress stopped; a word in its first cycle must be dropped
+    cli_reset(RESET_NS);
+    stray_tag = 0;
+    stray_word = 1;
+    @(negedge cli_clk);
+    check(cli_cr_reset === 1'b1, "cli_cr_reset low in the first cycle after cli_rst_n");
+    wait_credit_reset_low();
+    core_wait(300);
+
+    // restart with traffic
+    set_ctrl(1, 1, 0);
+    exact_start("after cli_rst_n with the ingress stopped");
+    expect_no_errors("after cli_rst_n with the ingress stopped");
+    wait_pages(70);
+    expect_tracking("gating end");
+    expect_no_errors("gating end");
+  endtask
+
+  function automatic void all_clients_search();
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c] && !client_idle[c])
+        demapper.start_search(c, client_slots[c]);
+  endfunction
+
+  // Restart after a core reset: provision, then count the grant before anything leaves the rings
+  task automatic restart_after_core_reset(string when);
+    logic [31:0] value;
+    logic [1:0] response;
+    for (int c = 0; c < CLIENTS; c++) begin
+      demapper.stop(c);
+      framer.enabled[c] = 0;
+    end
+    express.source = oduxc_express_checker::CHANGING;
+    wait_pages(3);
+    for (int c = 0; c < CLIENTS; c++)
+      demapper.disabled[c] = 1;
+    axi_read(CTRL, value, response);
+    check(value[2:0] == 3'b000, $sformatf("%s: CTRL reads %08h", when, value));
+    provision();
+    set_ctrl(1, 1, 1);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    exact_start(when);
+  endtask
+
+  task automatic reset_traffic_plan();
+    for (int c = 0; c < 6; c++)
+      add_client(c, 3 * c, 1, 1, nominal_odu0(), nominal_odu0());
+    add_client(6, 20, 4, 1, 490, 490);
+    add_client(7, 30, 3, 2, 370, 370);
+    add_client(8, 40, 2, 1, 0, 0);
+    client_idle[8] = 1;
+    map_mixed(1);
+  endtask
+
+  task automatic line_disruption_window(bit on);
+    line_disruption = on;
+    demapper.disruption_allowed = on;
+    express.disruption_allowed = on;
+    if (on)
+      express.source = oduxc_express_checker::CHANGING;
+  endtask
+
+  // Each reset alone in mid-traffic, an access in the first cycle after it, then all together
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [1:0] response;
+    int overflows;
+    int underflows;
+    watchdog_ns = 40000.0;
+    reset_traffic_plan();
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(30);
+    expect_tracking("before the resets");
+    expect_no_errors("before the resets");
+    check_credit_balance("idle client in traffic", 1);
+
+    // client side alone, with a word in the first cycle after it
+    line_wait($urandom_range(200));
+    framer.strict = 0;
+    cli_reset(RESET_NS);
+    stray_tag = 0;
+    stray_word = 1;
+    @(negedge cli_clk);
+    check(cli_cr_reset === 1'b1, "cli_cr_reset low in the first cycle after cli_rst_n");
+    all_clients_search();
+    wait_credit_reset_low();
+    framer.backlog[8] = 16.0;
+    cli_wait(400);
+    check_credit_balance("idle client after cli_rst_n in traffic", 1);
+
+    // the idle client now fills its ring, so its Cm rises and its first byte after the reset is known
+    client_idle[8] = 0;
+    client_rate[8] = 60.0;
+    framer.rate[8] = bytes_per_cli_cycle(60.0);
+    framer.backlog[8] = 96.0 * client_slots[8];
+    demapper.start_at(8, client_slots[8], 16 * framer.words_at_grant[8]);
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c])
+        check(framer.grants_after_reset[c] >= 6 * client_slots[c],
+              $sformatf("client %0d got %0d credits after cli_rst_n, ring of %0d", c, framer.grants_after_reset[c],
+                        6 * client_slots[c]));
+    wait_pages(20);
+    read_errors(overflows, underflows);
+    $display("%t after cli_rst_n: %0d overflows, %0d underflows", $realtime, overflows, underflows);
+    framer.strict = 1;
+    wait_pages(30);
+    expect_tracking("after cli_rst_n");
+    expect_no_errors("after cli_rst_n");
+
+    // line side alone
+    line_wait($urandom_range(200));
+    line_disruption_window(1);
+    line_reset(RESET_NS);
+    wait_pages(3);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    line_disruption_window(0);
+    wait_pages(35);
+    expect_tracking("after line_rst_n");
+    expect_no_errors("after line_rst_n");
+
+    // core side alone, with a read in the first cycle after it
+    line_wait($urandom_range(200));
+    line_disruption_window(1);
+    core_reset(RESET_NS);
+    axi_read(ID, value, response);
+    check(value == 32'h0DC0_0100 && response == 2'b00,
+          $sformatf("first read after core_rst_n: ID %08h, response %0d", value, response));
+    restart_after_core_reset("after core_rst_n");
+    line_disruption_window(0);
+    wait_pages(60);
+    expect_tracking("after core_rst_n");
+    expect_no_errors("after core_rst_n");
+
+    // all three together
+    line_wait($urandom_range(200));
+    line_disruption_window(1);
+    fork
+      core_reset(RESET_NS);
+      cli_reset(RESET_NS);
+      line_reset(RESET_NS);
+    join
+    axi_read(ID, value, response);
+    check(value == 32'h0DC0_0100 && response == 2'b00,
+          $sformatf("first read after all resets: ID %08h, response %0d", value, response));
+    restart_after_core_reset("after all resets");
+    line_disruption_window(0);
+    wait_pages(60);
+    expect_tracking("after all resets");
+    expect_no_errors("after all resets");
+  endtask
+
+  // Resets at their minimum length in each cycle of the crossings, alone and together
+  task automatic run_reset_sweep();
+    logic [31:0] value;
+    logic [1:0] response;
+    real offset;
+    int overflows;
+    int underflows;
+    watchdog_ns = 60000.0;
+    reset_traffic_plan();
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(20);
+
+    // client words crossing into the core
+    framer.strict = 0;
+    for (int i = 0; i < 12; i++) begin
+      @(posedge cli_in_valid);
+      offset = real'(i) * cli_period / 3.0;
+      #(offset);
+      cli_reset(RESET_NS);
+      all_clients_search();
+      @(negedge cli_clk);
+      check(cli_cr_reset === 1'b1, $sformatf("cli_cr_reset low after cli_rst_n at offset %.3f ns", offset));
+      wait_credit_reset_low();
+      cli_wait(100 + $urandom_range(300));
+    end
+
+    // slot-words crossing to the line
+    line_disruption_window(1);
+    for (int i = 0; i < 12; i++) begin
+      @(negedge line_clk);
+      offset = real'(i) * line_period / 3.0;
+      #(offset);
+      line_reset(RESET_NS);
+      line_wait(50 + $urandom_range(200));
+    end
+    wait_pages(3);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    line_disruption_window(0);
+    all_clients_search();
+    wait_pages(10);
+    read_errors(overflows, underflows);
+    $display("%t after the client and line sweeps: %0d overflows, %0d underflows", $realtime, overflows, underflows);
+    framer.strict = 1;
+    wait_pages(30);
+    expect_tracking("after the client and line sweeps");
+    check_credit_balance("idle client after the client and line sweeps", 1);
+    expect_no_errors("after the client and line sweeps");
+
+    // core resets while credits cross to the client side, alone and with the others
+    for (int i = 0; i < 4; i++) begin
+      @(posedge cli_cr_valid);
+      offset = real'(i) * core_period / 2.0 + real'($urandom_range(1000)) / 1000.0;
+      #(offset);
+      line_disruption_window(1);
+      fork
+        core_reset(RESET_NS);
+        if (i >= 2) begin
+          #(real'($urandom_range(20)));
+          cli_reset(RESET_NS);
+        end
+        if (i == 3) begin
+          #(real'($urandom_range(20)));
+          line_reset(RESET_NS);
+        end
+      join
+      $display("%t core reset %0d released", $realtime, i);
+      axi_read(ID, value, response);
+      check(value == 32'h0DC0_0100 && response == 2'b00,
+            $sformatf("first read after reset %0d: ID %08h, response %0d", i, value, response));
+      $display("%t core reset %0d: first read done", $realtime, i);
+      restart_after_core_reset($sformatf("after core reset %0d", i));
+      line_disruption_window(0);
+      wait_pages(6);
+    end
+    wait_pages(30);
+    expect_tracking("after the core sweep");
+    expect_no_errors("after the core sweep");
+  endtask
+
+  // Fast and slow clients from nominal, and clients from Cm = 0
+  task automatic run_cm_tracking();
+    int fill;
+    real backlog_mid[8];
+    watchdog_ns = 40000.0;
+    add_client(0, 0, 1, 1, 110, 116);
+    add_client(1, 1, 1, 1, 110, 104);
+    add_client(2, 2, 2, 1, 226, 236);
+    add_client(3, 6, 4, 1, 480, 462);
+    add_client(4, 10, 1, 1, 0, 24);
+    add_client(5, 11, 4, 1, 0, 120);
+    map_mixed(1);
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(180);
+    for (int c = 0; c < 6; c++)
+      backlog_mid[c] = framer.backlog[c];
+    wait_pages(100);
+    for (int c = 0; c < 6; c++) begin
+      int recent;
+      int early;
+      int count;
+      read_fill(c, fill);
+      recent = 0;
+      early = 0;
+      count = demapper.cm_log[c].size();
+      for (int i = count - 8; i < count; i++)
+        recent += i >= 0 ? demapper.cm_log[c][i] : 0;
+      for (int i = 2; i < 10 && i < count; i++)
+        early += demapper.cm_log[c][i];
+      $display("client %0d on %0d slots, rate %.0f from nominal %0d: Cm over the periods %p, fill %0d, framer backlog %.0f",
+               c, client_slots[c], client_rate[c], client_nominal[c], demapper.cm_log[c], fill, framer.backlog[c]);
+      $display("client %0d: %0d bytes sent, %0d bytes mapped, %0d periods checked", c, 16 * framer.words_sent[c],
+               demapper.consumed[c], demapper.periods[c]);
+      check(count >= 30, $sformatf("client %0d: only %0d JC slot-words seen", c, count));
+      // A fast client must reach its rate and drain its backlog; a slow one must come down to its rate
+      if (client_nominal[c] > 0 && client_rate[c] > client_nominal[c]) begin
+        check(recent >= int'(8.0 * 0.97 * client_rate[c]),
+              $sformatf("client %0d Cm averages %0d/8 over its last periods, below its rate %.0f", c, recent,
+                        client_rate[c]));
+        check(framer.backlog[c] <= backlog_mid[c] + 16.0,
+              $sformatf("client %0d framer backlog grew from %.0f to %.0f bytes over the last hundred pages", c,
+                        backlog_mid[c], framer.backlog[c]));
+      end
+      else if (client_nominal[c] > 0) begin
+        check(recent <= int'(8.0 * (1.03 * client_rate[c] + 1.0)),
+              $sformatf("client %0d Cm averages %0d/8 over its last periods, above its rate %.0f", c, recent,
+                        client_rate[c]));
+        check(framer.backlog[c] < 32.0,
+              $sformatf("client %0d framer backlog %.0f bytes at a rate below Cm", c, framer.backlog[c]));
+      end
+      else begin
+        check(recent >= early + 8 * 3,
+              $sformatf("client %0d from Cm 0 moved from %0d/8 to %0d/8 only, rate %.0f", c, early, recent,
+                        client_rate[c]));
+      end
+    end
+    expect_tracking("cm_tracking end");
+    expect_no_errors("cm_tracking end");
+  endtask
+
+  // Overflow and underflow counters, sticky bits and register responses
+  task automatic run_errors();
+    int overflows;
+    int underflows;
+    logic [31:0] value;
+    logic [1:0] response;
+    watchdog_ns = 30000.0;
+    for (int c = 0; c < 4; c++)
+      add_client(c, 20 * c, 1, 1, c == 1 ? nominal_odu0() : 0, nominal_odu0());
+    add_client(4, 50, 3, 1, 0, 370);
+    map_mixed(1);
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    provision();
+    set_ctrl(1, 1, 1);
+    framer.strict = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c])
+        framer.backlog[c] += 96.0 * client_slots[c];
+    enable_clients();
+    core_wait(300);
+    read_errors(overflows, underflows);
+
+    // a bad tag, a disabled client and full rings, while Cm 0 keeps the rings full
+    send_stray(100);
+    send_stray(127);
+    send_stray(45);
+    send_stray(2);
+    send_stray(4);
+    send_stray(4);
+    core_wait(100);
+    read_errors(overflows, underflows);
+    check(overflows == 6, $sformatf("%0d overflows counted for six dropped words", overflows));
+    read_ok(client_address(4, 12), value);
+    check(value[18] == 1, "client 4 overflow bit not set");
+    read_ok(client_address(4, 12), value);
+    check(value[18] == 0, "client 4 overflow bit not cleared by its read");
+    read_ok(client_address(3, 12), value);
+    check(value[18] == 0, "client 3 overflow bit set");
+    for (int c = 0; c < CLIENTS; c++) begin
+      int fill;
+      if (!client_used[c] || client_nominal[c] != 0)
+        continue;
+      read_fill(c, fill);
+      check(fill == 96 * client_slots[c] && framer.held[c] == 0,
+            $sformatf("client %0d fill %0d with %0d credits held, ring of %0d bytes", c, fill, framer.held[c],
+                      96 * client_slots[c]));
+    end
+
+    // register responses
+    axi_write(ID, 32'h1234_5678, response);
+    check(response == 2'b10, $sformatf("write to ID answered %0d", response));
+    axi_write(12'h0F0, 32'h1, response);
+    check(response == 2'b10, $sformatf("write to an unmapped address answered %0d", response));
+    axi_write(map_active_address(3), 32'h1, response);
+    check(response == 2'b10, $sformatf("write to MAP_ACTIVE answered %0d", response));
+    axi_read(12'h0F0, value, response);
+    check(response == 2'b00 && value == 32'h0, $sformatf("unmapped read gave %08h, response %0d", value, response));
+    axi_read(MAP_COMMIT, value, response);
+    check(response == 2'b00 && value == 32'h0, $sformatf("MAP_COMMIT read gave %08h, response %0d", value, response));
+    axi_read(ID, value, response);
+    check(response == 2'b00 && value == 32'h0DC0_0100, $sformatf("ID read %08h after a write to it", value));
+
+    // steady traffic, then client 1 runs dry; the clients from Cm 0 need a few periods to show data
+    wait_pages(60);
+    read_errors(overflows, underflows);
+    framer.strict = 1;
+    wait_pages(20);
+    expect_tracking("errors, before the underflow");
+    expect_no_errors("errors, before the underflow");
+    framer.strict = 0;
+    framer.source_on[1] = 0;
+    framer.backlog[1] = 0.0;
+    demapper.stop(1);
+    wait_pages(40);
+    read_errors(overflows, underflows);
+    check(underflows > 0 && overflows == 0,
+          $sformatf("%0d underflows and %0d overflows counted while client 1 had no data", underflows, overflows));
+    read_ok(client_address(1, 12), value);
+    check(value[17] == 1, "client 1 underflow bit not set");
+    check(value[12:0] == 0, $sformatf("client 1 fill reads %0d after running dry", value[12:0]));
+    read_ok(client_address(0, 12), value);
+    check(value[17] == 0, "client 0 underflow bit set");
+    client_used[1] = 0;
+    expect_tracking("errors end");
+  endtask
+
+  // Credits on disable, resize and enable, with words outstanding
+  task automatic run_provisioning();
+    logic [31:0] value;
+    int overflows;
+    int underflows;
+    int guard;
+    watchdog_ns = 40000.0;
+    for (int c = 0; c < 4; c++)
+      add_client(c, 10 * c, 1, 1, nominal_odu0(), nominal_odu0());
+    add_client(4, 40, 2, 1, 248, 248);
+    map_mixed(1);
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(20);
+    expect_no_errors("before the flushes");
+
+    // disable client 1 with credits outstanding; the framer sends two words after the clear
+    framer.late_allowed = 2;
+    demapper.stop(1);
+    framer.strict = 0;
+    write_ok(client_address(1, 0), client_config(1, 0));
+    framer.enabled[1] = 0;
+    guard = 0;
+    do begin
+      read_ok(client_address(1, 12), value);
+      guard++;
+    end while (value[16] && guard < 500);
+    check(!value[16], "client 1 flush never ended");
+    check(framer.clears[1] == 1, $sformatf("client 1 got %0d credit clears on disable", framer.clears[1]));
+    check(framer.held[1] == 0, $sformatf("client 1 holds %0d credits after its clear", framer.held[1]));
+    read_errors(overflows, underflows);
+    check(overflows >= framer.late_sent[1],
+          $sformatf("%0d overflows counted, %0d words were sent after the clear", overflows, framer.late_sent[1]));
+    wait_pages(3);
+    demapper.disabled[1] = 1;
+    check(framer.held[1] == 0, "client 1 got credit while disabled");
+
+    // resize client 4 from 2 to 3 slots: disable, calendar, enable while the flush may still run
+    demapper.stop(4);
+    write_ok(client_address(4, 0), client_config(4, 0));
+    calendar[42] = 4;
+    write_ok(cal_address(42), {24'd0, 1'b1, 7'd4});
+    demapper.set_calendar(42, 4);
+    client_slots[4] = 3;
+    client_base[4] = next_block;
+    next_block += 3;
+    client_rate[4] = 370.0;
+    read_ok(client_address(4, 12), value);
+    $display("%t client 4 flush busy %0d before its new CLI_CFG", $realtime, value[16]);
+    framer.slots[4] = 3;
+    write_ok(client_address(4, 0), client_config(4, 1));
+    map_express[42] = 0;
+    map_row[42] = 42;
+    for (int k = 0; k < 80; k++)
+      express.set_next_map(k, map_valid[k], map_express[k], map_row[k]);
+    write_map();
+    commit_map();
+    guard = 0;
+    do begin
+      read_ok(client_address(4, 12), value);
+      guard++;
+    end while (value[16] && guard < 500);
+    read_ok(client_address(4, 0), value);
+    check(value == client_config(4, 1), $sformatf("CLI_CFG[4] reads %08h after the resize", value));
+    cli_wait(300);
+    check(framer.clears[4] == 1, $sformatf("client 4 got %0d credit clears on resize", framer.clears[4]));
+    check(framer.credits_since_grant[4] >= 18,
+          $sformatf("client 4 got %0d credits after its resize to 18 words", framer.credits_since_grant[4]));
+    demapper.start_search(4, 3);
+    framer.rate[4] = bytes_per_cli_cycle(370.0);
+    framer.backlog[4] += 48.0 * 3;
+
+    // enable client 1 again
+    enable_client(1);
+    wait_pages(24);
+    read_errors(overflows, underflows);
+    framer.strict = 1;
+    wait_pages(20);
+    expect_tracking("after disable, resize and enable");
+    expect_no_errors("after disable, resize and enable");
+
+    // client 2 disabled through a client reset, then enabled; client 3 enabled during the reset
+    write_ok(client_address(2, 0), client_config(2, 0));
+    framer.enabled[2] = 0;
+    demapper.stop(2);
+    write_ok(client_address(3, 0), client_config(3, 0));
+    framer.enabled[3] = 0;
+    demapper.stop(3);
+    core_wait(500);
+    framer.strict = 0;
+    fork
+      cli_reset(RESET_NS);
+      begin
+        #5;
+        enable_client(3);
+      end
+    join
+    all_clients_search();
+    demapper.stop(2);
+    wait_credit_reset_low();
+    cli_wait(300);
+    check(framer.grants_after_reset[2] == 0, "disabled client 2 got credit after cli_rst_n");
+    check(framer.grants_after_reset[3] >= 6, $sformatf("client 3, enabled during cli_rst_n, got %0d credits",
+                                                       framer.grants_after_reset[3]));
+    enable_client(2);
+    cli_wait(300);
+    check(framer.grants_after_reset[2] >= 6, $sformatf("client 2 got %0d credits on enable after cli_rst_n",
+                                                       framer.grants_after_reset[2]));
+    wait_pages(24);
+    read_errors(overflows, underflows);
+    framer.strict = 1;
+    wait_pages(30);
+    expect_tracking("provisioning end");
+    expect_no_errors("provisioning end");
+  endtask
