@@ -150,7 +150,7 @@ proc next_scan_flop {net} {
             if {[[$term getMTerm] getName] eq "SI"} {
                 return $load
             }
-            if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$load getMaster] getName]]} {
                 lappend nets [[$load findITerm Y] getNet]
             }
         }
