@@ -5,7 +5,7 @@
 // the egress FIFO towards the line.
 
 module oduxc #(
-  parameter int CLIENT_COUNT = 80
+  parameter int CLIENT_COUNT = 48
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

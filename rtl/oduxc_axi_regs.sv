@@ -274,10 +274,11 @@ module oduxc_axi_regs #(
   // Map edits and commit
   // The map macro's write port runs on cfg_clk and takes the edit at the
   // same edge that answers the write. The edited half is the inactive one,
-  // and the commit is done once the switch has swapped halves.
+  // and the commit is done once the switch has swapped halves. Only the
+  // named fields are stored, so the other bits read back as zero.
   assign map_write_enable = write_execute && write_kind == REG_MAP && !commit_pending;
   assign map_write_row = write_index;
-  assign map_write_data = write_data;
+  assign map_write_data = {write_data[31:30], 23'd0, write_data[6:0]};
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin

@@ -48,14 +48,18 @@ module oduxc_clock_root (
   );
 
   // Divider
-  // The divider runs one cycle after the core reset ends, so the phase flops
-  // below know in advance which core edge is the first cfg_clk rising edge.
-  // It is held high in reset, not low. Going high gives the cfg reset
-  // synchronizer a clock edge inside the reset even when the reset pin has
-  // not changed, as at power-on.
-  always_ff @(posedge core_root) begin
-    divider_run <= core_reset_n;
-  end
+  // The core reset asserts at any time, so it passes two flops before it may
+  // hold the divider. A single flop could go metastable and cut a cfg_clk
+  // high phase short. The divider runs two cycles after the core reset ends,
+  // so the phase flops below know in advance which core edge is the first
+  // cfg_clk rising edge. It is held high in reset, not low. Going high gives
+  // the cfg reset synchronizer a clock edge inside the reset even when the
+  // reset pin has not changed, as at power-on.
+  oduxc_sync u_run_sync (
+    .clk (core_root),
+    .d   (core_reset_n),
+    .q   (divider_run)
+  );
 
   assign divider_next = !(divider_run && divider);
 

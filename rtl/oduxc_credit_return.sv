@@ -42,6 +42,7 @@ module oduxc_credit_return #(
 
   logic                    walk_active;
   logic [6:0]              walk_client;
+  logic [6:0]              walk_next;
   logic                    walk_load;
   logic [6:0]              walk_load_client;
   logic [8:0]              walk_load_words;
@@ -79,20 +80,24 @@ module oduxc_credit_return #(
 
   // Walker after reset
   // The walker skips a client that is being flushed, since the flush grants
-  // that client's credit itself when it ends.
-  assign walk_slots = cli_slots[walk_client];
+  // that client's credit itself when it ends. The slot count is looked up a
+  // cycle ahead, to keep the lookup and the multiply in separate cycles. It
+  // cannot change in between without a flush, which the walker sees.
+  assign walk_next = walk_client + 7'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       walk_active <= 1'b1;
       walk_client <= '0;
+      walk_slots <= cli_slots[0];
       walk_load <= 1'b0;
       ready <= 1'b0;
     end else begin
       if (walk_client == 7'(CLIENT_COUNT - 1)) begin
         walk_active <= 1'b0;
       end else if (walk_active) begin
-        walk_client <= walk_client + 7'd1;
+        walk_client <= walk_next;
+        walk_slots <= cli_slots[walk_next];
       end
       walk_load <= walk_active;
       ready <= !walk_active && !walk_load;

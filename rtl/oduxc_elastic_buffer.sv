@@ -58,6 +58,8 @@ module oduxc_elastic_buffer #(
   logic         in_valid;
   logic [6:0]   in_tag;
   logic [127:0] in_data;
+  logic [6:0]   in_slots;
+  logic [6:0]   in_base;
 
   logic         check_valid;
   logic         check_bad;
@@ -70,7 +72,6 @@ module oduxc_elastic_buffer #(
   logic signed [14:0] check_half;
 
   logic               in_ok;
-  logic [6:0]         in_slots;
   logic               pending_same;
   logic               check_clear;
   logic signed [14:0] check_fill;
@@ -100,6 +101,9 @@ module oduxc_elastic_buffer #(
   logic [1:0][1:0][1:0][63:0] macro_rdata;
 
   // Ingress register
+  // The ring size and base are looked up here, so that the limits below
+  // start from flops. They change only while the client is disabled or
+  // dropped, which the next stage checks.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_valid <= 1'b0;
@@ -108,6 +112,8 @@ module oduxc_elastic_buffer #(
     end
     in_tag <= word_tag;
     in_data <= word_data;
+    in_slots <= cli_slots[word_tag];
+    in_base <= cli_base[word_tag];
   end
 
   // Client lookup and ring limits
@@ -115,7 +121,6 @@ module oduxc_elastic_buffer #(
   // limit is for a word of the same client still one cycle from its fill
   // update.
   assign in_ok = in_tag < 7'(CLIENT_COUNT) && cli_enable[in_tag] && !cli_drop[in_tag];
-  assign in_slots = cli_slots[in_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -130,8 +135,8 @@ module oduxc_elastic_buffer #(
     check_limit <= 15'(in_slots) * 15'sd96 - 15'sd16;
     check_limit_pending <= 15'(in_slots) * 15'sd96 - 15'sd32;
     check_last_word <= 9'(in_slots) * 9'd6 - 9'd1;
-    check_base3 <= 8'(cli_base[in_tag]) * 8'd3;
-    check_half <= 15'(in_slots) * 15'sd48;
+    check_base3 <= 8'(in_base) * 8'd3;
+    check_half <= 15'(in_slots) * 15'sd48 - 15'sd16;
   end
 
   // Fill check and write pointer
@@ -189,12 +194,15 @@ module oduxc_elastic_buffer #(
   end
 
   // A client is primed once its ring has been half full, and the mapper
-  // starts it only then, so that its first period does not underflow.
+  // starts it only then, so that its first period does not underflow. The
+  // fill before the write is compared with 48s - 16, which keeps the add off
+  // this path. Consumption in the same cycle is left out, since it only
+  // happens to a started client, for which the flag no longer matters.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLIENT_COUNT; c++) begin
       if (reset || ring_clear_all || (client_clear_valid && client_clear_id == 7'(c))) begin
         ring_primed[c] <= 1'b0;
-      end else if (write_valid && write_client == 7'(c) && write_fill_next >= write_half) begin
+      end else if (write_valid && write_client == 7'(c) && write_fill >= write_half) begin
         ring_primed[c] <= 1'b1;
       end
     end

@@ -152,6 +152,7 @@ module oduxc_mapper #(
   logic [7:0]  row_base;
   logic [7:0]  row_next;
   logic [7:0]  row_even;
+  logic [5:0]  offset_plain;
   logic        word_crossed;
 
   // M3 and later
@@ -163,6 +164,7 @@ module oduxc_mapper #(
   logic [6:0]  m3_client;
   logic [13:0] m3_a;
   logic [13:0] m3_cm;
+  logic [15:0] m3_cm_triple;
   logic [6:0]  m3_slots;
   logic [13:0] m3_cm_new;
   logic [7:0]  m3_remainder;
@@ -433,7 +435,10 @@ module oduxc_mapper #(
     end
   end
 
-  assign word_crossed = {1'b0, m2_rp[3:0]} + step_bytes >= 5'd16;
+  // The pointer leaves its word when its byte offset plus the step reaches
+  // 16. Both outcomes of the wrap are formed before the wrap is known.
+  assign offset_plain = 6'(m2_rp[3:0]) + 6'(m2_q);
+  assign word_crossed = wrap ? offset_plain >= 6'd15 : offset_plain >= 6'd16;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -453,6 +458,7 @@ module oduxc_mapper #(
     m3_client <= m2_client;
     m3_a <= m2_a;
     m3_cm <= m2_cm;
+    m3_cm_triple <= {1'b0, m2_cm, 1'b0} + 16'(m2_cm);
     m3_slots <= m2_slots;
     m3_cm_new <= m2_cm_new;
     m3_remainder <= m2_remainder;
@@ -479,6 +485,7 @@ module oduxc_mapper #(
     .clk         (clk),
     .accumulator (m3_a),
     .cm          (m3_cm),
+    .cm_triple   (m3_cm_triple),
     .slots       (m3_slots),
     .data_valid  (data_valid),
     .source      (source)

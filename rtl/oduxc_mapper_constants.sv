@@ -52,6 +52,7 @@ module oduxc_mapper_constants #(
   logic [4:0]  next_q_jc [CLIENT_COUNT];
   logic [CLIENT_COUNT-1:0] stale;
   logic [CLIENT_COUNT-1:0] ready;
+  logic [CLIENT_COUNT-1:0] loaded;
 
   logic        issue_valid;
   logic [6:0]  issue_client;
@@ -61,8 +62,7 @@ module oduxc_mapper_constants #(
 
   logic              load_valid;
   logic [6:0]        load_client;
-  logic [17:0]       load_dividend;
-  logic [17:0]       load_dividend_jc;
+  logic [13:0]       load_cm;
   logic [13:0]       load_divisor;
 
   logic [STEPS:0]             step_valid;
@@ -100,6 +100,8 @@ module oduxc_mapper_constants #(
   end
 
   // Dividends 16*Cm and 10*Cm, divisor P = 128*s - 6
+  // The first stage takes no quotient bit of 10*Cm and only passes it on, so
+  // the multiply by 10 is done there, after the lookup of Cm.
   always_ff @(posedge clk) begin
     if (reset) begin
       load_valid <= 1'b0;
@@ -107,15 +109,14 @@ module oduxc_mapper_constants #(
       load_valid <= issue_valid;
     end
     load_client <= issue_client;
-    load_dividend <= {cm_sent[issue_client], 4'b0000};
-    load_dividend_jc <= 18'(cm_sent[issue_client]) * 18'd10;
+    load_cm <= cm_sent[issue_client];
     load_divisor <= {cli_slots[issue_client], 7'b0000000} - 14'd6;
   end
 
   assign step_valid[STEPS] = load_valid;
   assign step_client[STEPS] = load_client;
-  assign step_rest[STEPS] = load_dividend;
-  assign step_rest_jc[STEPS] = load_dividend_jc;
+  assign step_rest[STEPS] = {load_cm, 4'b0000};
+  assign step_rest_jc[STEPS] = 18'(load_cm) * 18'd10;
   assign step_divisor[STEPS] = load_divisor;
   assign step_q[STEPS] = '0;
   assign step_q_jc[STEPS] = '0;
@@ -185,14 +186,18 @@ module oduxc_mapper_constants #(
     end
   end
 
+  // The Cm arrays keep their values through a core reset, so loaded marks
+  // the clients cleared since then. Status reads of the others return zero.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLIENT_COUNT; c++) begin
       if (reset) begin
         stale[c] <= 1'b0;
         ready[c] <= 1'b0;
+        loaded[c] <= 1'b0;
       end else if (client_clear_valid && client_clear_id == 7'(c)) begin
         stale[c] <= 1'b1;
         ready[c] <= 1'b0;
+        loaded[c] <= 1'b1;
       end else begin
         if (swap_valid && swap_client == 7'(c)) begin
           stale[c] <= 1'b1;
@@ -217,7 +222,7 @@ module oduxc_mapper_constants #(
   assign read_next_q_jc = next_q_jc[read_client];
   assign read_ready = ready[read_client];
 
-  assign stat_cm_cur = cm_cur[stat_client];
-  assign stat_cm_meas = cm_meas[stat_client];
+  assign stat_cm_cur = loaded[stat_client] ? cm_cur[stat_client] : 14'd0;
+  assign stat_cm_meas = loaded[stat_client] ? cm_meas[stat_client] : 14'd0;
 
 endmodule

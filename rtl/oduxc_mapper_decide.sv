@@ -8,6 +8,7 @@ module oduxc_mapper_decide (
   input  logic             clk,
   input  logic [13:0]      accumulator,
   input  logic [13:0]      cm,
+  input  logic [15:0]      cm_triple,
   input  logic [6:0]       slots,
   output logic [15:0]      data_valid,
   output logic [15:0][3:0] source
@@ -18,6 +19,18 @@ module oduxc_mapper_decide (
     return i * (i - 1) / 2 + k - 1;
   endfunction
 
+  // n * Cm for n = 0 to 4, each a single term
+  function automatic logic [17:0] times(input int n, input logic [13:0] value,
+                                        input logic [15:0] value_triple);
+    case (n)
+      0:       return '0;
+      1:       return 18'(value);
+      2:       return {3'b000, value, 1'b0};
+      3:       return 18'(value_triple);
+      default: return {2'b00, value, 2'b00};
+    endcase
+  endfunction
+
   logic [16:1][17:0] sum;
   logic [16:1][10:0] multiple_high;
   logic [135:0]      above;
@@ -25,11 +38,13 @@ module oduxc_mapper_decide (
   logic [15:0][3:0]  source_next;
 
   // Sums and multiples of P
-  // k*P = 128*(k*slots - 1) + (128 - 6*k), and 6*k < 128, so the low seven
-  // bits are a constant and only the high part is stored.
+  // i*Cm is split as 4*(i/4)*Cm + (i%4)*Cm, with 3*Cm from the stage
+  // before, so that every sum adds three terms. k*P = 128*(k*slots - 1) +
+  // (128 - 6*k), and 6*k < 128, so the low seven bits are a constant and
+  // only the high part is stored.
   always_ff @(posedge clk) begin
     for (int i = 1; i <= 16; i++) begin
-      sum[i] <= 18'(accumulator) + 18'(cm) * 18'(i);
+      sum[i] <= 18'(accumulator) + (times(i / 4, cm, cm_triple) << 2) + times(i % 4, cm, cm_triple);
       multiple_high[i] <= 11'(slots) * 11'(i) - 11'd1;
     end
   end

@@ -67,6 +67,7 @@ module oduxc_measure #(
   logic signed [12:0] s3_fill_term;
   logic [13:0]        s3_p;
   logic signed [15:0] target;
+  logic signed [16:0] target_over;
 
   logic [41:0] unused_row_bits;
 
@@ -185,7 +186,9 @@ module oduxc_measure #(
   end
 
   // Cm with the fill term, held to 0..P
+  // The excess over P is summed beside the target, not compared after it.
   assign target = 16'(s3_filt[21:8]) + 16'(s3_fill_term);
+  assign target_over = 17'(s3_filt[21:8]) + 17'(s3_fill_term) - 17'(s3_p);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -197,7 +200,7 @@ module oduxc_measure #(
     cm_update_remainder <= s3_filt[7:0];
     if (target < 16'sd0) begin
       cm_update_value <= '0;
-    end else if (target > 16'(s3_p)) begin
+    end else if (target_over > 17'sd0) begin
       cm_update_value <= s3_p;
     end else begin
       cm_update_value <= target[13:0];

@@ -79,6 +79,7 @@ module oduxc_switch #(
   logic [2:0]   mapped_number [2];
   logic [2:0]   page_number;
   logic [2:0]   express_number;
+  logic         express_repeatable;
   logic         other_ready;
 
   // Reader
@@ -99,11 +100,15 @@ module oduxc_switch #(
   logic         axi_turn;
   logic         axi_catch;
   logic         axi_pending;
+  logic [79:0]  entry_written [2];
+  logic [1:0]   slot_written;
+  logic [1:0]   row_written;
 
   // R1
   logic         r1_valid;
   logic [6:0]   r1_slot;
   logic         r1_axi;
+  logic [31:0]  r1_half;
   logic [31:0]  r1_entry;
   logic         r1_mapped;
   logic         r1_express;
@@ -170,6 +175,8 @@ module oduxc_switch #(
   // Connection map
   // Configuration writes the edited half on cfg_clk through the mask, and
   // the reader and configuration reads share the read port on the core clock.
+  // The macro keeps its contents through a reset, so a flop per entry and
+  // half marks what has been written since. Entries not written read as zero.
   oduxc_sram_1r1w u_map (
     .rclk  (clk),
     .ren   (map_ren),
@@ -181,6 +188,16 @@ module oduxc_switch #(
     .wdata ({map_write_data, map_write_data}),
     .wmask (active_half ? {32'd0, {32{1'b1}}} : {{32{1'b1}}, 32'd0})
   );
+
+  always_ff @(posedge cfg_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (reset) begin
+        entry_written[half] <= '0;
+      end else if (map_write_enable && active_half != 1'(half)) begin
+        entry_written[half][map_write_row] <= 1'b1;
+      end
+    end
+  end
 
   // Egress room
   // free_count lags the FIFO by one write, which the last stage of the count
@@ -198,6 +215,10 @@ module oduxc_switch #(
   end
 
   // Reader slot and swap
+  // The express page held at a swap stays for the whole reader page, even if
+  // G3 stops meanwhile, since express writes never go to the held page. It is
+  // read again at the next swap only if G3 has run without a stop since it
+  // was taken. After a restart the source waits for a newly completed page.
   assign other_page = !read_page;
   assign other_ready = fresh[other_page] || (fill_done && fill_page == other_page);
   assign page_end = slot == 7'd0;
@@ -214,12 +235,13 @@ module oduxc_switch #(
       reader_page_valid <= 1'b0;
       reader_page <= '0;
       express_number <= '0;
+      express_repeatable <= 1'b0;
       page_number <= '0;
       active_half <= 1'b0;
       pages_read <= '0;
       repeat_event <= 1'b0;
     end else begin
-      repeat_event <= swap && express_run && !head_valid && reader_page_valid;
+      repeat_event <= swap && express_run && !head_valid && express_repeatable;
       if (issue) begin
         slot <= (slot == 7'd79) ? 7'd0 : slot + 7'd1;
       end
@@ -234,10 +256,13 @@ module oduxc_switch #(
           active_half <= !active_half;
         end
       end
-      if (!express_run) begin
-        reader_page_valid <= 1'b0;
-      end else if (take) begin
-        reader_page_valid <= 1'b1;
+      if (swap) begin
+        reader_page_valid <= express_run && (head_valid || express_repeatable);
+        express_repeatable <= express_run && (head_valid || express_repeatable);
+      end else if (!express_run) begin
+        express_repeatable <= 1'b0;
+      end
+      if (take) begin
         reader_page <= head_page;
         express_number <= head_number;
       end
@@ -332,19 +357,23 @@ module oduxc_switch #(
       end
     end
     r1_slot <= slot;
+    slot_written <= {entry_written[1][slot], entry_written[0][slot]};
+    row_written <= {entry_written[1][map_read_row], entry_written[0][map_read_row]};
     if (r1_axi) begin
-      map_read_data <= map_rdata;
+      map_read_data[63:32] <= row_written[1] ? map_rdata[63:32] : 32'd0;
+      map_read_data[31:0] <= row_written[0] ? map_rdata[31:0] : 32'd0;
     end
   end
 
   // R1: map entry
-  // An invalid entry, or one that names a stopped source, reads as zero. The
-  // mapped source keeps the state it had at the page start, so a G2 start
-  // or stop takes effect at the next page.
-  assign r1_entry = active_half ? map_rdata[63:32] : map_rdata[31:0];
+  // An invalid entry, or one that names a stopped source, reads as zero. Each
+  // source keeps the state it had at the page start, so a G2 or G3 start or
+  // stop takes effect at the next page.
+  assign r1_half = active_half ? map_rdata[63:32] : map_rdata[31:0];
+  assign r1_entry = slot_written[active_half] ? r1_half : 32'd0;
   assign r1_mapped = r1_entry[31] && !r1_entry[30] && read_page_mapped;
-  assign r1_express = r1_entry[31] && r1_entry[30] && express_run && reader_page_valid;
-  assign r1_stopped = r1_entry[31] && (r1_entry[30] ? !express_run : !read_page_mapped);
+  assign r1_express = r1_entry[31] && r1_entry[30] && reader_page_valid;
+  assign r1_stopped = r1_entry[31] && (r1_entry[30] ? !reader_page_valid : !read_page_mapped);
 
   always_comb begin
     case (reader_page)
