@@ -88,6 +88,7 @@
       "+test=gating",
       "+test=resets +seed=3",
       "+test=reset_sweep +seed=5",
+      "+test=reset_sweep_all +seed=5",
       "+test=cm_tracking",
       "+test=errors",
       "+test=provisioning"

@@ -12,7 +12,9 @@ and those changes went through the same kind of review. Rows S1 to S5 are the
 cases of that second review. The design was fixed for each row.
 
 The runs named below are bench runs, described in the specification, section
-Test plan.
+Test plan. The run that covers a row of the second review prints one line for
+it, which starts with the case number (for example "case 1: express at matched
+rates, no page lost").
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -32,7 +34,7 @@ Test plan.
      - high
      - The M0 read is written through from the M2 write, and M1 still
        bypasses from M2.
-     - mapping
+     - adjacent
    * - R2
      - With only local clients G3 is stopped, and a swap that waits for both
        writers does not come. The line gets no data after one page. An
@@ -44,8 +46,9 @@ Test plan.
        runs. Express pages are kept apart from the reader's swap, with
        whole-page discards and repeats counted (a three-page ring since S1).
        A map entry that names a stopped source is flagged in STATUS.
-     - express_slip, with mapped traffic only (G3 stopped), express only (G1
-       and G2 stopped), and express faster and slower than the line
+     - gating, with mapped traffic only (G3 stopped), and express, with
+       express only (G1 and G2 stopped) and express faster and slower than
+       the line
    * - R3
      - In the capacity run the mapper starts a page only at the swap. Its
        writes land eight cycles after the reader could begin, and 80 slot-words
@@ -62,7 +65,8 @@ Test plan.
      - high
      - Six words per tributary slot. A client on s slots owns s contiguous
        blocks, a ring of 6 s words, and the banks still alternate.
-     - flex
+     - adjacent, with a client on seven consecutive slots at full rate, and
+       flex80
    * - R5
      - The JC slot-word carries six overhead bytes, but the loop advanced over
        16 positions. About six client bytes per period were lost, and the
@@ -72,8 +76,8 @@ Test plan.
        JC slot-word, decisions that skip the JC bytes, and the constants
        with a next-period copy in flip-flops, changed at the mapper's own
        period boundary.
-     - mapping, with each client's bytes recovered exactly and the JC bytes
-       and CRCs checked
+     - adjacent and workload, with each client's bytes recovered exactly and
+       the JC bytes and CRCs checked
    * - R6
      - Client 3 has its six credits spread over the framer, the ingress FIFO,
        the buffer and the credit return. After ``core_rst_n`` alone the block
@@ -86,8 +90,8 @@ Test plan.
        are out of reset and cleared. The framer clears its credits, arriving
        words are dropped, either reset clears the client state on both sides,
        and the full credit is granted when it falls.
-     - resets, with each reset alone in mid-traffic and the credit count and
-       each word checked
+     - resets and reset_sweep, with each reset alone in mid-traffic and the
+       credit count and each word checked
    * - R7
      - G1 is stopped with the ingress FIFO empty and both pointers at 37, and
        ``cli_rst_n`` pulses. The core side's clock was forced on only for a
@@ -139,7 +143,8 @@ Test plan.
      - high
      - An express ring of three pages, from which the reader takes the oldest
        complete unread page.
-     - express_slip, with equal rates at several phases and no slip counted
+     - express, case 1, with equal rates at four phases and no page
+       discarded
    * - S2
      - Cm taken straight from the measurement changes at the line's strobe,
        which falls anywhere in the mapper's period. A client whose JC bytes in
@@ -148,8 +153,8 @@ Test plan.
      - high
      - ``Cm_sent`` is latched at the client's JC slot-word and carried in its
        JC bytes, and becomes the Cm in use at the start of the next period.
-     - mapping and cm_tracking, with the Cm used in each period checked
-       against the Cm sent in the one before
+     - cm_tracking, case 2, and adjacent, with the Cm used in each period
+       checked against the Cm sent in the one before
    * - S3
      - Client 5 is resized from two slots to one while the framer holds 12
        credits, and the framer sends 12 words towards a ring of six. A client
@@ -160,7 +165,9 @@ Test plan.
        client's state and a grant of 6 s credits when it is enabled again.
        The grant after ``cli_cr_reset`` goes to the enabled clients, and a
        client enabled later is granted at its enable.
-     - credit_resize, and resets for the grant after ``cli_cr_reset``
+     - provisioning, case 3, with the exact credit after a disable, a resize
+       and an enable during and after ``cli_rst_n``, and resets for the
+       grant after ``cli_cr_reset``
    * - S4
      - With one multiframe marker per output page, an express repeat or
        discard moves the express tributaries by one page against the marker.
@@ -170,8 +177,8 @@ Test plan.
      - Each output slot-word carries a page number on
        ``line_out_page``, and express pages keep the number of their incoming
        multiframe.
-     - express_slip, with the page number of each output slot checked across
-       slips
+     - adjacent, case 4, with the page number of each output slot checked
+       across slips while mapped clients run, and express
    * - S5
      - Software writes the map, commits, and writes one more entry before the
        swap. Depending on when the swap falls, the late entry goes live with
@@ -180,4 +187,4 @@ Test plan.
      - medium
      - A commit-pending status bit. MAP writes while a commit is pending
        return SLVERR and change nothing.
-     - map_commit
+     - express, case 5

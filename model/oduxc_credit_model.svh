@@ -5,6 +5,8 @@ class oduxc_credit_model;
   int slots[128];
   bit enabled[128];
   bit source_on[128];
+  // held back by the bench for an exact count
+  bit hold[128];
   real rate[128];
   real backlog[128];
 
@@ -119,7 +121,7 @@ class oduxc_credit_model;
     for (int i = 0; i < client_count; i++) begin
       int c;
       c = (next_client + i) % client_count;
-      if ((held[c] > 0 || late_words[c] > 0 && cycle < late_until[c]) && backlog[c] >= 16.0) begin
+      if ((held[c] > 0 || late_words[c] > 0 && cycle < late_until[c]) && backlog[c] >= 16.0 && !hold[c]) begin
         next_client = (c + 1) % client_count;
         return c;
       end

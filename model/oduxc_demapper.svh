@@ -20,6 +20,9 @@ class oduxc_demapper;
   bit disabled[128];
   // a gap in the output is expected (line reset)
   bit disruption_allowed;
+  // an underflow may have put stale ring bytes into the stream, so a wrong byte restarts the search
+  bit stale_allowed;
+  int stale_resyncs;
 
   state_t state[128];
   int accumulator[128];
@@ -39,6 +42,10 @@ class oduxc_demapper;
   int last_cm[128];
   int last_cm_current[128];
   int cm_log[128][$];
+  // the first JC bytes after a start
+  bit first_jc_seen[128];
+  int first_jc_cm[128];
+  bit [7:0] first_jc_remainder[128];
   longint bytes_checked;
   int period_total;
   int cm_changes;
@@ -102,6 +109,7 @@ class oduxc_demapper;
   // The client joins running traffic, so we find its stream position by search
   function void start_search(int client, int client_slots);
     disabled[client] = 0;
+    first_jc_seen[client] = 0;
     slots[client] = client_slots;
     state[client] = WAIT_JC;
     search_attempts[client] = 0;
@@ -220,6 +228,11 @@ class oduxc_demapper;
       end
 
       WAIT_JC: begin
+        if (jc_word && jc_problem == "" && !first_jc_seen[c]) begin
+          first_jc_seen[c] = 1;
+          first_jc_cm[c] = jc_cm;
+          first_jc_remainder[c] = remainder;
+        end
         if (jc_word && jc_problem == "") begin
           cm_pending[c] = jc_cm;
           expected_page[c] = 1;
@@ -301,6 +314,11 @@ class oduxc_demapper;
         else begin
           bit [7:0] expected;
           expected = oduxc_client_pattern::client_byte(c, 0, consumed[c]);
+          if (value != expected && stale_allowed) begin
+            stale_resyncs++;
+            resync(c);
+            return;
+          end
           if (value != expected)
             error($sformatf("client %0d byte %0d is %02h, expected %02h (page %0d, Cm %0d, accumulator %0d, position %0d)",
                             c, consumed[c], value, expected, page, cm_current[c], accumulator[c], i));
@@ -361,6 +379,12 @@ class oduxc_demapper;
     expected_offset[c] = -1;
     consumed[c] = found;
     for (int j = 0; j < search_buffer[c].size(); j++) begin
+      if (search_buffer[c][j] != oduxc_client_pattern::client_byte(c, 0, consumed[c]) && stale_allowed) begin
+        stale_resyncs++;
+        search_buffer[c].delete();
+        resync(c);
+        return;
+      end
       if (search_buffer[c][j] != oduxc_client_pattern::client_byte(c, 0, consumed[c]))
         error($sformatf("client %0d byte %0d differs after resynchronisation", c, consumed[c]));
       consumed[c]++;

@@ -15,6 +15,9 @@ class oduxc_express_checker;
   source_t source;
   bit disruption_allowed;
   int unsigned aligned_from;
+  // after a start of the express input, no page that began before it
+  int unsigned first_serial;
+  bit first_pending;
 
   bit synced;
   int unsigned last_serial;
@@ -127,6 +130,14 @@ class oduxc_express_checker;
     end
 
     serial = page_serial(map_valid, map_express, map_row);
+    if (serial < 0 && first_pending && !disruption_allowed) begin
+      for (int k = 0; k < 80; k++)
+        if (map_valid[k] && map_express[k] && page_data[k] != '0) begin
+          error($sformatf("output slot %0d carries %032h in an express page that is neither empty nor one incoming page",
+                          k, page_data[k]));
+          break;
+        end
+    end
     if (serial < 0) begin
       if (synced && !disruption_allowed) begin
         for (int k = 0; k < 80; k++) begin
@@ -148,6 +159,13 @@ class oduxc_express_checker;
                         serial, page_number[k], serial % 8, k));
       if (map_valid[k] && map_express[k])
         words_checked++;
+    end
+
+    if (first_pending) begin
+      if (serial < first_serial)
+        error($sformatf("express page %0d read after the start, which came during page %0d", serial,
+                        first_serial - 1));
+      first_pending = 0;
     end
 
     if (synced) begin

@@ -4,7 +4,7 @@ module oduxc_tb;
 
   import oduxc_model_pkg::*;
 
-  localparam int CLIENTS = 80;
+  localparam int CLIENTS = 48;
   localparam int RESET_NS = 40;
 
   localparam logic [11:0] ID = 12'h000;
@@ -33,7 +33,7 @@ module oduxc_tb;
 
   // Ports
   logic core_clk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic cfg_phase;
   logic axi_awvalid = 0;
   logic axi_awready;
@@ -58,7 +58,7 @@ module oduxc_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
   logic cli_clk = 0;
-  logic cli_rst_n = 0;
+  logic cli_rst_n = 1;
   logic cli_in_valid = 0;
   logic [6:0] cli_in_tag = '0;
   logic [127:0] cli_in_data = '0;
@@ -71,7 +71,7 @@ module oduxc_tb;
   logic exp_mfs = 0;
   logic [127:0] exp_data = '0;
   logic line_clk = 0;
-  logic line_rst_n = 0;
+  logic line_rst_n = 1;
   logic line_out_valid;
   logic [127:0] line_out_data;
   logic [6:0] line_out_slot;
@@ -127,6 +127,9 @@ module oduxc_tb;
     .line_ready(line_ready),
     .line_mfs(line_mfs)
   );
+
+  // The block starts from any state, as at power-on, and its outputs count once the first reset is over
+  bit powered;
 
   // Run settings
   string test_name;
@@ -264,7 +267,8 @@ module oduxc_tb;
     axi_busy = 0;
   endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobes = 4'hF);
     bit address_done;
     bit data_done;
     int guard;
@@ -274,7 +278,7 @@ module oduxc_tb;
     axi_awaddr = address;
     axi_wvalid = 1;
     axi_wdata = data;
-    axi_wstrb = 4'hF;
+    axi_wstrb = strobes;
     axi_bready = 1;
     address_done = 0;
     data_done = 0;
@@ -430,8 +434,11 @@ module oduxc_tb;
 
   task automatic commit_map();
     logic [31:0] status;
+    logic half;
     int guard;
     $display("%t map commit", $realtime);
+    read_ok(STATUS, status);
+    half = status[1];
     write_ok(MAP_COMMIT, 32'h1);
     guard = 0;
     do begin
@@ -439,6 +446,7 @@ module oduxc_tb;
       guard++;
     end while (status[0] && guard < 400);
     check(!status[0], "map commit still pending after 400 reads");
+    check(status[1] == !half, $sformatf("active map half %0d after a commit from half %0d", status[1], half));
   endtask
 
   task automatic provision();
@@ -456,8 +464,11 @@ module oduxc_tb;
   endtask
 
   task automatic set_ctrl(bit g1, bit g2, bit g3);
-    if (g3 && !ctrl_bits[2])
+    if (g3 && !ctrl_bits[2]) begin
       express.aligned_from = ((express_serial + 2 + 7) / 8) * 8;
+      express.first_serial = express_slot == 0 ? express_serial : express_serial + 1;
+      express.first_pending = express_on;
+    end
     ctrl_bits = {g3, g2, g1};
     write_ok(CTRL, {29'd0, g3, g2, g1});
   endtask
@@ -503,7 +514,8 @@ module oduxc_tb;
 
   always @(negedge cli_clk) begin
     int c;
-    framer.credit_cycle(cli_cr_reset === 1'b1, cli_cr_valid === 1'b1, int'(cli_cr_tag), cli_cr_clear === 1'b1);
+    if (powered)
+      framer.credit_cycle(cli_cr_reset === 1'b1, cli_cr_valid === 1'b1, int'(cli_cr_tag), cli_cr_clear === 1'b1);
     framer.source_cycle();
     cli_in_valid = 0;
     if (stray_word) begin
@@ -577,7 +589,7 @@ module oduxc_tb;
   // line_ready is driven here for the next rising edge, so the word shown now moves at that edge
   always @(negedge line_clk) begin
     line_ready = line_ready_duty >= 1.0 || $urandom_range(999) < int'(line_ready_duty * 1000.0);
-    if (line_held && line_rst_n && core_rst_n) begin
+    if (line_held && line_rst_n && core_rst_n && powered) begin
       if (line_out_valid !== 1'b1 || {line_out_slot, line_out_page, line_out_data} !== line_held_word)
         fail($sformatf("line output changed while line_ready was low: slot %0d page %0d data %032h, then slot %0d page %0d data %032h",
                        line_held_word[137:131], line_held_word[130:128], line_held_word[127:0], line_out_slot,
@@ -585,7 +597,7 @@ module oduxc_tb;
     end
     line_held = line_rst_n && line_out_valid === 1'b1 && !line_ready;
     line_held_word = {line_out_slot, line_out_page, line_out_data};
-    if (line_rst_n && line_out_valid === 1'b1 && line_ready) begin
+    if (line_rst_n && line_out_valid === 1'b1 && line_ready && powered) begin
       if (line_out_slot !== 7'(expected_slot) && !line_disruption)
         fail($sformatf("output slot %0d, expected %0d", line_out_slot, expected_slot));
       if ($isunknown({line_out_slot, line_out_page, line_out_data}))
@@ -633,7 +645,7 @@ module oduxc_tb;
         fail($sformatf("cli_cr_valid is %b while cli_rst_n is asserted", cli_cr_valid));
       cli_port_reported = 1;
     end
-    if (cli_rst_n && core_rst_n && $isunknown({cli_cr_valid, cli_cr_reset}))
+    if (cli_rst_n && core_rst_n && powered && $isunknown({cli_cr_valid, cli_cr_reset}))
       begin
       if (!cli_port_reported)
         fail("unknown credit output out of reset");
@@ -653,7 +665,7 @@ module oduxc_tb;
                                               axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       core_port_reported = 1;
     end
-    if (core_rst_n && $isunknown({cfg_phase, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+    if (core_rst_n && powered && $isunknown({cfg_phase, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
       begin
       if (!core_port_reported)
         fail($sformatf("AXI control outputs or cfg_phase unknown out of reset (%b %b%b%b%b%b)",
@@ -673,7 +685,7 @@ module oduxc_tb;
         fail($sformatf("line_out_valid is %b while line_rst_n is asserted", line_out_valid));
       line_port_reported = 1;
     end
-    if (line_rst_n && core_rst_n && $isunknown(line_out_valid))
+    if (line_rst_n && core_rst_n && powered && $isunknown(line_out_valid))
       begin
       if (!line_port_reported)
         fail("line_out_valid unknown out of reset");
@@ -770,6 +782,59 @@ module oduxc_tb;
     framer_paused = 0;
   endtask
 
+  // A held-back client's credits and ring words never exceed its ring. Credits still on their way
+  // make the sum smaller, by up to about one word per slot over the read and the credit path, so the
+  // upper bound is exact and the lower one has that margin.
+  task automatic check_credit_ceiling(string when);
+    int checked;
+    checked = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [31:0] value;
+      int held;
+      int words;
+      if (!client_used[c] || !framer.enabled[c] || client_idle[c])
+        continue;
+      checked++;
+      framer.hold[c] = 1;
+      core_wait(60);
+      held = framer.held[c];
+      read_ok(client_address(c, 12), value);
+      framer.hold[c] = 0;
+      words = (int'(value[12:0]) + 15) / 16;
+      check(held + words <= 6 * client_slots[c] && held + words >= 5 * client_slots[c] - 4,
+            $sformatf("%s: client %0d holds %0d credits with %0d ring bytes, ring of %0d words", when, c, held,
+                      value[12:0], 6 * client_slots[c]));
+    end
+    check(checked > 0, $sformatf("%s: no busy client to count credits for", when));
+  endtask
+
+  // Registers of the clients and slots in use, back at their reset values
+  task automatic check_reset_values(string when);
+    logic [31:0] value;
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c])
+        for (int offset = 0; offset < 16; offset += 4) begin
+          read_ok(client_address(c, offset), value);
+          check(value == 0, $sformatf("%s: client %0d register %0d reads %08h", when, c, offset / 4, value));
+        end
+    for (int k = 0; k < 80; k++) begin
+      read_ok(cal_address(k), value);
+      check(value == 0, $sformatf("%s: CAL[%0d] reads %08h", when, k, value));
+    end
+    for (int k = 0; k < 80; k += 11) begin
+      read_ok(map_address(k), value);
+      check(!value[31], $sformatf("%s: MAP[%0d] reads %08h", when, k, value));
+      read_ok(map_active_address(k), value);
+      check(!value[31], $sformatf("%s: MAP_ACTIVE[%0d] reads %08h", when, k, value));
+    end
+    read_ok(STATUS, value);
+    check(value[4:3] == 0 && value[1:0] == 0, $sformatf("%s: STATUS reads %08h", when, value));
+    read_ok(ERRORS, value);
+    check(value == 0, $sformatf("%s: ERRORS reads %08h", when, value));
+    read_ok(PAGES, value);
+    check(value[18:16] == 0, $sformatf("%s: PAGES reads %08h, no mapped page was written", when, value));
+  endtask
+
   task automatic check_id(string when);
     logic [31:0] value;
     logic [1:0] response;
@@ -798,6 +863,7 @@ module oduxc_tb;
     line_rst_n = 1;
   endtask
 
+  // The reset pins fall after time 0, so that a start state with the synchronizers released still sees an edge
   task automatic power_on();
     ctrl_bits = 3'b000;
     core_rst_n = 0;
@@ -807,6 +873,7 @@ module oduxc_tb;
     core_rst_n = 1;
     cli_rst_n = 1;
     line_rst_n = 1;
+    powered = 1;
     check_id("after power-on reset");
   endtask
 
@@ -890,6 +957,7 @@ module oduxc_tb;
       "gating": run_gating();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "reset_sweep_all": run_reset_sweep();
       "cm_tracking": run_cm_tracking();
       "errors": run_errors();
       "provisioning": run_provisioning();

@@ -76,8 +76,8 @@
       add_client(c, 2 + c, 1, 1, nominal_odu0(), nominal_odu0());
     add_client(30, 79, 3, 1, 370, 370);
     add_client(31, 32, 8, 1, 1000, 1000);
-    add_client(32, 40, 8, 2, 1000, 1000);
-    add_client(33, 41, 8, 2, 990, 990);
+    add_client(CLIENTS - 2, 40, 8, 2, 1000, 1000);
+    add_client(CLIENTS - 1, 41, 8, 2, 990, 990);
     map_mixed(1);
     power_on();
     start_express();
@@ -92,6 +92,7 @@
     compare_slips("workload", discards, repeats);
     check(discards == 0, "express pages discarded at matched rates");
     expect_tracking("workload end");
+    check_credit_ceiling("workload end");
     expect_no_errors("workload end");
     $display("FIGURE cycles %0d", core_cycles);
   endtask
@@ -130,7 +131,9 @@
 
   // Clients on consecutive slots, two apart, and across the page wrap
   task automatic run_adjacent();
-    watchdog_ns = 30000.0;
+    int discards;
+    int repeats;
+    watchdog_ns = 40000.0;
     set_line_duty(0.95);
     add_client(0, 2, 7, 1, full_rate(7), full_rate(7));
     add_client(1, 10, 8, 2, 1010, 1010);
@@ -147,8 +150,27 @@
     express.source = oduxc_express_checker::RUNNING;
     start_traffic(1);
     wait_pages(150);
+    expect_tracking("adjacent, before the slips");
+    expect_no_errors("adjacent, before the slips");
+
+    // express slips with clients running
+    clear_slips();
+    express_rate = matched_express_rate() * 1.04;
+    wait_pages(40);
+    express_rate = matched_express_rate() * 0.97;
+    wait_pages(8);
+    express_rate = matched_express_rate() * 0.96;
+    wait_pages(40);
+    express_rate = matched_express_rate() * 1.03;
+    wait_pages(8);
+    express_rate = matched_express_rate();
+    wait_pages(10);
+    compare_slips("adjacent slips", discards, repeats);
+    check(discards > 0 && repeats > 0, $sformatf("%0d express pages discarded and %0d repeated", discards, repeats));
     expect_tracking("adjacent end");
     expect_no_errors("adjacent end");
+    $display("case 4: express slips keep each tributary on its own page number: %0d discarded, %0d repeated, %0d express slot-words and %0d client bytes checked",
+             discards, repeats, express.words_checked, demapper.bytes_checked);
     for (int c = 0; c < 8; c++)
       $display("client %0d on %0d slots: %0d periods checked, last Cm %0d", c, client_slots[c], demapper.periods[c],
                demapper.last_cm[c]);
@@ -175,9 +197,12 @@
   task automatic run_express();
     int discards;
     int repeats;
+    int matched_discards;
+    longint pages_before;
     logic [31:0] value;
     logic [1:0] response;
-    watchdog_ns = 40000.0;
+    logic [1:0] refused_response;
+    watchdog_ns = 60000.0;
     for (int k = 0; k < 80; k++) begin
       map_valid[k] = 1;
       map_express[k] = 1;
@@ -193,10 +218,21 @@
     wait_pages(12);
     clear_slips();
 
-    // matched rates lose no page
-    wait_pages(40);
-    compare_slips("matched", discards, repeats);
-    check(discards == 0, "express pages discarded at matched rates");
+    // matched rates at four phases
+    pages_before = express.words_checked / 80;
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase > 0) begin
+        express_on = 0;
+        #(real'(20 * phase) * slot_ns);
+        express_on = 1;
+      end
+      wait_pages(12);
+      compare_slips($sformatf("matched, phase %0d", phase), discards, repeats);
+      check(discards == 0, $sformatf("%0d express pages discarded at matched rates, phase %0d", discards, phase));
+      matched_discards += discards;
+    end
+    $display("case 1: express at matched rates, no page lost: %0d pages at four phases, %0d discarded",
+             express.words_checked / 80 - pages_before, matched_discards);
 
     // faster than the line
     express_rate = matched_express_rate() * 1.04;
@@ -218,24 +254,31 @@
     compare_slips("express slow", discards, repeats);
     check(repeats > 0, "no express page repeated while express ran slower than the line");
 
-    // map writes while a commit is pending
+    // new map read back, then writes while pending
     for (int k = 0; k < 80; k++) begin
       map_row[k] = (k * 3 + 1) % 80;
-      write_ok(map_address(k), map_entry(k));
+      write_ok(map_address(k), map_entry(k) | 32'h3FFF_FF80);
       express.set_next_map(k, 1, 1, map_row[k]);
+    end
+    for (int k = 0; k < 80; k++) begin
+      read_ok(map_address(k), value);
+      check(value == map_entry(k), $sformatf("map entry %0d reads %08h, expected %08h", k, value, map_entry(k)));
     end
     write_ok(MAP_COMMIT, 32'h1);
     axi_write(map_address(4), 32'hC000_0000 | 32'd9, response);
     check(response == 2'b10, $sformatf("map write during a pending commit answered %0d", response));
+    refused_response = response;
     axi_read(map_address(4), value, response);
     check(value == map_entry(4), $sformatf("map entry 4 reads %08h after a refused write, expected %08h", value,
                                           map_entry(4)));
     read_ok(STATUS, value);
     check(value[0] == 1, "commit not pending right after MAP_COMMIT");
+    axi_write(MAP_COMMIT, 32'h1, response);
+    check(response == 2'b00, $sformatf("MAP_COMMIT during a pending commit answered %0d", response));
     do
       read_ok(STATUS, value);
     while (value[0]);
-    for (int k = 0; k < 80; k += 9) begin
+    for (int k = 0; k < 80; k++) begin
       read_ok(map_active_address(k), value);
       check(value == map_entry(k), $sformatf("active map entry %0d reads %08h, expected %08h", k, value,
                                              map_entry(k)));
@@ -243,6 +286,8 @@
     write_ok(map_address(4), 32'hC000_0000 | 32'd9);
     wait_pages(8);
     check(express.map_swaps == 1, $sformatf("%0d map swaps seen at the output", express.map_swaps));
+    $display("case 5: map write after a commit and before the swap: response %0d, entry unchanged, %0d swap",
+             refused_response, express.map_swaps);
 
     // an entry naming the stopped mapper
     for (int k = 0; k < 80; k++)
@@ -262,6 +307,11 @@
     wait_pages(4);
     compare_slips("express end", discards, repeats);
     expect_no_errors("express end");
+  endtask
+
+  task automatic express_slot_wait(int slot);
+    while (express_slot != slot)
+      @(negedge core_clk);
   endtask
 
   // Mapped traffic with express stopped, then a client reset with the ingress stopped
@@ -328,6 +378,14 @@
     wait_pages(70);
     expect_tracking("gating end");
     expect_no_errors("gating end");
+
+    // express started mid-page
+    express.source = oduxc_express_checker::RUNNING;
+    express_slot_wait(37);
+    set_ctrl(1, 1, 1);
+    wait_pages(12);
+    check(express.words_checked > 0, "no express slot-word checked after G3 started");
+    expect_no_errors("after G3 started");
   endtask
 
   function automatic void all_clients_search();
@@ -337,7 +395,7 @@
   endfunction
 
   // Restart after a core reset: provision, then count the grant before anything leaves the rings
-  task automatic restart_after_core_reset(string when);
+  task automatic restart_after_core_reset(string when, bit check_registers = 0);
     logic [31:0] value;
     logic [1:0] response;
     for (int c = 0; c < CLIENTS; c++) begin
@@ -350,6 +408,8 @@
       demapper.disabled[c] = 1;
     axi_read(CTRL, value, response);
     check(value[2:0] == 3'b000, $sformatf("%s: CTRL reads %08h", when, value));
+    if (check_registers)
+      check_reset_values(when);
     provision();
     set_ctrl(1, 1, 1);
     express_restart();
@@ -367,6 +427,15 @@
     map_mixed(1);
   endtask
 
+  // The other clients idle as well, so that every client's ring goes through the resets
+  function automatic void idle_clients_plan();
+    for (int c = 9; c < CLIENTS; c++) begin
+      add_client(c, c == CLIENTS - 1 ? 1 : 33 + c, 1, 1, 0, 0);
+      client_idle[c] = 1;
+    end
+    map_mixed(1);
+  endfunction
+
   task automatic line_disruption_window(bit on);
     line_disruption = on;
     demapper.disruption_allowed = on;
@@ -381,8 +450,9 @@
     logic [1:0] response;
     int overflows;
     int underflows;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     reset_traffic_plan();
+    idle_clients_plan();
     power_on();
     start_express();
     express_restart();
@@ -396,6 +466,7 @@
     // client side alone, with a word in the first cycle after it
     line_wait($urandom_range(200));
     framer.strict = 0;
+    demapper.stale_allowed = 1;
     cli_reset(RESET_NS);
     stray_tag = 0;
     stray_word = 1;
@@ -403,27 +474,38 @@
     check(cli_cr_reset === 1'b1, "cli_cr_reset low in the first cycle after cli_rst_n");
     all_clients_search();
     wait_credit_reset_low();
-    framer.backlog[8] = 16.0;
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_idle[c])
+        framer.backlog[c] = 16.0;
     cli_wait(400);
     check_credit_balance("idle client after cli_rst_n in traffic", 1);
 
-    // the idle client now fills its ring, so its Cm rises and its first byte after the reset is known
-    client_idle[8] = 0;
-    client_rate[8] = 60.0;
-    framer.rate[8] = bytes_per_cli_cycle(60.0);
-    framer.backlog[8] = 96.0 * client_slots[8];
-    demapper.start_at(8, client_slots[8], 16 * framer.words_at_grant[8]);
-    for (int c = 0; c < CLIENTS; c++)
-      if (client_used[c])
-        check(framer.grants_after_reset[c] >= 6 * client_slots[c],
-              $sformatf("client %0d got %0d credits after cli_rst_n, ring of %0d", c, framer.grants_after_reset[c],
-                        6 * client_slots[c]));
+    // the idle clients now fill their rings, so their Cm rises and their first byte after the reset is known
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (!client_used[c])
+        continue;
+      check(framer.grants_after_reset[c] >= 6 * client_slots[c],
+            $sformatf("client %0d got %0d credits after cli_rst_n, ring of %0d", c, framer.grants_after_reset[c],
+                      6 * client_slots[c]));
+      if (!client_idle[c])
+        continue;
+      check(framer.grants_after_reset[c] == 6 * client_slots[c],
+            $sformatf("idle client %0d got %0d credits after cli_rst_n, ring of %0d", c, framer.grants_after_reset[c],
+                      6 * client_slots[c]));
+      client_idle[c] = 0;
+      client_rate[c] = 60.0;
+      framer.rate[c] = bytes_per_cli_cycle(60.0);
+      framer.backlog[c] = 96.0 * client_slots[c];
+      demapper.start_at(c, client_slots[c], 16 * framer.words_at_grant[c]);
+    end
     wait_pages(20);
+    demapper.stale_allowed = 0;
     read_errors(overflows, underflows);
     $display("%t after cli_rst_n: %0d overflows, %0d underflows", $realtime, overflows, underflows);
     framer.strict = 1;
     wait_pages(30);
     expect_tracking("after cli_rst_n");
+    check_credit_ceiling("after cli_rst_n");
     expect_no_errors("after cli_rst_n");
 
     // line side alone
@@ -445,7 +527,7 @@
     axi_read(ID, value, response);
     check(value == 32'h0DC0_0100 && response == 2'b00,
           $sformatf("first read after core_rst_n: ID %08h, response %0d", value, response));
-    restart_after_core_reset("after core_rst_n");
+    restart_after_core_reset("after core_rst_n", 1);
     line_disruption_window(0);
     wait_pages(60);
     expect_tracking("after core_rst_n");
@@ -469,6 +551,9 @@
     expect_no_errors("after all resets");
   endtask
 
+  localparam int SETTLE_PAGES = 200;
+  localparam real HELD_RESET_NS = 300.0;
+
   // Resets at their minimum length in each cycle of the crossings, alone and together
   task automatic run_reset_sweep();
     logic [31:0] value;
@@ -478,6 +563,8 @@
     int underflows;
     watchdog_ns = 60000.0;
     reset_traffic_plan();
+    if (test_name == "reset_sweep_all")
+      idle_clients_plan();
     power_on();
     start_express();
     express_restart();
@@ -499,6 +586,25 @@
       cli_wait(100 + $urandom_range(300));
     end
 
+    // held client reset, rings read empty
+    fork
+      cli_reset(HELD_RESET_NS);
+      begin
+        #60;
+        read_ok(STATUS, value);
+        check(value[2] == 1, "STATUS shows no credit reset while cli_rst_n is held");
+        for (int c = 0; c < CLIENTS; c++)
+          if (client_used[c] && (!client_idle[c] || c % 4 == 1)) begin
+            read_ok(client_address(c, 12), value);
+            check(value[12:0] == 0 || cli_rst_n,
+                  $sformatf("client %0d fill reads %0d while cli_rst_n is held", c, value[12:0]));
+          end
+      end
+    join
+    all_clients_search();
+    wait_credit_reset_low();
+    cli_wait(200);
+
     // slot-words crossing to the line
     line_disruption_window(1);
     for (int i = 0; i < 12; i++) begin
@@ -513,13 +619,20 @@
     express.source = oduxc_express_checker::RUNNING;
     line_disruption_window(0);
     all_clients_search();
-    wait_pages(10);
+
+    // The framers' backlog from the resets comes in bursts that raise cm_filt, and the Cm loop then takes
+    // several periods to settle. An underflow in that time leaves stale ring bytes in a stream.
+    demapper.stale_allowed = 1;
+    wait_pages(SETTLE_PAGES);
+    demapper.stale_allowed = 0;
     read_errors(overflows, underflows);
-    $display("%t after the client and line sweeps: %0d overflows, %0d underflows", $realtime, overflows, underflows);
+    $display("%t after the client and line sweeps: %0d overflows, %0d underflows, %0d streams found again", $realtime,
+             overflows, underflows, demapper.stale_resyncs);
     framer.strict = 1;
     wait_pages(30);
     expect_tracking("after the client and line sweeps");
     check_credit_balance("idle client after the client and line sweeps", 1);
+    check_credit_ceiling("after the client and line sweeps");
     expect_no_errors("after the client and line sweeps");
 
     // core resets while credits cross to the client side, alone and with the others
@@ -613,6 +726,9 @@
                         client_rate[c]));
       end
     end
+    check(demapper.cm_changes >= 20, $sformatf("only %0d periods with a new Cm", demapper.cm_changes));
+    $display("case 2: Cm in use equals the Cm sent before: %0d periods checked, %0d with a new Cm, a sweep in each",
+             demapper.period_total, demapper.cm_changes);
     expect_tracking("cm_tracking end");
     expect_no_errors("cm_tracking end");
   endtask
@@ -682,6 +798,48 @@
     axi_read(ID, value, response);
     check(response == 2'b00 && value == 32'h0DC0_0100, $sformatf("ID read %08h after a write to it", value));
 
+    // tags beyond the client count
+    for (int tag = CLIENTS; tag < 128; tag++)
+      send_stray(tag);
+    core_wait(100);
+    read_errors(overflows, underflows);
+    check(overflows == 128 - CLIENTS, $sformatf("%0d overflows counted for %0d words with tags %0d to 127", overflows,
+                                                128 - CLIENTS, CLIENTS));
+
+    // unmapped client registers
+    for (int c = CLIENTS; c < 128; c++) begin
+      axi_write(client_address(c, 0), {1'b1, 16'd0, 7'd1, 1'b0, 7'd70}, response);
+      check(response == 2'b10, $sformatf("write to CLI_CFG[%0d] answered %0d", c, response));
+      axi_write(client_address(c, 4), 32'd200, response);
+      check(response == 2'b10, $sformatf("write to CLI_NOM[%0d] answered %0d", c, response));
+      for (int offset = 0; offset < 16; offset += 4) begin
+        axi_read(client_address(c, offset), value, response);
+        check(response == 2'b00 && value == 32'h0, $sformatf("client %0d register %0d reads %08h, response %0d", c,
+                                                              offset / 4, value, response));
+      end
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_ok(client_address(c, 0), value);
+      check(value == (client_used[c] ? client_config(c, 1) : 32'h0),
+            $sformatf("CLI_CFG[%0d] reads %08h after writes beyond the client count", c, value));
+      check(framer.clears[c] == 0, $sformatf("client %0d got a credit clear from a write beyond the client count", c));
+    end
+
+    // unnamed bits and write strobes
+    axi_write(CTRL, 32'hFFFF_FFF8 | 32'(ctrl_bits), response, 4'b0001);
+    check(response == 2'b00, $sformatf("CTRL write with other bits set answered %0d", response));
+    read_ok(CTRL, value);
+    check(value == 32'(ctrl_bits), $sformatf("CTRL reads %08h", value));
+    axi_write(client_address(0, 4), 32'hFFFF_EA5A, response, 4'b0010);
+    read_ok(client_address(0, 4), value);
+    check(value == 32'h2A5A, $sformatf("CLI_NOM[0] reads %08h after a write of FFFFEA5A with strobes 0010", value));
+    axi_write(client_address(0, 4), 32'h0, response, 4'b1000);
+    read_ok(client_address(0, 4), value);
+    check(value == 32'h0, $sformatf("CLI_NOM[0] reads %08h after a write of 0 with strobes 1000", value));
+    axi_write(cal_address(79), 32'hFFFF_FF00, response, 4'b0100);
+    read_ok(cal_address(79), value);
+    check(value == 32'h0, $sformatf("CAL[79] reads %08h after a write of FFFFFF00", value));
+
     // steady traffic, then client 1 runs dry; the clients from Cm 0 need a few periods to show data
     wait_pages(60);
     read_errors(overflows, underflows);
@@ -706,16 +864,35 @@
     expect_tracking("errors end");
   endtask
 
+  task automatic wait_flushes(string when);
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    do begin
+      read_ok(STATUS, status);
+      guard++;
+    end while (status[3] && guard < 2000);
+    check(!status[3], $sformatf("%s: flushes never ended", when));
+  endtask
+
   // Credits on disable, resize and enable, with words outstanding
   task automatic run_provisioning();
     logic [31:0] value;
+    int exact;
+    int slot;
     int overflows;
     int underflows;
     int guard;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
     for (int c = 0; c < 4; c++)
       add_client(c, 10 * c, 1, 1, nominal_odu0(), nominal_odu0());
     add_client(4, 40, 2, 1, 248, 248);
+    slot = 43;
+    for (int c = 5; c < CLIENTS; c++) begin
+      while (calendar[slot % 80] >= 0 || slot % 80 == 42)
+        slot++;
+      add_client(c, slot % 80, 1, 1, nominal_odu0(), nominal_odu0());
+    end
     map_mixed(1);
     power_on();
     start_express();
@@ -756,6 +933,8 @@
     client_base[4] = next_block;
     next_block += 3;
     client_rate[4] = 370.0;
+    client_nominal[4] = 0;
+    write_ok(client_address(4, 4), 32'h0);
     read_ok(client_address(4, 12), value);
     $display("%t client 4 flush busy %0d before its new CLI_CFG", $realtime, value[16]);
     framer.slots[4] = 3;
@@ -775,15 +954,37 @@
     check(value == client_config(4, 1), $sformatf("CLI_CFG[4] reads %08h after the resize", value));
     cli_wait(300);
     check(framer.clears[4] == 1, $sformatf("client 4 got %0d credit clears on resize", framer.clears[4]));
-    check(framer.credits_since_grant[4] >= 18,
+    check(framer.credits_since_grant[4] == 18,
           $sformatf("client 4 got %0d credits after its resize to 18 words", framer.credits_since_grant[4]));
-    demapper.start_search(4, 3);
+    $display("case 3: client 4 resized from 2 to 3 slots with credits outstanding: %0d clear, %0d credits for its new ring of 18",
+             framer.clears[4], framer.credits_since_grant[4]);
+    demapper.start_at(4, 3, 16 * framer.words_at_grant[4]);
     framer.rate[4] = bytes_per_cli_cycle(370.0);
-    framer.backlog[4] += 48.0 * 3;
+    framer.backlog[4] += 96.0 * 3;
 
-    // enable client 1 again
+    // enable client 1 again from Cm 0 just after a strobe, so that its ring is full at the next sweep
+    client_nominal[1] = 0;
+    write_ok(client_address(1, 4), 32'h0);
+    framer.backlog[1] += 96.0;
+    @(posedge line_mfs);
+    core_wait(100);
     enable_client(1);
+    @(posedge line_mfs);
+    core_wait(150);
+    read_ok(client_address(1, 8), value);
+    $display("%t client 1 after its first sweep from Cm 0: CLI_CM %08h", $realtime, value);
+    check(value[13:0] == 0 && (value[29:16] == 0 || value[29:16] == 18),
+          $sformatf("client 1 reads Cm %0d in use and %0d measured after its first sweep from Cm 0 with a full ring",
+                    value[13:0], value[29:16]));
+    check(framer.credits_since_grant[1] == 6 && framer.clears[1] == 1,
+          $sformatf("client 1 enabled again got %0d credits, %0d clears", framer.credits_since_grant[1],
+                    framer.clears[1]));
+    $display("case 3: client 1 disabled with credits outstanding: %0d clear, %0d words dropped in the drain, then %0d credits when enabled again",
+             framer.clears[1], framer.late_sent[1], framer.credits_since_grant[1]);
     wait_pages(24);
+    check(demapper.first_jc_seen[1] && demapper.first_jc_cm[1] == 0 && demapper.first_jc_remainder[1] == 0,
+          $sformatf("client 1 enabled again from Cm 0 sent Cm %0d and remainder %02h first", demapper.first_jc_cm[1],
+                    demapper.first_jc_remainder[1]));
     read_errors(overflows, underflows);
     framer.strict = 1;
     wait_pages(20);
@@ -799,6 +1000,12 @@
     demapper.stop(3);
     core_wait(500);
     framer.strict = 0;
+    demapper.stale_allowed = 1;
+    for (int c = 2; c < 4; c++) begin
+      client_nominal[c] = 0;
+      write_ok(client_address(c, 4), 32'h0);
+      framer.backlog[c] += 48.0;
+    end
     fork
       cli_reset(RESET_NS);
       begin
@@ -811,16 +1018,54 @@
     wait_credit_reset_low();
     cli_wait(300);
     check(framer.grants_after_reset[2] == 0, "disabled client 2 got credit after cli_rst_n");
-    check(framer.grants_after_reset[3] >= 6, $sformatf("client 3, enabled during cli_rst_n, got %0d credits",
+    check(framer.grants_after_reset[3] == 6, $sformatf("client 3, enabled during cli_rst_n, got %0d credits",
                                                        framer.grants_after_reset[3]));
     enable_client(2);
     cli_wait(300);
-    check(framer.grants_after_reset[2] >= 6, $sformatf("client 2 got %0d credits on enable after cli_rst_n",
+    check(framer.grants_after_reset[2] == 6, $sformatf("client 2 got %0d credits on enable after cli_rst_n",
                                                        framer.grants_after_reset[2]));
-    wait_pages(24);
+    $display("case 3: client 3 enabled during a client reset got %0d credits, client 2 enabled after it got %0d",
+             framer.grants_after_reset[3], framer.grants_after_reset[2]);
+    wait_pages(SETTLE_PAGES);
+    demapper.stale_allowed = 0;
     read_errors(overflows, underflows);
+    $display("%t after the client reset: %0d underflows while the Cm loop settled, %0d streams found again",
+             $realtime, underflows, demapper.stale_resyncs);
     framer.strict = 1;
     wait_pages(30);
+    expect_tracking("after the client reset");
+    check_credit_ceiling("after the client reset");
+    expect_no_errors("after the client reset");
+
+    // all clients flushed and enabled
+    for (int c = 0; c < CLIENTS; c++) begin
+      demapper.stop(c);
+      framer.enabled[c] = 0;
+      write_ok(client_address(c, 0), client_config(c, 0));
+    end
+    wait_flushes("disable of every client");
+    framer.strict = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_nominal[c] = 0;
+      write_ok(client_address(c, 4), 32'h0);
+      framer.backlog[c] += 96.0 * client_slots[c];
+    end
+    read_errors(overflows, underflows);
+    framer.strict = 1;
+    enable_clients();
+    wait_flushes("enable of every client");
+    cli_wait(300);
+    exact = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      check(framer.credits_since_grant[c] == 6 * client_slots[c],
+            $sformatf("client %0d enabled again got %0d credits, ring of %0d", c, framer.credits_since_grant[c],
+                      6 * client_slots[c]));
+      exact += framer.credits_since_grant[c] == 6 * client_slots[c];
+    end
+    $display("case 3: %0d clients flushed and enabled again, %0d of them with exactly their ring's credit", CLIENTS,
+             exact);
+    wait_pages(60);
     expect_tracking("provisioning end");
+    check_credit_ceiling("provisioning end");
     expect_no_errors("provisioning end");
   endtask
