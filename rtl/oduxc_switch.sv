@@ -75,6 +75,8 @@ module oduxc_switch #(
   logic         writing;
   logic         next_valid;
   logic         other_busy;
+  logic         read_busy;
+  logic         early_start;
   logic         start_page;
   logic [2:0]   mapped_number [2];
   logic [2:0]   page_number;
@@ -88,6 +90,8 @@ module oduxc_switch #(
   logic         swap_ready;
   logic         issue;
   logic         swap;
+  logic         tail_promised;
+  logic         promised;
   logic [2:0]   in_flight;
   logic         room;
   logic         room_for_tail;
@@ -215,6 +219,9 @@ module oduxc_switch #(
   end
 
   // Reader slot and swap
+  // Once the mapper starts early into the page being read, the reads left
+  // in that page go out even without room. Only a clear of the egress FIFO
+  // takes room away after the start, and then those words are lost anyway.
   // The express page held at a swap stays for the whole reader page, even if
   // G3 stops meanwhile, since express writes never go to the held page. It is
   // read again at the next swap only if G3 has run without a stop since it
@@ -223,13 +230,15 @@ module oduxc_switch #(
   assign other_ready = fresh[other_page] || (fill_done && fill_page == other_page);
   assign page_end = slot == 7'd0;
   assign swap_ready = !mapped_run || other_ready;
-  assign issue = room && (!page_end || swap_ready) && !reset;
+  assign promised = early_start || tail_promised;
+  assign issue = (page_end ? room && swap_ready : room || promised) && !reset;
   assign swap = issue && page_end;
   assign take = swap && express_run && head_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot <= '0;
+      tail_promised <= 1'b0;
       read_page <= 1'b0;
       read_page_mapped <= 1'b0;
       reader_page_valid <= 1'b0;
@@ -244,6 +253,11 @@ module oduxc_switch #(
       repeat_event <= swap && express_run && !head_valid && express_repeatable;
       if (issue) begin
         slot <= (slot == 7'd79) ? 7'd0 : slot + 7'd1;
+      end
+      if (swap) begin
+        tail_promised <= 1'b0;
+      end else if (early_start) begin
+        tail_promised <= 1'b1;
       end
       if (swap) begin
         pages_read <= pages_read + 16'd1;
@@ -277,14 +291,18 @@ module oduxc_switch #(
   // cycles after the start, and the last page read of those slots two cycles
   // after its issue, so the write comes after the read. A reader waiting at
   // its page end has no reads left, since with the mapper running it only
-  // swaps to the other page from there. A page can start
+  // swaps to the other page from there. No start goes into the page being
+  // read while that page is fresh or being written, so a reader held at its
+  // page end keeps the mapper waiting. A page can start
   // while the writes of the one before are still in flight, so its page waits
   // in fill_next until that page's last write. The start is only raised when
   // the mapper's gated clock takes the next edge.
   assign other_busy = fresh[other_page] || (writing && fill_page == other_page);
+  assign read_busy = fresh[read_page] || (writing && fill_page == read_page);
   assign tail = slot >= 7'(80 - START_LEAD);
   assign map_start = mapped_run && mapper_clock_on && mapper_idle && !next_valid
-                     && (!other_busy || page_end || (tail && room_for_tail));
+                     && (!other_busy || (!read_busy && (page_end || (tail && room_for_tail))));
+  assign early_start = map_start && other_busy && !page_end;
   assign start_page = other_busy ? read_page : other_page;
   assign fill_done = mw_valid && mw_last;
   assign mapper_writing = writing || next_valid;
