@@ -9,7 +9,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route final picture clock-report clock-report-case signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -62,7 +62,45 @@ $(FLOW_DIR)/final.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/final.tcl flow/me
 $(BUILD)/final/$(TOP).odb: $(FLOW_DIR)/final.sum
 	$(call run_layout,final,$(BUILD)/route/$(TOP).odb,$@)
 	$(PYTHON) flow/merge_gds.py $(PLATFORM_DIR) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
-final: $(BUILD)/final/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/views.sum
+
+# Timing views and constraints, one mode and corner per session
+# The views are written from copies of the constraints without the ports'
+# driving cell, which would count into every arc of the model.
+$(BUILD)/final/views.sum: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_ALL)
+	grep -v '^set_driving_cell' constraints/oduxc_common.sdc > $(BUILD)/final/view_common.sdc
+	@for mode in func shift; do \
+	  sed 's|constraints/oduxc_common.sdc|$(BUILD)/final/view_common.sdc|' constraints/oduxc_$$mode.sdc > $(BUILD)/final/view_$$mode.sdc; \
+	  for corner in slow fast; do \
+	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \
+	  NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(BUILD)/final/view_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl \
+	    > $(BUILD)/final/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	sha256sum $(BUILD)/final/$(TOP).*.lib $(BUILD)/final/$(TOP).*.sdc > $@
+
+# Layout picture for the README, from the placed design by default
+PICTURE_STAGE ?= place
+picture: $(BUILD)/$(PICTURE_STAGE)/$(TOP).odb
+	$(PYTHON) doc/images/placement.py $(PLATFORM_DIR) $(BUILD)/$(PICTURE_STAGE)/$(TOP).def doc/images/placement.png
+
+# Trunk report, insertion delay and skew in each mode and corner
+# The case under tests/cases must make the report fail on core_clk's insertion.
+CLOCK_STAGE ?= cts
+CLOCK_REPORT = LAYOUT_IN=$(BUILD)/$(CLOCK_STAGE)/$(TOP).odb CLOCK_TREE_BUILT=1 NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter final,$(CLOCK_STAGE)),SPEF=$(BUILD)/final/$(TOP).spef) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/clock_report.tcl
+clock-report: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_TARGETS=scripts/clock_targets.tcl SDC=constraints/oduxc_$$mode.sdc CORNER=$$corner $(CLOCK_REPORT) \
+	    > $(BUILD)/$(CLOCK_STAGE)/clock_report_$${mode}_$$corner.txt 2>&1 || status=1; \
+	  grep -E '^(Clock report|  .* (meets|MISSES)|PASS|FAIL)' $(BUILD)/$(CLOCK_STAGE)/clock_report_$${mode}_$$corner.txt; \
+	done; done; exit $$status
+clock-report-case: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
+	CLOCK_TARGETS=tests/cases/clock_targets_100ps.tcl SDC=constraints/oduxc_func.sdc CORNER=slow $(CLOCK_REPORT) \
+	  > $(BUILD)/$(CLOCK_STAGE)/clock_report_case.txt 2>&1; \
+	  test $$? -ne 0 && grep '^FAIL core_clk insertion' $(BUILD)/$(CLOCK_STAGE)/clock_report_case.txt && \
+	  echo "clock report refuses tests/cases/clock_targets_100ps.tcl"
 
 # Checks on the placed design
 early: $(BUILD)/place/$(TOP).odb
@@ -84,8 +122,10 @@ ci-flow: place
 	$(MAKE) early equiv check-floorplan
 
 # Sign-off of the whole block from a clean build
+SIGNOFF_JOBS ?= 8
 signoff: final
-	signoff run signoff/oduxc.toml
+	signoff run signoff/oduxc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; status=$$?; \
+	  $(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; exit $$status
 
 ci-signoff:
 	signoff run signoff/oduxc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci

@@ -2,25 +2,363 @@
 
 source flow/setup.tcl
 
-# Tree
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_east - $core_west}]
+set trunk_y [expr {($core_south + $core_north) / 2.0}]
+
 # Clock wires are priced on M5, where the tree is routed; the platform's
 # default is three times as resistive.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -balance_levels
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Cells of the clock network that this script places, legalized at the end
+set clock_cells {}
+
+proc place_cell {inst x y} {
+    global dbu core_west core_east core_south core_north clock_cells
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set x [expr {min(max($x - $width / 2.0, $core_west), $core_east - $width)}]
+    set y [expr {min(max($y - $height / 2.0, $core_south), $core_north - $height)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend clock_cells $inst
+}
+
+# A net may not share its name with a cell, which the netlist would break.
+proc add_buffer {name master x y input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    place_cell $inst $x $y
+    return $output
+}
+
+proc pin_location {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Clock roots
+# Each clock mux stands at its clock port, and the cfg_clk divider and its
+# mux beside the core_clk mux.
+foreach port {core_clk cli_clk line_clk} {
+    set term [$block findBTerm $port]
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach iterm [[$term getNet] getITerms] {
+        place_cell [$iterm getInst] $x $y
+    }
+}
+set core_mux [[lindex [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {![string match AO22* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+}] 0] getInst]
+lassign [pin_location [$core_mux findITerm Y]] root_x root_y
+set cfg_source [lindex [get_property [get_clocks cfg_clk] sources] 0]
+set cfg_mux [$block findInst [get_full_name [get_property $cfg_source instance]]]
+place_cell $cfg_mux $root_x [expr {$root_y - 1.0}]
+
+# The divider's output reaches the cfg_clk mux through an inverter; both,
+# and every other load of the divider, stand at the root too.
+foreach iterm [$cfg_mux getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+    set source [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match DFF* [[[$source getInst] getMaster] getName]]} continue
+    set inverter [$driver getInst]
+    foreach load [[[$inverter findITerm A] getNet] getITerms] {
+        place_cell [$load getInst] $root_x [expr {$root_y - 2.0}]
+    }
+}
+
+# Clock muxes, the divider and its inverter in the fastest threshold
+foreach inst [concat [list $core_mux $cfg_mux $inverter [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]] [lmap port {cli_clk line_clk} {
+    [lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst
+}]] {
+    set master [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Macros' clock pins
+# The tree builder would put the macros on a tree of their own, clocked
+# early, so they leave their nets now and join the register leaves nearest
+# to them once the trees stand.
+set macro_clocks {}
+foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+
+# Trunk
+# From the root at the west edge a feeder runs to the centre of the core,
+# splits to the quarter points and again to the eighth-point nodes, so that
+# every node lies 7/8 of the core's width from the root.
+set core_root [[$core_mux findITerm Y] getNet]
+set root_sinks [lmap iterm [$core_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+}]
+foreach iterm $root_sinks {
+    $iterm disconnect
+}
+
+proc trunk_segment {name from to input {last ""}} {
+    global trunk_buffer trunk_repeater_distance trunk_y
+    set count [expr {max(1, int(ceil(abs($to - $from) / $trunk_repeater_distance - 0.05)))}]
+    set net $input
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$from + ($to - $from) * $index / double($count)}]
+        set net [add_buffer [expr {$index == $count && $last ne "" ? $last : "${name}_$index"}] $trunk_buffer $x $trunk_y $net]
+    }
+    return $net
+}
+
+set share {0.125 0.375 0.625 0.875}
+set node_x [lmap value $share { expr {$core_west + $value * $core_width} }]
+set centre_x [expr {$core_west + 0.5 * $core_width}]
+set root_net [add_buffer clock_trunk_root $trunk_buffer $root_x $trunk_y $core_root]
+set centre_net [trunk_segment clock_trunk_feeder $root_x $centre_x $root_net]
+set node_nets {}
+foreach half {west east} quarter {0.25 0.75} pair {{0 1} {2 3}} {
+    set quarter_x [expr {$core_west + $quarter * $core_width}]
+    set quarter_net [trunk_segment clock_trunk_$half $centre_x $quarter_x $centre_net]
+    foreach index $pair {
+        set node clock_node_[expr {$index + 1}]
+        lappend node_nets [trunk_segment $node $quarter_x [lindex $node_x $index] $quarter_net $node]
+    }
+}
+
+# Gates and ungated branches on the nodes
+set taps {}
+foreach {region pattern node side} $clock_gates {
+    set gate [lindex [lmap inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+        set inst
+    }] 0]
+    [$gate findITerm CLK] connect [lindex $node_nets $node-1]
+    lappend taps [[$gate findITerm GCLK] getNet]
+}
+set free_taps {}
+foreach net $node_nets x $node_x index {1 2 3 4} {
+    set tap [add_buffer clock_free_$index $gate_match_buffer [expr {$x + 1.0}] [expr {$trunk_y + 1.0}] $net]
+    lappend free_taps $tap
+    lappend taps $tap
+}
+
+# Ungated sinks go to the nearest node's branch, macros included.
+proc nearest_node {x} {
+    global node_x
+    set best 0
+    foreach value $node_x index {0 1 2 3} {
+        if {abs($value - $x) < abs([lindex $node_x $best] - $x)} {
+            set best $index
+        }
+    }
+    return $best
+}
+set gate_cells [lmap iterm $root_sinks {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    $iterm getInst
+}]
+foreach iterm $root_sinks {
+    if {[lsearch -exact $gate_cells [$iterm getInst]] >= 0} continue
+    $iterm connect [lindex $free_taps [nearest_node [lindex [pin_location $iterm] 0]]]
+}
+set macro_taps {}
+set macro_count 0
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    if {$net eq $core_root} {
+        set net [lindex $free_taps [nearest_node [lindex [pin_location $iterm] 0]]]
+    }
+    lappend macro_taps [list $iterm $net]
+}
+
+# Feeders
+# The other clocks' roots stand at their ports, away from their sinks, so a
+# feeder of trunk buffers takes each to the middle of its sinks first.
+proc feed_tree {name net} {
+    global dbu trunk_buffer trunk_repeater_distance
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set to_x [expr {$sum_x / [llength $loads]}]
+    set to_y [expr {$sum_y / [llength $loads]}]
+    lassign [pin_location [$net getFirstOutput]] from_x from_y
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$distance < 0.5 * $trunk_repeater_distance} {
+        return $net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set count [expr {max(1, int(ceil($distance / $trunk_repeater_distance - 0.05)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {$index / double($count)}]
+        set net [add_buffer ${name}_$index $trunk_buffer [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}] $net]
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    return $net
+}
+
+set tree_nets [lmap net $taps { $net getName }]
+set clock_roots {}
+foreach clock {cfg_clk cli_clk line_clk} {
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    if {[get_property $source is_port]} {
+        set mux [[lindex [[[$block findBTerm [get_full_name $source]] getNet] getITerms] 0] getInst]
+    } else {
+        set mux [$block findInst [get_full_name [get_property $source instance]]]
+    }
+    set net [feed_tree clock_feeder_[regsub {_clk$} $clock ""] [[$mux findITerm Y] getNet]]
+    dict set clock_roots $clock $net
+    lappend tree_nets [$net getName]
+}
+
+# Local trees
+# The tree builder works on the branches below the nodes and on the other
+# clocks' roots, and leaves the trunk as built.
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_slew $clock_max_slew -max_skew $clock_tree_skew -no_inverters -no_gate_clones
 set_propagated_clock [all_clocks]
+
+# Sinks below a net, by the leaf net that drives them
+proc leaf_nets {net} {
+    set leaves {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|CKINV)} [[$inst getMaster] getName]]} {
+            lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        lappend leaves [list $net $loads]
+    }
+    return $leaves
+}
+
+# Macros onto the register tree
+# A macro's clock pin carries about as much as a whole leaf, so each gets a
+# leaf buffer of its own, fed from the net that feeds the nearest register
+# leaf of its tree.
+foreach entry $macro_taps {
+    lassign $entry iterm tap
+    lassign [pin_location $iterm] x y
+    set best ""
+    foreach leaf [leaf_nets $tap] {
+        set driver [[lindex $leaf 0] getFirstOutput]
+        lassign [pin_location $driver] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$driver getInst]
+            set best_distance $distance
+        }
+    }
+    set name clock_macro_[incr macro_count]
+    set net [add_buffer $name [[$best getMaster] getName] $x $y [[$best findITerm A] getNet]]
+    $iterm connect $net
+}
+
+# Balance
+# Each branch below a node is delayed at its root until the middle of its
+# leaves' arrivals meets that of the latest branch; cfg_clk is held to the
+# same arrival, as its leaves exchange data with core_clk's.
+estimate_parasitics -placement
+proc leaf_window {net} {
+    set values {}
+    foreach leaf [leaf_nets $net] {
+        set leaf_net [lindex $leaf 0]
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$leaf_net getName]]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set value [get_property $pin arrival_max_rise]
+            if {$value ne "" && ![string match *INF* $value]} {
+                lappend values $value
+            }
+        }
+    }
+    set sorted [lsort -real $values]
+    return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+proc tap_middle {driver} {
+    lassign [leaf_window [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]] low high
+    return [expr {($low + $high) / 2.0}]
+}
+
+# cfg_clk is delayed at the end of its feeder, where a pad drives no long wire.
+set cfg_driver [[[dict get $clock_roots cfg_clk] getFirstOutput] getInst]
+set drivers [lmap net $taps { [$net getFirstOutput] getInst }]
+set target 0.0
+foreach driver $drivers {
+    set middle [tap_middle $driver]
+    puts [format "Clock tree: branch %s middle %.1f ps" [$driver getName] $middle]
+    set target [expr {max($target, $middle)}]
+}
+puts [format "Clock tree: branches balanced to %.1f ps" $target]
+set pad_count 0
+set targets {}
+dict set targets $cfg_driver [expr {min($target, $cfg_clock_latest)}]
+foreach driver $drivers {
+    dict set targets $driver $target
+}
+dict for {driver goal} $targets {
+    for {set pads 0} {$pads < 16} {incr pads} {
+        set middle [tap_middle $driver]
+        if {$middle > $goal - $clock_balance_tolerance} break
+        set output [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
+        set pad [insert_buffer -net [[$output getNet] getName] -buffer_cell $clock_pad_buffer \
+            -buffer_name clock_pad_[incr pad_count] -net_name clock_pad_${pad_count}_out]
+        lappend clock_cells [$block findInst [get_full_name $pad]]
+    }
+    puts [format "Clock tree: branch %s middle %.1f ps after %d pads" [$driver getName] [tap_middle $driver] $pads]
+}
+
+# Legalize, then hold the clock network
+global_connect
+detailed_placement
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $clock_cells { $inst getName }]
 
 # Port budgets follow the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
 
 # Repair, setup at the slow corner and hold at both
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -32,17 +370,13 @@ set report_dir $::env(REPORT_DIR)
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
 report_clock_latency -digits 1 > $report_dir/clock_latency.rpt
-foreach {region pattern node side} $clock_gates {
-    foreach pin [get_pins -hierarchical $pattern/CLK] {
-        report_arrival -scene slow -digits 1 [get_full_name $pin] >> $report_dir/clock_gates.rpt
-    }
-}
 foreach clock {core_clk cfg_clk cli_clk line_clk} {
     report_checks -corner slow -path_group $clock -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-        -digits 1 > $report_dir/timing_$clock.rpt
+        -format full_clock_expanded -digits 1 > $report_dir/timing_$clock.rpt
     set worst [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1]
     set hold [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1]
     puts [format "Timing: %-9s setup %7.1f ps at slow, hold %7.1f ps at fast" $clock \
         [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
 }
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/timing_hold.rpt
 report_design_area

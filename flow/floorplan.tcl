@@ -103,12 +103,13 @@ foreach {group master pattern edge share} $macro_groups {
     if {![llength $names]} {
         error "Floorplan: no $master macro matches $pattern"
     }
-    set centre [expr {$core_west + $share * ($core_east - $core_west)}]
+    set centres [lmap value $share { expr {$core_west + $value * ($core_east - $core_west)} }]
+    set centre [lindex $centres 0]
     if {$edge eq "both"} {
         # Whole pairs go north, so that the two halves of a word stay together.
         set half [expr {2 * ([llength $names] / 4)}]
-        place_macro_row [lrange $names 0 $half-1] north $centre
-        place_macro_row [lrange $names $half end] south $centre
+        place_macro_row [lrange $names 0 $half-1] north [lindex $centres 0]
+        place_macro_row [lrange $names $half end] south [lindex $centres end]
     } else {
         place_macro_row $names $edge $centre
     }

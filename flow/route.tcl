@@ -1,24 +1,64 @@
-# Global and detailed routing, M2 to M7
+# Global and detailed routing, M2 to M7, with fill
 
 source flow/setup.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Routing resources
 # M2 and M3 carry the cells' pins and the macros' channel wiring, so they
-# give up a quarter of their tracks.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+# give up more of their tracks than the layers above.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.05
 
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+# Global route
+# An overflow stops the stage here, before detailed routing. A few edges
+# one track over at the mouths of macro channels are left to the detailed
+# router, up to the limit in the settings.
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose -allow_congestion
+set report [open $::env(REPORT_DIR)/congestion.rpt]
+set overflow [regexp -all {violation type:} [read $report]]
+close $report
+puts "Route: global routing overflows on $overflow gcell edges"
+if {$overflow > $route_overflow_limit} {
+    error "Route: global routing overflows on $overflow gcell edges; see congestion.rpt"
+}
+
+# Repair on global routes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORT_DIR)/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+# Antennas
+repair_antennas
+check_antennas
+
+# Fill
+# Decaps and fillers go in before detailed routing, so that the router sees them.
+set fill_cells {}
+foreach vt $vt_suffixes {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
 check_placement
+
+# Detailed route
+set_thread_count $route_thread_count
+detailed_route -output_drc $::env(REPORT_DIR)/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+check_antennas
 
 write_db $::env(LAYOUT_OUT)
 write_def [file rootname $::env(LAYOUT_OUT)].def
+
+# Timing on the routed wires, slow corner for setup and fast for hold
+estimate_parasitics -global_routing
+foreach clock {core_clk cfg_clk cli_clk line_clk} {
+    set worst [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1]
+    set hold [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1]
+    puts [format "Timing: %-9s setup %7.1f ps at slow, hold %7.1f ps at fast" $clock \
+        [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
+}
+report_design_area

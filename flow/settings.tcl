@@ -16,27 +16,31 @@ set core_utilization 0.52
 set aspect_ratio 4.0
 set core_margin 1.08
 set layout_growth 0.10
-set macro_halo 1.0
+set macro_halo 2.0
 set macro_channel 15.0
 set macro_pair_gap 2.0
 set tap_distance 25
 
 # Macro groups, west to east: name, master, instance pattern, edge, centre as a share of the core width
+# The switch's north and south rows are set apart along the core, so that
+# east-west routes can pass each of them on its open side.
 set macro_groups {
     ingress  fakeregfile_64x64  *ingress*  north 0.09
     elastic  fakeregfile_128x64 *elastic*  both  0.22
     measure  fakeregfile_128x64 *measure*  south 0.38
-    switch   fakeregfile_128x64 *switch*   both  0.70
+    switch   fakeregfile_128x64 *switch*   both  {0.79 0.63}
     egress   fakeregfile_64x64  *egress*   south 0.91
 }
 
 # Pins: interface, port patterns, edge, span as shares of the edge
+# The express and line pins stay clear of the switch's south row, whose
+# channels have no room for their escapes.
 set pin_groups {
     config  {axi_* cfg_phase core_clk core_rst_n} west  {0.10 0.90}
     scan    {scan_*}                              west  {0.05 0.10}
     client  {cli_*}                               north {0.02 0.48}
-    express {exp_*}                               south {0.35 0.60}
-    line    {line_*}                              south {0.62 0.98}
+    express {exp_*}                               south {0.33 0.52}
+    line    {line_*}                              south {0.74 0.98}
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -60,7 +64,28 @@ set clock_gates {
 # Placement
 set place_density 0.60
 
+# Clock tree
+# The trunk runs along the middle of the core with a repeater about every
+# 95 um, near the best spacing for BUFx12f on M5. Each node drives its gate
+# and, for the ungated leaves, a buffer of about the gate's delay.
+set clock_wire_layer M5
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_repeater_distance 95
+set gate_match_buffer BUFx4_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_slew 60
+# The tree builder spends skew on timing unless it is bounded.
+set clock_tree_skew 20
+set clock_pad_buffer BUFx2_ASAP7_75t_R
+set clock_balance_tolerance 5
+# cfg_clk's leaves meet core_clk's, but stay inside its own insertion limit.
+set cfg_clock_latest 390
+set hold_margin 15
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+set route_thread_count 8
+set route_overflow_limit 40

@@ -7,6 +7,11 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
 # Corners
+# A view or a report may load one corner alone.
+if {[info exists ::env(CORNER)]} {
+    set corners [dict filter $corners key $::env(CORNER)]
+}
+
 # The macros have a typical view only, so it serves both corners under a
 # wider derate that the constraints set.
 define_corners {*}[dict keys $corners]

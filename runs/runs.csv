@@ -15,3 +15,17 @@ place-5,placement,core_clk,40.3,0,28.9,0.0995,,22491,122720,placement_repair.rst
 place-5,placement,cfg_clk,263.7,0,,,,,,placement_repair.rst
 place-5,placement,cli_clk,399.8,0,,,,,,placement_repair.rst
 place-5,placement,line_clk,245.2,0,,,,,,placement_repair.rst
+place-6,placement,core_clk,62.7,0,,,,,,clock_trunk.rst
+cts-3,clock tree,core_clk,-76.4,,7.5,,,17981,,clock_trunk.rst
+cts-4,clock tree,core_clk,2.9,,15.1,,,17735,,clock_trunk.rst
+cts-5,clock tree,core_clk,6.0,,15.0,,,17836,,clock_trunk.rst
+cts-6,clock tree,core_clk,6.0,,15.1,,,17877,,clock_trunk.rst
+route-1,global route,core_clk,,,,7684,62971,,,first_route.rst
+route-2,global route,core_clk,34.1,,15.1,9,,,,first_route.rst
+route-3,global route,core_clk,16.7,,15.0,79,,,,first_route.rst
+route-4,global route,core_clk,16.4,,15.0,5,,,,first_route.rst
+route-5,global route,core_clk,2.8,,14.8,148,,,,first_route.rst
+route-6,global route,core_clk,2.8,,14.8,5,,,,first_route.rst
+route-7,detailed route,core_clk,66.0,,15.8,7,1795,17980,,first_route.rst
+final-1,final,core_clk,110.4,,15.6,,1795,17980,,first_route.rst
+signoff-1,sign-off,core_clk,-51.2,,-114.1,,1829,,,first_signoff.rst
