@@ -388,7 +388,8 @@ in cli_clk cycles at the ports.
    or when its client's ring is full.
 
 For each enabled client, from its grant on, the framer's credits, the words
-in flight and the words in the ring add up to 6 s. A framer that keeps these
+in flight and the words in the ring (taken as zero while the ring is below
+empty after an underflow) add up to 6 s. A framer that keeps these
 rules loses words only in a drain after a clear, and after a reset.
 
 The 64-cycle bound of rule 3 follows from the 128-cycle drain. The clear

@@ -678,18 +678,23 @@ Credits
 A credit stands for one ring word. After a client's grant the framer, the
 crossings and the ring together hold 6 s words of it::
 
-   framer credits + words in flight + words in the ring = 6 s
+   framer credits + words in flight + max(words in the ring, 0) = 6 s
 
 The bench checks this for each enabled client at all times after its grant.
-Words in the ring may be negative for a short time after an underflow (see
-the context file above), and owed credits count as in flight.
+A ring below empty after an underflow (see the context file above) counts as
+empty, and owed credits count as in flight.
 
 Frees and the return path
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A word is freed when the mapper's read pointer leaves it, that is when the
-pointer crosses a 16-byte boundary. Since n is at most 16 this frees at most
-one word per slot-word. Per-client owed counters in the core domain collect
+A word is freed when it has been written and the mapper's read pointer has
+left it, whichever comes later. The pointer leaves a word when it crosses a
+16-byte boundary, and since n is at most 16 this happens at most once per
+slot-word. The free is then issued if the word was written. A word that the
+pointer passed during an underflow is freed when it is written, so an
+underflow never gives the framer credit for a word that the ring does not
+hold. Without this rule such credits would be counted as arrivals by the
+measurement and hold Cm above the client's rate. Per-client owed counters in the core domain collect
 frees and grants. A scanner visits the clients in turn and passes one credit
 (a tag) per cycle into an 8-entry two-clock FIFO of flip-flops with Gray-coded
 pointers. The cli side drives one ``cli_cr_valid`` pulse per cli_clk cycle.
@@ -1165,9 +1170,9 @@ one cli_clk cycle.
    * - Step
      - Cycles
      - Time
-   * - Free recorded in the owed counter
-     - 1 core
-     - 1.0 ns
+   * - Free decided in the elastic buffer and recorded in the owed counter
+     - 2 core
+     - 2.0 ns
    * - Scanner picks the client, credit FIFO write
      - 1 core
      - 1.0 ns
@@ -1194,7 +1199,7 @@ one cli_clk cycle.
      - 1.0 ns
    * - Round trip
      -
-     - about 15 ns
+     - about 16 ns
 
 A ring of six words per slot keeps a client fed for two reasons. First, the
 mapper may take a client's s slot-words of a page in s consecutive cycles

@@ -124,6 +124,8 @@ module oduxc #(
   logic       credit_ready;
   logic       free_valid;
   logic [6:0] free_client;
+  logic       late_free_valid;
+  logic [6:0] late_free_client;
 
   // Ingress words
   logic         word_valid;
@@ -143,6 +145,7 @@ module oduxc #(
   logic         consume_valid;
   logic [6:0]   consume_client;
   logic [4:0]   consume_bytes;
+  logic         consume_crossed;
   logic         align_odd_first;
   logic [3:0]   align_offset;
   logic [127:0] aligned_data;
@@ -429,28 +432,30 @@ module oduxc #(
   oduxc_credit_return #(
     .CLIENT_COUNT (CLIENT_COUNT)
   ) u_credit_return (
-    .core_clk      (clk_g1),
-    .core_reset    (core_cli_reset),
-    .cfg_strobe    (cfg_strobe),
-    .cli_enable    (cli_enable),
-    .cli_drop      (cli_drop),
-    .cli_slots     (cli_slots),
-    .free_valid    (free_valid),
-    .free_client   (free_client),
-    .clear_request (clear_request),
-    .clear_client  (clear_client),
-    .clear_ack     (clear_ack),
-    .grant_request (grant_request),
-    .grant_client  (grant_client),
-    .grant_words   (grant_words),
-    .grant_ack     (grant_ack),
-    .ready         (credit_ready),
-    .cli_clk       (cli_root),
-    .cli_reset     (cli_reset),
-    .cli_cr_valid  (cli_cr_valid),
-    .cli_cr_tag    (cli_cr_tag),
-    .cli_cr_clear  (cli_cr_clear),
-    .cli_cr_reset  (cli_cr_reset)
+    .core_clk         (clk_g1),
+    .core_reset       (core_cli_reset),
+    .cfg_strobe       (cfg_strobe),
+    .cli_enable       (cli_enable),
+    .cli_drop         (cli_drop),
+    .cli_slots        (cli_slots),
+    .free_valid       (free_valid),
+    .free_client      (free_client),
+    .late_free_valid  (late_free_valid),
+    .late_free_client (late_free_client),
+    .clear_request    (clear_request),
+    .clear_client     (clear_client),
+    .clear_ack        (clear_ack),
+    .grant_request    (grant_request),
+    .grant_client     (grant_client),
+    .grant_words      (grant_words),
+    .grant_ack        (grant_ack),
+    .ready            (credit_ready),
+    .cli_clk          (cli_root),
+    .cli_reset        (cli_reset),
+    .cli_cr_valid     (cli_cr_valid),
+    .cli_cr_tag       (cli_cr_tag),
+    .cli_cr_clear     (cli_cr_clear),
+    .cli_cr_reset     (cli_cr_reset)
   );
 
   // Elastic buffers and aligner
@@ -480,6 +485,7 @@ module oduxc #(
     .consume_valid      (consume_valid),
     .consume_client     (consume_client),
     .consume_bytes      (consume_bytes),
+    .consume_crossed    (consume_crossed),
     .underflow_event    (underflow_event),
     .meas_client        (meas_client),
     .meas_fill          (meas_fill),
@@ -488,7 +494,11 @@ module oduxc #(
     .stat_fill          (stat_fill),
     .stat_underflow     (stat_underflow),
     .stat_overflow      (stat_overflow),
-    .ring_primed        (ring_primed)
+    .ring_primed        (ring_primed),
+    .free_valid         (free_valid),
+    .free_client        (free_client),
+    .late_free_valid    (late_free_valid),
+    .late_free_client   (late_free_client)
   );
 
   oduxc_aligner u_aligner (
@@ -551,11 +561,10 @@ module oduxc #(
     .consume_valid       (consume_valid),
     .consume_client      (consume_client),
     .consume_bytes       (consume_bytes),
+    .consume_crossed     (consume_crossed),
     .align_odd_first     (align_odd_first),
     .align_offset        (align_offset),
     .aligned_data        (aligned_data),
-    .free_valid          (free_valid),
-    .free_client         (free_client),
     .stat_client         (stat_client),
     .stat_cm_cur         (stat_cm_cur),
     .stat_cm_meas        (stat_cm_meas),

@@ -18,6 +18,8 @@ module oduxc_credit_return #(
 
   input  logic                         free_valid,
   input  logic [6:0]                   free_client,
+  input  logic                         late_free_valid,
+  input  logic [6:0]                   late_free_client,
 
   input  logic                         clear_request,
   input  logic [6:0]                   clear_client,
@@ -131,11 +133,13 @@ module oduxc_credit_return #(
   assign load_words = walk_load ? walk_load_words : grant_words;
 
   // Owed counters
+  // A free and a late free in one cycle are always for different clients.
   for (genvar c = 0; c < CLIENT_COUNT; c++) begin : g_owed
     logic increment;
     logic decrement;
 
-    assign increment = free_valid && free_client == 7'(c) && !cli_drop[c];
+    assign increment = (free_valid && free_client == 7'(c) || late_free_valid && late_free_client == 7'(c))
+                       && !cli_drop[c];
     assign decrement = send && scan_select[c];
     assign owed_any[c] = owed[c] != 9'd0;
     assign owed_more[c] = owed[c][8:1] != 8'd0;

@@ -2,7 +2,8 @@
 // against the client's fill and written at its write pointer, word w of a
 // ring on base block b going to bank w mod 2, row 3b + w/2. The fill in bytes
 // goes up when a word is written and down by what the mapper consumes, and the
-// mapper reads the two words that hold its next 16 bytes in one cycle.
+// mapper reads the two words that hold its next 16 bytes in one cycle. Each
+// word is freed to the credit return once it is both written and consumed.
 
 module oduxc_elastic_buffer #(
   parameter int CLIENT_COUNT = 80
@@ -34,8 +35,14 @@ module oduxc_elastic_buffer #(
   input  logic                         consume_valid,
   input  logic [6:0]                   consume_client,
   input  logic [4:0]                   consume_bytes,
+  input  logic                         consume_crossed,
   output logic                         underflow_event,
   output logic [CLIENT_COUNT-1:0]      ring_primed,
+
+  output logic                         free_valid,
+  output logic [6:0]                   free_client,
+  output logic                         late_free_valid,
+  output logic [6:0]                   late_free_client,
 
   input  logic [6:0]                   meas_client,
   output logic [14:0]                  meas_fill,
@@ -93,6 +100,8 @@ module oduxc_elastic_buffer #(
   logic signed [14:0] consume_fill_next;
   logic signed [14:0] consume_amount;
   logic               underflow;
+  logic               consume_free;
+  logic               late_free;
   logic               overflow;
   logic               overflow_client_valid;
   logic [6:0]         overflow_client;
@@ -193,6 +202,28 @@ module oduxc_elastic_buffer #(
     end
   end
 
+  // Freed words
+  // A word is freed once it has been written and the read pointer has left
+  // it. When the pointer leaves a word, that word has been written if the
+  // fill before the step, with a write of the same cycle, is above zero. A
+  // word written at a fill of -16 or less lies behind the pointer already
+  // and is freed at its write. One client never gets both in a cycle.
+  assign consume_free = consume_valid && consume_crossed && !ring_clear_all
+                        && (same_client ? consume_fill > -15'sd16 : consume_fill > 15'sd0);
+  assign late_free = write_valid && !ring_clear_all && write_fill <= -15'sd16;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_valid <= 1'b0;
+      late_free_valid <= 1'b0;
+    end else begin
+      free_valid <= consume_free;
+      late_free_valid <= late_free;
+    end
+    free_client <= consume_client;
+    late_free_client <= write_client;
+  end
+
   // A client is primed once its ring has been half full, and the mapper
   // starts it only then, so that its first period does not underflow. The
   // fill before the write is compared with 48s - 16, which keeps the add off
@@ -241,7 +272,7 @@ module oduxc_elastic_buffer #(
 
   // Events and sticky status
   assign overflow = (check_valid && (check_full || check_clear)) || check_bad;
-  assign overflow_client_valid = check_valid && (check_full || check_clear);
+  assign overflow_client_valid = overflow;
   assign overflow_client = check_client;
 
   always_ff @(posedge clk) begin

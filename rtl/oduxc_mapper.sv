@@ -36,14 +36,12 @@ module oduxc_mapper #(
   output logic                          consume_valid,
   output logic [6:0]                    consume_client,
   output logic [4:0]                    consume_bytes,
+  output logic                          consume_crossed,
   input  logic [CLIENT_COUNT-1:0]       ring_primed,
 
   output logic                          align_odd_first,
   output logic [3:0]                    align_offset,
   input  logic [127:0]                  aligned_data,
-
-  output logic                          free_valid,
-  output logic [6:0]                    free_client,
 
   input  logic [6:0]                    stat_client,
   output logic [13:0]                   stat_cm_cur,
@@ -169,7 +167,7 @@ module oduxc_mapper #(
   logic [13:0] m3_cm_new;
   logic [7:0]  m3_remainder;
   logic        m3_consume;
-  logic        m3_free;
+  logic        m3_crossed;
   logic [4:0]  m3_bytes;
   logic [7:0]  m3_row_even;
   logic [7:0]  m3_row_odd;
@@ -445,12 +443,12 @@ module oduxc_mapper #(
       m3_valid <= 1'b0;
       m3_active <= 1'b0;
       m3_consume <= 1'b0;
-      m3_free <= 1'b0;
+      m3_crossed <= 1'b0;
     end else begin
       m3_valid <= m2_valid;
       m3_active <= m2_write;
       m3_consume <= m2_write && !ring_clear_all;
-      m3_free <= m2_write && !ring_clear_all && word_crossed;
+      m3_crossed <= m2_write && !ring_clear_all && word_crossed;
     end
     m3_jc <= m2_jc;
     m3_slot <= m2_slot;
@@ -469,7 +467,7 @@ module oduxc_mapper #(
     m3_offset <= m2_rp[3:0];
   end
 
-  // M3: elastic buffer read, consumption and freed words
+  // M3: elastic buffer read and consumption
   assign m3_kill = client_clear_valid && client_clear_id == m3_client;
   assign read_valid = m3_active;
   assign read_row_even = m3_row_even;
@@ -477,8 +475,7 @@ module oduxc_mapper #(
   assign consume_valid = m3_consume && !m3_kill;
   assign consume_client = m3_client;
   assign consume_bytes = m3_bytes;
-  assign free_valid = m3_free && !m3_kill;
-  assign free_client = m3_client;
+  assign consume_crossed = m3_crossed;
 
   // M3 to M5: decisions
   oduxc_mapper_decide u_decide (
