@@ -71,6 +71,7 @@
   task automatic run_workload();
     int discards;
     int repeats;
+    real largest_backlog;
     watchdog_ns = 40000.0;
     for (int c = 0; c < 30; c++)
       add_client(c, 2 + c, 1, 1, nominal_odu0(), nominal_odu0());
@@ -92,6 +93,17 @@
     compare_slips("workload", discards, repeats);
     check(discards == 0, "express pages discarded at matched rates");
     expect_tracking("workload end");
+
+    // Cm follows each client's rate, so no framer falls behind
+    largest_backlog = 0.0;
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c]) begin
+        largest_backlog = framer.backlog[c] > largest_backlog ? framer.backlog[c] : largest_backlog;
+        check(framer.backlog[c] < 48.0 * client_slots[c],
+              $sformatf("workload end: client %0d framer backlog %.0f bytes, Cm %p", c, framer.backlog[c],
+                        demapper.cm_log[c][$ - 4:$]));
+      end
+    $display("workload end: largest framer backlog %.0f bytes", largest_backlog);
     check_credit_ceiling("workload end");
     expect_no_errors("workload end");
     $display("FIGURE cycles %0d", core_cycles);
@@ -677,6 +689,7 @@
     add_client(3, 6, 4, 1, 480, 462);
     add_client(4, 10, 1, 1, 0, 24);
     add_client(5, 11, 4, 1, 0, 120);
+    add_client(6, 20, 1, 1, 62, 62);
     map_mixed(1);
     power_on();
     start_express();
@@ -684,10 +697,10 @@
     express.source = oduxc_express_checker::RUNNING;
     start_traffic(1);
     wait_pages(180);
-    for (int c = 0; c < 6; c++)
+    for (int c = 0; c < 7; c++)
       backlog_mid[c] = framer.backlog[c];
     wait_pages(100);
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < 7; c++) begin
       int recent;
       int early;
       int count;
@@ -733,16 +746,83 @@
     expect_no_errors("cm_tracking end");
   endtask
 
+  // Two reads with arvalid held from the first address to the second and rready low for a while.
+  // The block takes one read at a time, so the second address waits for the first response.
+  task automatic read_back_to_back(logic [11:0] first, logic [11:0] second, output logic [31:0] first_data,
+                                   output logic [31:0] second_data);
+    int guard;
+    int early;
+    axi_lock();
+    @(negedge core_clk);
+    axi_arvalid = 1;
+    axi_araddr = first;
+    axi_rready = 0;
+    guard = 0;
+    while (!(cfg_edge_next() && axi_arready === 1'b1) && guard < 4000) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    check(guard < 4000, $sformatf("read of %03h not accepted", first));
+    @(negedge core_clk);
+    axi_araddr = second;
+
+    // no second address while the first read is open
+    early = 0;
+    repeat (40) begin
+      if (cfg_edge_next() && axi_arready === 1'b1)
+        early++;
+      @(negedge core_clk);
+    end
+    guard = 0;
+    while (!(cfg_edge_next() && axi_rvalid === 1'b1) && guard < 4000) begin
+      if (cfg_edge_next() && axi_arready === 1'b1)
+        early++;
+      @(negedge core_clk);
+      guard++;
+    end
+    check(early == 0, $sformatf("read of %03h accepted %0d times while the read of %03h was open", second, early,
+                                first));
+    first_data = axi_rdata;
+    axi_rready = 1;
+    @(negedge core_clk);
+    axi_rready = 0;
+
+    // second read
+    guard = 0;
+    while (!(cfg_edge_next() && axi_arready === 1'b1) && guard < 4000) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    check(guard < 4000, $sformatf("read of %03h not accepted after the read of %03h", second, first));
+    @(negedge core_clk);
+    axi_arvalid = 0;
+    guard = 0;
+    while (!(cfg_edge_next() && axi_rvalid === 1'b1) && guard < 4000) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    check(guard < 4000, $sformatf("read of %03h got no response", second));
+    second_data = axi_rdata;
+    axi_rready = 1;
+    @(negedge core_clk);
+    axi_rready = 0;
+    axi_busy = 0;
+  endtask
+
   // Overflow and underflow counters, sticky bits and register responses
   task automatic run_errors();
     int overflows;
     int underflows;
     logic [31:0] value;
+    logic [31:0] second_value;
     logic [1:0] response;
+    int dropped;
+    string wrong_bits;
     watchdog_ns = 30000.0;
     for (int c = 0; c < 4; c++)
       add_client(c, 20 * c, 1, 1, c == 1 ? nominal_odu0() : 0, nominal_odu0());
     add_client(4, 50, 3, 1, 0, 370);
+    add_client(41, 70, 1, 1, 0, nominal_odu0());
     map_mixed(1);
     power_on();
     start_express();
@@ -784,6 +864,27 @@
                       96 * client_slots[c]));
     end
 
+    // a word for a full ring or a disabled client sets that client's overflow bit
+    for (int c = 0; c < CLIENTS; c++)
+      if (!client_used[c] || client_nominal[c] == 0)
+        send_stray(c);
+    core_wait(100);
+    dropped = 0;
+    wrong_bits = "";
+    for (int c = 0; c < CLIENTS; c++) begin
+      bit expected;
+      expected = !client_used[c] || client_nominal[c] == 0;
+      dropped += expected;
+      read_ok(client_address(c, 12), value);
+      if (value[18] != expected)
+        wrong_bits = $sformatf("%s %0d:%0d", wrong_bits, c, value[18]);
+    end
+    check(wrong_bits == "", $sformatf("after a word to each full or disabled client, overflow bits of clients%s",
+                                      wrong_bits));
+    read_errors(overflows, underflows);
+    check(overflows == dropped, $sformatf("%0d overflows counted for %0d words to full or disabled clients", overflows,
+                                          dropped));
+
     // register responses
     axi_write(ID, 32'h1234_5678, response);
     check(response == 2'b10, $sformatf("write to ID answered %0d", response));
@@ -797,6 +898,11 @@
     check(response == 2'b00 && value == 32'h0, $sformatf("MAP_COMMIT read gave %08h, response %0d", value, response));
     axi_read(ID, value, response);
     check(response == 2'b00 && value == 32'h0DC0_0100, $sformatf("ID read %08h after a write to it", value));
+
+    // back-to-back reads
+    read_back_to_back(ID, client_address(0, 0), value, second_value);
+    check(value == 32'h0DC0_0100 && second_value == client_config(0, 1),
+          $sformatf("back-to-back reads of ID and CLI_CFG[0] gave %08h and %08h", value, second_value));
 
     // tags beyond the client count
     for (int tag = CLIENTS; tag < 128; tag++)
