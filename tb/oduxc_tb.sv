@@ -761,9 +761,16 @@ module oduxc_tb;
   endtask
 
   // Credit held plus words sent equals the ring, while nothing leaves the rings
+  // With idle_only the busy clients keep running, since a pause of their framers would starve them.
   task automatic check_credit_balance(string when, bit idle_only = 0);
     int checked;
-    framer_paused = 1;
+    if (idle_only) begin
+      for (int c = 0; c < CLIENTS; c++)
+        if (client_idle[c])
+          framer.hold[c] = 1;
+    end else begin
+      framer_paused = 1;
+    end
     core_wait(100);
     checked = 0;
     for (int c = 0; c < CLIENTS; c++) begin
@@ -779,6 +786,9 @@ module oduxc_tb;
             $sformatf("%s: client %0d ring fill %0d bytes, %0d words were sent", when, c, fill, framer.sent_since_grant[c]));
     end
     check(checked > 0, $sformatf("%s: no client to count credits for", when));
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_idle[c])
+        framer.hold[c] = 0;
     framer_paused = 0;
   endtask
 
