@@ -6,10 +6,12 @@ requirements as the only other input. The review worked concrete cases through
 the design (area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's hazards)
 and kept only faults that it could show with a failing case. Rows R1 to R10 are
-its findings. The design was later changed in the express ring, the Cm
-handling, the credits on resize, the output page numbers and the map commit,
-and those changes went through the same kind of review. Rows S1 to S5 are the
-cases of that second review. The design was fixed for each row.
+its findings. Rows S1 to S5 are the cases of a second review of the plan,
+which found them by reading it. For those cases the specification was changed
+before the RTL was written, in the express ring, the Cm handling, the credits
+on resize, the output page numbers and the map commit, and each change has a
+directed check that was seen to fail on a copy of the RTL without it. The
+design was fixed for each row.
 
 The runs named below are bench runs, described in the specification, section
 Test plan. The run that covers a row of the second review prints one line for
