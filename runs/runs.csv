@@ -29,3 +29,7 @@ route-6,global route,core_clk,2.8,,14.8,5,,,,first_route.rst
 route-7,detailed route,core_clk,66.0,,15.8,7,1795,17980,,first_route.rst
 final-1,final,core_clk,110.4,,15.6,,1795,17980,,first_route.rst
 signoff-1,sign-off,core_clk,-51.2,,-114.1,,1829,,,first_signoff.rst
+place-7,placement,core_clk,47.4,0,,,,17718,71098,landing_checks.rst
+place-7,placement,cfg_clk,370.2,0,,,,,,landing_checks.rst
+place-7,placement,cli_clk,413.4,0,,,,,,landing_checks.rst
+place-7,placement,line_clk,228.0,0,,,,,,landing_checks.rst
