@@ -66,6 +66,13 @@ set core_mux [[lindex [lmap iterm [[[$block findBTerm core_clk] getNet] getITerm
     set iterm
 }] 0] getInst]
 lassign [pin_location [$core_mux findITerm Y]] root_x root_y
+
+# core_clk port buffer
+# buffer_ports passes clock ports by, so the mux and the divider would meet
+# the port directly.
+set port_buffer [insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name core_clk_port -net_name core_clk_buffered]
+place_cell [$block findInst [get_full_name $port_buffer]] $root_x $root_y
+
 set cfg_source [lindex [get_property [get_clocks cfg_clk] sources] 0]
 set cfg_mux [$block findInst [get_full_name [get_property $cfg_source instance]]]
 place_cell $cfg_mux $root_x [expr {$root_y - 1.0}]
@@ -97,11 +104,13 @@ foreach inst [concat [list $core_mux $cfg_mux $inverter [[[[$inverter findITerm 
 # early, so they leave their nets now and join the register leaves nearest
 # to them once the trees stand.
 set macro_clocks {}
+set macro_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
     lappend macro_clocks [list $iterm [$iterm getNet]]
+    lappend macro_clock_pins $pin
     $iterm disconnect
 }
 
@@ -357,26 +366,75 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # Repair, setup at the slow corner and hold at both
+# The macros need 50 ps of hold and have a typical view only, so their
+# clock pins take a hold uncertainty of 48 ps in place of the clocks' 8 ps.
+# This margin is the layout's own and sign-off does not see it.
+set macro_hold_uncertainty 48
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Scan input buffers
+# Setup repair takes out some of the port buffers that placement put on
+# scan_in, so bare ones get a kept buffer again.
+set port_count 0
+foreach term [$block getBTerms] {
+    if {![string match scan_in* [$term getName]]} continue
+    set bare [lmap iterm [[$term getNet] getITerms] {
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {![llength $bare]} continue
+    set name scan_in_[regsub -all {\D} [$term getName] ""]_kept
+    set_dont_touch [insert_buffer -net [string map {[ \\[ ] \\]} [[$term getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name $name -net_name ${name}_out]
+    incr port_count
+}
+puts "Clock tree: $port_count scan inputs buffered again"
+
+# Slew on the moved clock muxes' select nets and on hold buffers
+set design_slew_margin 10
+repair_design -case_ports -slew_margin $design_slew_margin
 detailed_placement
-check_placement -verbose
 
-write_db $::env(LAYOUT_OUT)
-write_def [file rootname $::env(LAYOUT_OUT)].def
-
-# Reports
-set report_dir $::env(REPORT_DIR)
+# Hold in shift mode
+# Under scan_clk, core_clk's tree is 300 ps deeper than cli_clk's and line_clk's.
+# The shift constraints replace the functional ones for good, so the
+# functional reports come first.
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
-report_clock_latency -digits 1 > $report_dir/clock_latency.rpt
 foreach clock {core_clk cfg_clk cli_clk line_clk} {
-    report_checks -corner slow -path_group $clock -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -digits 1 > $report_dir/timing_$clock.rpt
     set worst [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1]
     set hold [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1]
     puts [format "Timing: %-9s setup %7.1f ps at slow, hold %7.1f ps at fast" $clock \
         [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
 }
+set report_dir $::env(REPORT_DIR)
+report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
+report_clock_latency -digits 1 > $report_dir/clock_latency.rpt
+foreach clock {core_clk cfg_clk cli_clk line_clk} {
+    report_checks -corner slow -path_group $clock -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 1 > $report_dir/timing_$clock.rpt
+}
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/timing_hold.rpt
+
+set_mode shift
+read_sdc constraints/oduxc_shift.sdc
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+estimate_parasitics -placement
+set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1]
+puts [format "Timing: shift     hold %7.1f ps at fast before repair" [get_property [lindex $hold 0] slack]]
+repair_timing -hold -hold_margin $hold_margin
+repair_design -case_ports -slew_margin $design_slew_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set hold [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    puts [format "Timing: shift     hold %7.1f ps at %s" [get_property [lindex $hold 0] slack] $corner]
+}
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/timing_hold_shift.rpt
+
+write_db $::env(LAYOUT_OUT)
+write_def [file rootname $::env(LAYOUT_OUT)].def
+
 report_design_area

@@ -24,9 +24,12 @@ if {$overflow > $route_overflow_limit} {
 }
 
 # Repair on global routes
+# Setup repair here keeps every buffer, since it would take out the shift
+# mode's hold buffers, which the functional constraints do not see.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+repair_design -case_ports -slew_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

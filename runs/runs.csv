@@ -33,3 +33,12 @@ place-7,placement,core_clk,47.4,0,,,,17718,71098,landing_checks.rst
 place-7,placement,cfg_clk,370.2,0,,,,,,landing_checks.rst
 place-7,placement,cli_clk,413.4,0,,,,,,landing_checks.rst
 place-7,placement,line_clk,228.0,0,,,,,,landing_checks.rst
+synth-4,synthesis,core_clk,4,,,,,15335,71098,clock_repair.rst
+cts-7,clock tree,core_clk,3.8,,-2.6,,,18224,,clock_repair.rst
+route-8,detailed route,core_clk,75.4,,16.1,25,1505,18117,,clock_repair.rst
+final-2,final,core_clk,100.6,,16.0,,1505,18117,,clock_repair.rst
+signoff-2,sign-off,core_clk,90.4,,-268.4,,,,,clock_repair.rst
+cts-8,clock tree,core_clk,3.8,,-2.6,,,18224,,clock_repair.rst
+route-9,detailed route,core_clk,52.2,,16.1,25,1489,18255,,clock_repair.rst
+final-3,final,core_clk,64.8,,16.0,,1489,18255,,clock_repair.rst
+signoff-3,sign-off,core_clk,60.9,,-165.8,,,,,clock_repair.rst
