@@ -34,3 +34,20 @@ define run_equivalence
 	CLIENT_COUNT=$(CLIENT_COUNT) THREADS=$(THREADS) STAGES=$(SYNTH_DIR)/stages \
 	sh tools/equivalence.sh $(1) $(2)
 endef
+
+# repair step on a routed database: $(1) step, $(2) corner, $(3) database in, $(4) database out
+define run_eco
+	mkdir -p $(dir $(4))
+	ECO_STEP=$(1) $(if $(2),CORNER=$(2)) CLOCK_TREE_BUILT=1 LAYOUT_IN=$(3) LAYOUT_OUT=$(4) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(dir $(4)) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl \
+	  > $(dir $(4))/eco_$(1).log 2>&1 || { tail -40 $(dir $(4))/eco_$(1).log; exit 1; }
+	grep -E '^(ECO|Timing):' $(dir $(4))/eco_$(1).log || true
+endef
+
+# four-state simulation of a bench with the kit's cell models, without their
+# timing: $(1) file list, $(2) bench top, $(3) log, $(4) plusargs, $(5) macro
+# definitions (NAME=VALUE)
+define run_gate_sim
+$(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 $(foreach item,$(5),+define+$(item)) $(4) > $(3) 2>&1
+endef
