@@ -261,7 +261,8 @@ VSS are pins on M7 and are not part of the port list.
      - cli_clk
      - North, west half
      - 515 ps
-     - With ``cli_cr_valid``, a clear instead of a credit
+     - With ``cli_cr_valid``, a clear instead of a credit, and 0 while
+       ``cli_cr_valid`` is 0
    * - ``cli_cr_reset``
      - out
      - 1

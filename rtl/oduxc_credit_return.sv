@@ -249,7 +249,7 @@ module oduxc_credit_return #(
       end
     end
     cli_cr_tag <= pop_token[6:0];
-    cli_cr_clear <= pop_token[7];
+    cli_cr_clear <= pop && pop_token[7];
   end
 
 endmodule
