@@ -99,6 +99,70 @@ foreach inst [concat [list $core_mux $cfg_mux $inverter [[[[$inverter findITerm 
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# Scan clock and mode feeders
+# scan_clk and scan_mode enter at the west edge, and the line_clk and
+# cli_clk muxes stand at their own ports up to 300 um away. A bare port
+# buffer left 384 ps of slew there, and the tree builder does not see these
+# nets, so each mux beyond reach takes a chain of repeaters of its own.
+proc feed_far_loads {port master prefix} {
+    global block scan_feeder_reach trunk_repeater_distance
+    # The feeders start behind the port's input buffer.
+    set term [$block findBTerm $port]
+    set net [$term getNet]
+    set box [$term getBBox]
+    set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
+    set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        set net [$output getNet]
+        lassign [pin_location $output] from_x from_y
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_location $iterm] x y
+        if {abs($x - $from_x) + abs($y - $from_y) > $scan_feeder_reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+
+    # Loads within 15 um of each other share a chain.
+    set fed 0
+    while {[llength $far]} {
+        lassign [lindex $far 0] first to_x to_y
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load iterm x y
+            if {abs($x - $to_x) + abs($y - $to_y) <= 15.0} {
+                lappend group $iterm
+            } else {
+                lappend rest $load
+            }
+        }
+        set far $rest
+        set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+        set count [expr {int(ceil($distance / $trunk_repeater_distance))}]
+        set input $net
+        incr fed
+        for {set index 1} {$index <= $count} {incr index} {
+            set share [expr {$index / double($count)}]
+            set input [add_buffer ${prefix}_${fed}_$index $master \
+                [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}] $input]
+            if {$master ne $::trunk_buffer} {
+                $input setSigType SIGNAL
+            }
+        }
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    return $fed
+}
+puts "Clock tree: [feed_far_loads scan_clk $trunk_buffer scan_clock_feeder] scan_clk and [feed_far_loads scan_mode BUFx4_ASAP7_75t_SL scan_mode_feeder] scan_mode feeders"
+
 # Macros' clock pins
 # The tree builder would put the macros on a tree of their own, clocked
 # early, so they leave their nets now and join the register leaves nearest
@@ -336,7 +400,10 @@ foreach driver $drivers {
 puts [format "Clock tree: branches balanced to %.1f ps" $target]
 set pad_count 0
 set targets {}
-dict set targets $cfg_driver [expr {min($target, $cfg_clock_latest)}]
+# cfg_clk follows core_clk's leaves even past its own insertion limit. Held
+# short of them, its paths into core_clk took about 100 ps of hold buffers in
+# both modes, which broke setup on the long ones.
+dict set targets $cfg_driver $target
 foreach driver $drivers {
     dict set targets $driver $target
 }

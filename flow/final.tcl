@@ -1,5 +1,7 @@
 # Extraction, reports, the netlist and the LEF abstract
 
+# The constraints propagate the clocks only once the tree is built.
+set clock_tree_built 1
 source flow/setup.tcl
 
 set report_dir $::env(REPORT_DIR)

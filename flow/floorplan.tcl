@@ -82,13 +82,54 @@ proc place_macro_row {names edge centre} {
     set x [expr {max($centre - $row_width / 2.0, [dict get $edge_free $edge] + $macro_channel)}]
     set index 0
     foreach name $names width $widths gap $gaps {
-        set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        set height [expr {[$master getHeight] / double($dbu)}]
         set x [expr {$x + $gap}]
         # place_macro moves a macro onto the pin tracks by up to half a
         # track, so it starts one track inside the core edge.
         set y [expr {$edge eq "north" ? $core_north - $height - 0.048 : $core_south + 0.048}]
         set orientation [expr {$index % 2 ? "R0" : "MY"}]
-        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+
+        # Pin column midway between tracks
+        # We put the pin column halfway between two tracks of the layer above,
+        # because a via on a track less than 11 nm from a pin's centre reaches
+        # within 24 nm of the macro's own supply stripes, which begin 24 nm
+        # behind the pins, and the router then shorts to them.
+        set pin_low {}
+        set pin_high {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend pin_low [$box xMin]
+                    lappend pin_high [$box xMax]
+                    set pin_layer [$box getTechLayer]
+                }
+            }
+        }
+        set pin_middle [expr {([tcl::mathfunc::min {*}$pin_low] + [tcl::mathfunc::max {*}$pin_high]) / 2}]
+        set upper_layer [[$pin_layer getUpperLayer] getUpperLayer]
+        set tracks [[$block findTrackGrid $upper_layer] getGridX]
+        set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set left [expr {round($x * $dbu)}]
+        set column [expr {$orientation eq "R0" ? $left + $pin_middle : $left + [$master getWidth] - $pin_middle}]
+        set offset [expr {($column - [lindex $tracks 0] - $track_pitch / 2) % $track_pitch}]
+        if {$offset > $track_pitch / 2} {
+            set offset [expr {$offset - $track_pitch}]
+        }
+        place_macro -macro_name $name -location [list [expr {($left - $offset) / double($dbu)}] $y] -orientation $orientation
+        if {[lindex [$inst getLocation] 0] != $left - $offset} {
+            error "Floorplan: place_macro moved $name off its pin column"
+        }
+
+        # The router still takes the inner of the two tracks now and then, so
+        # we block it along the macro's height.
+        set inner [expr {$column - $offset + ($orientation eq "R0" ? 1 : -1) * $track_pitch / 2}]
+        set bottom [lindex [$inst getLocation] 1]
+        odb::dbObstruction_create $block $upper_layer [expr {$inner - [$upper_layer getWidth] / 2}] $bottom \
+            [expr {$inner + [$upper_layer getWidth] / 2}] [expr {$bottom + [$master getHeight]}]
+
         set x [expr {$x + $width}]
         incr index
     }

@@ -1,5 +1,7 @@
 # Global and detailed routing, M2 to M7, with fill
 
+# The constraints propagate the clocks only once the tree is built.
+set clock_tree_built 1
 source flow/setup.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -15,7 +15,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set core_utilization 0.52
 set aspect_ratio 4.0
 set core_margin 1.08
-set layout_growth 0.10
+# Scan, the clock tree, taps, hold and repair add about 13.5% to the
+# synthesized cell area, so that the routed layout fills 52% of the core.
+set layout_growth 0.135
 set macro_halo 2.0
 set macro_channel 15.0
 set macro_pair_gap 2.0
@@ -77,10 +79,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_slew 60
 # The tree builder spends skew on timing unless it is bounded.
 set clock_tree_skew 20
-set clock_pad_buffer BUFx2_ASAP7_75t_R
+# Pads in the trees' own threshold, so that padded and bare branches keep
+# their balance from the slow corner to the fast one.
+set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 5
-# cfg_clk's leaves meet core_clk's, but stay inside its own insertion limit.
-set cfg_clock_latest 390
+set scan_feeder_reach 60
 set hold_margin 15
 
 # Routing
@@ -89,3 +92,6 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set route_thread_count 8
 set route_overflow_limit 40
+
+# ECO on the routed database
+set eco_setup_margin 10
