@@ -9,7 +9,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final picture clock-report clock-report-case signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route eco final picture clock-report clock-report-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -56,11 +56,19 @@ $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 	$(call run_layout,route,$(BUILD)/cts/$(TOP).odb,$@)
 route: $(BUILD)/route/$(TOP).odb
 
+# Repair on the routed database: slew at the slow corner, then hold at the fast one
+$(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl FORCE
+	$(content_stamp)
+$(BUILD)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sum
+	$(call run_eco,slew,slow,$(BUILD)/route/$(TOP).odb,$(BUILD)/eco/slew.odb)
+	$(call run_eco,hold,,$(BUILD)/eco/slew.odb,$@)
+eco: $(BUILD)/eco/$(TOP).odb
+
 # Fill, extraction, reports and views
-$(FLOW_DIR)/final.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/final.tcl flow/merge_gds.py FORCE
+$(FLOW_DIR)/final.sum: $(BUILD)/eco/$(TOP).odb $(SETUP) flow/final.tcl flow/merge_gds.py FORCE
 	$(content_stamp)
 $(BUILD)/final/$(TOP).odb: $(FLOW_DIR)/final.sum
-	$(call run_layout,final,$(BUILD)/route/$(TOP).odb,$@)
+	$(call run_layout,final,$(BUILD)/eco/$(TOP).odb,$@)
 	$(PYTHON) flow/merge_gds.py $(PLATFORM_DIR) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/views.sum
 
@@ -102,6 +110,65 @@ clock-report-case: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 	  test $$? -ne 0 && grep '^FAIL core_clk insertion' $(BUILD)/$(CLOCK_STAGE)/clock_report_case.txt && \
 	  echo "clock report refuses tests/cases/clock_targets_100ps.tcl"
 
+# Utilization and SLVT share of the final layout
+# The case under tests/cases must make the figures fail on the SLVT share.
+LAYOUT_FIGURES = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD)/final/$(TOP).def openroad -no_init -no_splash -exit scripts/layout_figures.tcl
+layout-figures: $(BUILD)/final/$(TOP).odb
+	TARGETS=scripts/layout_targets.tcl $(LAYOUT_FIGURES) > $(BUILD)/final/layout_figures.txt 2>&1; \
+	  status=$$?; grep -E '^(Outline|PASS|FAIL)' $(BUILD)/final/layout_figures.txt; exit $$status
+layout-figures-case: $(BUILD)/final/$(TOP).odb
+	TARGETS=tests/cases/layout_targets_slvt_1pct.tcl $(LAYOUT_FIGURES) > $(BUILD)/final/layout_figures_case.txt 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL slvt_share' $(BUILD)/final/layout_figures_case.txt && \
+	  echo "layout figures refuse tests/cases/layout_targets_slvt_1pct.tcl"
+
+# Scan shift through every chain, and four-state reset check
+# The cell models are read from the platform, with shells for the LVT and
+# SLVT cells, which have none of their own. Each case under tests/cases must
+# make its check fail: a chain that skips a flop, and a credit flop that no
+# reset reaches.
+GLS_DIR := $(BUILD)/gls
+GATE_SIM = $(PYTHON) scripts/gate_sim.py --platform $(PLATFORM_DIR) $(MODELS:%=--macro %)
+SCAN_STAGE ?= final
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+SCAN_DIR = $(GLS_DIR)/scan_$(SCAN_STAGE)
+scan-shift: $(BUILD)/$(SCAN_STAGE)/$(TOP).v $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)
+	$(GATE_SIM) files --design $< --bench tb/gate/oduxc_scan_tb.sv --out $(SCAN_DIR)/scan.f
+	@$(GATE_SIM) chains --netlist $< --report $(SCAN_CHAINS) --out $(SCAN_DIR)/chains.args; trace=$$?; \
+	  $(call run_gate_sim,$(SCAN_DIR)/scan.f,oduxc_scan_tb,$(SCAN_DIR)/scan.log,$$(cat $(SCAN_DIR)/chains.args)); sim=$$?; \
+	  grep -E '^(PASS|FAIL) chain|^Scan shift|ERROR' $(SCAN_DIR)/scan.log; \
+	  test $$trace -eq 0 && test $$sim -eq 0 && grep -q '^Scan shift PASS' $(SCAN_DIR)/scan.log
+scan-shift-case: $(BUILD)/$(SCAN_STAGE)/$(TOP).v $(SCAN_CHAINS)
+	@mkdir -p $(GLS_DIR)/scan_case
+	$(GATE_SIM) case --netlist $< --case tests/cases/scan_bypass_flop.txt --out $(GLS_DIR)/scan_case/$(TOP).v
+	$(GATE_SIM) files --design $(GLS_DIR)/scan_case/$(TOP).v --bench tb/gate/oduxc_scan_tb.sv --out $(GLS_DIR)/scan_case/scan.f
+	@$(GATE_SIM) chains --netlist $(GLS_DIR)/scan_case/$(TOP).v --report $(SCAN_CHAINS) --out $(GLS_DIR)/scan_case/chains.args \
+	  > $(GLS_DIR)/scan_case/chains.txt; \
+	  $(call run_gate_sim,$(GLS_DIR)/scan_case/scan.f,oduxc_scan_tb,$(GLS_DIR)/scan_case/scan.log,$$(cat $(GLS_DIR)/scan_case/chains.args)); \
+	  test $$? -ne 0 && grep '^FAIL chain 3:' $(GLS_DIR)/scan_case/scan.log && \
+	  echo "scan shift refuses tests/cases/scan_bypass_flop.txt"
+
+XCHECK_STAGE ?= final
+XCHECK_DIR = $(GLS_DIR)/xcheck_$(XCHECK_STAGE)
+xcheck: $(BUILD)/$(XCHECK_STAGE)/$(TOP).v $(RTL) $(MODELS)
+	@mkdir -p $(GLS_DIR)/xcheck_rtl $(XCHECK_DIR)
+	$(GATE_SIM) files --design $(RTL) --bench tb/gate/oduxc_xcheck_tb.sv --out $(GLS_DIR)/xcheck_rtl/xcheck.f
+	$(GATE_SIM) files --design $< --bench tb/gate/oduxc_xcheck_tb.sv --out $(XCHECK_DIR)/xcheck.f
+	@status=0; \
+	  $(call run_gate_sim,$(GLS_DIR)/xcheck_rtl/xcheck.f,oduxc_xcheck_tb,$(GLS_DIR)/xcheck_rtl/xcheck.log,+source=rtl,CLIENT_COUNT=$(CLIENT_COUNT)) || status=1; \
+	  $(call run_gate_sim,$(XCHECK_DIR)/xcheck.f,oduxc_xcheck_tb,$(XCHECK_DIR)/xcheck.log,+source=$(XCHECK_STAGE)) || status=1; \
+	  for log in $(GLS_DIR)/xcheck_rtl/xcheck.log $(XCHECK_DIR)/xcheck.log; do \
+	    sed -n '/^Four-state check of .*: outputs/,/Four-state check of .* \(PASS\|FAIL\)/p' $$log; \
+	    grep -q '^Four-state check of .* PASS' $$log || status=1; \
+	  done; exit $$status
+xcheck-case: $(BUILD)/$(XCHECK_STAGE)/$(TOP).v
+	@mkdir -p $(GLS_DIR)/xcheck_case
+	$(GATE_SIM) case --netlist $< --case tests/cases/xcheck_credit_valid_loop.txt --out $(GLS_DIR)/xcheck_case/$(TOP).v
+	$(GATE_SIM) files --design $(GLS_DIR)/xcheck_case/$(TOP).v --bench tb/gate/oduxc_xcheck_tb.sv --out $(GLS_DIR)/xcheck_case/xcheck.f
+	@$(call run_gate_sim,$(GLS_DIR)/xcheck_case/xcheck.f,oduxc_xcheck_tb,$(GLS_DIR)/xcheck_case/xcheck.log,+source=case); \
+	  test $$? -ne 0 && grep -E '^cli_cr_valid .* FAIL$$' $(GLS_DIR)/xcheck_case/xcheck.log && \
+	  echo "four-state check refuses tests/cases/xcheck_credit_valid_loop.txt"
+
 # Checks on the placed design
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/oduxc.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
@@ -122,13 +189,37 @@ ci-flow: place
 	$(MAKE) early equiv check-floorplan
 
 # Sign-off of the whole block from a clean build
+# The sign-off command's verdict comes first. The project's own checks run
+# after it, each even when an earlier one fails. As with the command, a miss
+# that signoff/pending lists under the check's key leaves the status open.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := clock-report layout-figures scan-shift xcheck
+OWN_CASES := clock-report-case layout-figures-case scan-shift-case xcheck-case
 signoff: final
-	signoff run signoff/oduxc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; status=$$?; \
-	  $(MAKE) --no-print-directory clock-report CLOCK_STAGE=final || status=1; exit $$status
+	@status=0; \
+	$(PYTHON) scripts/ir_sources.py $(BUILD)/final/$(TOP).def $(BUILD)/final/sources.toml > /dev/null && \
+	  diff -q -I '^#' $(BUILD)/final/sources.toml signoff/oduxc.sources.toml || \
+	  { echo "=== FAILED: signoff/oduxc.sources.toml differs from this layout's M7 straps: make ir-sources"; status=1; }; \
+	signoff run signoff/oduxc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  key=$$(echo $$target | tr - _); \
+	  if $(MAKE) --no-print-directory $$target CLOCK_STAGE=final; then echo "=== passed: make $$target"; \
+	  elif grep -q "^$$key " signoff/pending; then echo "=== open: make $$target, listed in signoff/pending"; \
+	  else echo "=== FAILED: make $$target"; status=1; fi; \
+	done; \
+	for target in $(OWN_CASES); do \
+	  if $(MAKE) --no-print-directory $$target CLOCK_STAGE=final > /dev/null 2>&1; then echo "=== refused as it should: make $$target"; \
+	  else echo "=== FAILED: make $$target, a check passed its bad case"; status=1; fi; \
+	done; exit $$status
+
+# IR drop sources where the chip's M8 straps cross the block's M7 straps
+ir-sources: $(BUILD)/final/$(TOP).odb
+	$(PYTHON) scripts/ir_sources.py $(BUILD)/final/$(TOP).def signoff/oduxc.sources.toml
 
 ci-signoff:
-	signoff run signoff/oduxc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/oduxc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # Landing checks, each run even when an earlier one fails
 CI_STEPS := ci-signoff place early equiv check-floorplan
@@ -146,6 +237,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/equiv
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv
 
 FORCE:
