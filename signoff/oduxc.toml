@@ -1,4 +1,4 @@
-include = "signoff/oduxc.limits.toml"
+include = ["signoff/oduxc.limits.toml", "signoff/oduxc.sources.toml"]
 design = "design.json"
 
 [files]
@@ -29,6 +29,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after placement; the RTL ties scan_out low"
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the two low bits of an AXI4-Lite byte address are ignored, as every register is a 32-bit word (interface specification, Configuration interface)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "write strobes are ignored and every write takes the whole word (interface specification, Configuration interface, axi_wstrb)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]"]
+reason = "no writable register has a field in bits 15 to 29, and bits without a field are ignored on write (interface specification, Register map)"
 
 # Crossings between unrelated clocks
 [[crossing]]
