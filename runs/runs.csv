@@ -42,3 +42,20 @@ cts-8,clock tree,core_clk,3.8,,-2.6,,,18224,,clock_repair.rst
 route-9,detailed route,core_clk,52.2,,16.1,25,1489,18255,,clock_repair.rst
 final-3,final,core_clk,64.8,,16.0,,1489,18255,,clock_repair.rst
 signoff-3,sign-off,core_clk,60.9,,-165.8,,,,,clock_repair.rst
+trial-1,final,core_clk,-390.9,,14.6,,,,,routing_and_hold.rst
+trial-2,global route,core_clk,-155.3,,-11.0,,,,,routing_and_hold.rst
+trial-3,final,core_clk,-143.7,,9.5,,,,,routing_and_hold.rst
+trial-4,final,core_clk,13.0,,10.1,,,,,routing_and_hold.rst
+signoff-4,sign-off,scan_clk,,,-47.2,,,,,routing_and_hold.rst
+trial-5,detailed route,core_clk,,,,,155,,,routing_and_hold.rst
+synth-5,synthesis,core_clk,,,,,,15352,71349,rtl_freeze.rst
+place-8,placement,core_clk,86.5,0,,,,17735,,routing_and_hold.rst
+place-8,placement,cfg_clk,312.7,0,,,,,,routing_and_hold.rst
+place-8,placement,cli_clk,414.2,0,,,,,,routing_and_hold.rst
+place-8,placement,line_clk,244.7,0,,,,,,routing_and_hold.rst
+cts-9,clock tree,core_clk,2.4,,-18.9,,,18078,,routing_and_hold.rst
+route-10,detailed route,core_clk,-41.3,,8.4,11,0,18164,,routing_and_hold.rst
+final-4,final,core_clk,15.2,,7.1,,0,18164,87178,routing_and_hold.rst
+final-4,final,cfg_clk,193.5,,16.9,,,,,routing_and_hold.rst
+final-4,final,cli_clk,283.9,,15.8,,,,,routing_and_hold.rst
+final-4,final,line_clk,174.8,,15.6,,,,,routing_and_hold.rst

@@ -1,0 +1,44 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 70d6611, with ``CLIENT_COUNT`` = 48. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The last change before the freeze came from a failing test. The four-state
+reset check (``make xcheck``) found ``cli_cr_clear`` unknown after reset on
+the RTL and on the final netlist, in 933 of 1,674 samples, because it was
+registered from the credit FIFO's token flops, which no reset clears. It is
+now 0 whenever ``cli_cr_valid`` is 0. The layout and the sign-off reports of
+this session called for no other RTL change: the hold misses, the slew
+misses and the router's markers were causes in the flow.
+
+Outline
+-------
+
+The floorplan sizes the core from the synthesized cell area (10,730 um2 at
+``synth-5``, 71,349 cells) with 13.5% of growth for scan, the clock trees,
+taps, hold and repair, plus the 5,992 um2 of the 22 macros, at 52%
+utilization and a 4:1 aspect ratio. The routed layout ``final-4`` fills
+51.7% of it (cells 11,988.1 um2, taps 183.5 um2, macros 5,992.4 um2, by
+``make layout-figures``).
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Die
+     - Core
+   * - Width
+     - 380.160 um
+     - 378.000 um
+   * - Height
+     - 95.040 um
+     - 92.880 um
+   * - Area
+     - 36,130.4 um2
+     - 35,108.6 um2
+
+The die area of 36,130.4 um2 can join the limits as the die area goal. The
+outline does not grow after this.
