@@ -59,6 +59,16 @@ foreach port {core_clk cli_clk line_clk} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     foreach iterm [[$term getNet] getITerms] {
         place_cell [$iterm getInst] $x $y
+
+        # The mux's select inverter goes with it, or its output would run
+        # the whole way to the port (419 ps of slew at the line_clk mux).
+        foreach pin [[$iterm getInst] getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            set driver [[$pin getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+                place_cell [$driver getInst] $x $y
+            }
+        }
     }
 }
 set core_mux [[lindex [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {
@@ -441,23 +451,25 @@ set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
-# Scan input buffers
-# Setup repair takes out some of the port buffers that placement put on
-# scan_in, so bare ones get a kept buffer again.
+# Input port buffers
+# Setup repair takes out some of the port buffers that placement put on the
+# inputs (scan_in[1], scan_in[2] and axi_wvalid so far), so bare ones get a
+# kept buffer again. The clock ports have their own.
 set port_count 0
 foreach term [$block getBTerms] {
-    if {![string match scan_in* [$term getName]]} continue
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} continue
+    if {[$term getName] in {core_clk cli_clk line_clk scan_clk}} continue
     set bare [lmap iterm [[$term getNet] getITerms] {
         if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
         set iterm
     }]
     if {![llength $bare]} continue
-    set name scan_in_[regsub -all {\D} [$term getName] ""]_kept
+    set name [regsub -all {\W} [$term getName] _]_kept
     set_dont_touch [insert_buffer -net [string map {[ \\[ ] \\]} [[$term getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
         -buffer_name $name -net_name ${name}_out]
     incr port_count
 }
-puts "Clock tree: $port_count scan inputs buffered again"
+puts "Clock tree: $port_count inputs buffered again"
 
 # Slew on the moved clock muxes' select nets and on hold buffers
 set design_slew_margin 10
@@ -490,7 +502,7 @@ set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 estimate_parasitics -placement
 set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1]
 puts [format "Timing: shift     hold %7.1f ps at fast before repair" [get_property [lindex $hold 0] slack]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 repair_design -case_ports -slew_margin $design_slew_margin
 detailed_placement
 check_placement -verbose

@@ -1,9 +1,9 @@
 # Repair on the routed database
 # Slew and setup are repaired in a session with the slow corner alone, on
 # extracted wires, with a margin for sign-off's own extraction. Hold is
-# repaired only where it misses, with both corners loaded, so that its
-# buffers keep setup at the slow corner. Each new cell near the crowded
-# register-file pins costs the router, so nothing is added for margin.
+# repaired with both corners loaded, so that its buffers keep setup at the
+# slow corner, and only at the ends under its margin: each new cell near the
+# crowded register-file pins costs the router.
 # Shift-mode hold is left to the clock tree stage: repaired here, its buffers
 # on the ports' paths broke functional setup by 144 ps, which no repair in
 # shift mode can see.
@@ -41,8 +41,8 @@ if {$step eq "slew"} {
     repair_design -case_ports -slew_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     report_step setup
-} elseif {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0 -hold_missed_only
+} elseif {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     report_step hold
 }
 detailed_placement

@@ -85,6 +85,10 @@ set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 5
 set scan_feeder_reach 60
 set hold_margin 15
+# Shift-mode hold is repaired only in the clock tree stage. A margin of
+# 30 ps there left more shift misses after routing, not fewer, and 22 slew
+# misses at the chains' ends.
+set shift_hold_margin 15
 
 # Routing
 set min_routing_layer M2
@@ -94,4 +98,7 @@ set route_thread_count 8
 set route_overflow_limit 40
 
 # ECO on the routed database
+# Sign-off's extraction gave 8 ps less hold than the layout's own on the
+# divider-to-cfg_strobe path (final-4).
 set eco_setup_margin 10
+set eco_hold_margin 10
