@@ -453,8 +453,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Input port buffers
 # Setup repair takes out some of the port buffers that placement put on the
-# inputs (scan_in[1], scan_in[2] and axi_wvalid so far), so bare ones get a
-# kept buffer again. The clock ports have their own.
+# inputs (scan_in[1], scan_in[2] and axi_wvalid so far), so an input with no
+# buffer left gets a kept one again. One that still has its buffer keeps its
+# tree as it is: a kept buffer put ahead of scan_en's tree left 434 ps of slew
+# at the chains' ends. The clock ports have their own.
 set port_count 0
 foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} continue
@@ -463,7 +465,7 @@ foreach term [$block getBTerms] {
         if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
         set iterm
     }]
-    if {![llength $bare]} continue
+    if {![llength $bare] || [llength $bare] < [llength [[$term getNet] getITerms]]} continue
     set name [regsub -all {\W} [$term getName] _]_kept
     set_dont_touch [insert_buffer -net [string map {[ \\[ ] \\]} [[$term getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
         -buffer_name $name -net_name ${name}_out]
