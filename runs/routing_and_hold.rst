@@ -125,3 +125,45 @@ the final netlist.
 Shift-mode hold after routing is not repaired and stays open. Its
 buffers cannot be placed without functional setup in view, and the layout
 tool's modes do not share a repair.
+
+signoff-5
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 6b90486 rebuilt
+``final-4`` and ran every group in 37.5 minutes (8 jobs). Placement, size,
+design, structure, grid, crossings, lvs, equiv, bench, parasitics,
+corners, coverage, macros, power, routing, drc, ir, rtl, constrained,
+exceptions, sdc and goals passed. gatesim and clocks passed too, but failed
+on their stale pending rows, which said they were not yet judged, so the
+verdict was SIGNOFF FAIL. The figures:
+
+=================================== ==========================================
+Figure                              signoff-5
+=================================== ==========================================
+Setup, func, SS                     +18.7 ps
+Hold, func                          -0.8 ps at FF, divider to cfg_strobe
+Hold, shift                         -98.8 ps at FF on 52 ends, output hold
+                                    -71.3 ps on 109 of 199 outputs
+Slew                                419.3 ps at the line_clk mux's scan input
+Port buffers                        axi_wvalid bare
+IR drop                             1.83% (12.8 mV), fed at 175 VDD and 140
+                                    VSS crossings with the chip's M8 straps
+Power                               213.4 mW on the workload run
+DRC, LVS, router                    clean, 0 violations
+=================================== ==========================================
+
+Trial 6 raised the clock tree stage's shift hold margin to 30 ps. Its
+partial sign-off (slack, electrical, routing) found 126 shift hold misses
+at FF, more than before, and 22 slew misses at the scan_out gates, so the
+margin went back to 15 ps.
+
+final-5
+-------
+
+The fixes after signoff-5: the line_clk and cli_clk muxes' select
+inverters stand beside their muxes, every input that setup repair left bare
+gets a kept buffer again, and the repair stage pads hold to 10 ps at the
+ends that fall short of it. ``final-5`` has setup +27.3 ps at slow and hold
++10.0 ps at fast on the layout's own extraction, no router violation,
+51.8% utilization and 5.8% SLVT, core_clk insertion 508.6 ps and cfg_clk
+487.7 ps.
