@@ -88,6 +88,22 @@ class oduxc_gmp_reference;
     return "";
   endfunction
 
+  // One sweep of the measurement filter, cm_filt in 14.8 fixed point
+  static function int filter_step(int cm_filt, int bytes);
+    return cm_filt + ((bytes * 256 - cm_filt) >>> 3);
+  endfunction
+
+  // Measured Cm from the filter and the ring fill, held to 0..P
+  static function int measured_cm(int cm_filt, int fill, int slots);
+    int target;
+    target = (cm_filt >> 8) + ((fill - 48 * slots) >>> 3);
+    if (target < 0)
+      return 0;
+    if (target > payload_positions(slots))
+      return payload_positions(slots);
+    return target;
+  endfunction
+
   // Builds a slot-word from up to 16 client bytes, as the mapper must
   static function bit [127:0] slot_word(bit jc_word, bit [47:0] jc, int accumulator, int cm, int p,
                                         bit [7:0] client_bytes[16], output int used);

@@ -173,11 +173,14 @@ module oduxc_tb;
   end
 
   // Clocks
+  // The functional clocks stop low when functional_clocks is cleared, as on a tester in scan mode.
+  bit functional_clocks = 1;
+
   initial begin
     #0.3;
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = functional_clocks && !core_clk;
     end
   end
 
@@ -185,7 +188,7 @@ module oduxc_tb;
     #0.1;
     forever begin
       #(cli_period / 2.0);
-      cli_clk = ~cli_clk;
+      cli_clk = functional_clocks && !cli_clk;
     end
   end
 
@@ -193,7 +196,7 @@ module oduxc_tb;
     #0.7;
     forever begin
       #(line_period / 2.0);
-      line_clk = ~line_clk;
+      line_clk = functional_clocks && !line_clk;
     end
   end
 
@@ -577,6 +580,10 @@ module oduxc_tb;
 
   real line_ready_duty = 1.0;
   int mfs_count;
+  // Strobes sent, and those that a line reset may have cut off in the port register
+  int strobes_sent;
+  int strobes_in_doubt;
+  real strobe_ns = -1000.0;
   int expected_slot;
   bit line_disruption;
   longint line_words;
@@ -616,6 +623,8 @@ module oduxc_tb;
     if (mfs_count >= 640) begin
       mfs_count -= 640;
       line_mfs = 1;
+      strobes_sent++;
+      strobe_ns = $realtime;
     end
   end
 
@@ -868,6 +877,8 @@ module oduxc_tb;
   endtask
 
   task automatic line_reset(real length_ns);
+    if ($realtime - strobe_ns < 20.0 * line_period)
+      strobes_in_doubt++;
     line_rst_n = 0;
     #(length_ns);
     line_rst_n = 1;
@@ -971,6 +982,7 @@ module oduxc_tb;
       "cm_tracking": run_cm_tracking();
       "errors": run_errors();
       "provisioning": run_provisioning();
+      "g3_restart": run_g3_restart();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

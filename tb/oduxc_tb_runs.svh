@@ -121,6 +121,11 @@
     add_client(24, 24, 16, 1, 2000, 2000);
     add_client(25, 40, 10, 2, 1250, 1250);
     map_mixed(3);
+    // the last output slots of a page repeat mapped rows, so that a page started early is still being read there
+    for (int k = 72; k < 80; k++) begin
+      map_express[k] = 0;
+      map_row[k] = k - 72;
+    end
     power_on();
     start_express();
     express_rate = 1.0;
@@ -137,8 +142,32 @@
     figure = int'(1000.0 * real'(words) / real'(cycles));
     $display("capacity: %0d slot-words in %0d core cycles", words, cycles);
     $display("FIGURE slot_words_per_kcycle %0d", figure);
+
+    // Line resets near the end of a reader page, where the mapper has started early into that page. The
+    // reads left in it must still go before the mapper's writes, even though the reset takes the room.
+    line_disruption_window(1);
+    for (int i = 0; i < 8; i++) begin
+      wait_output_slot(62 + 2 * i);
+      line_reset(RESET_NS);
+      line_wait(100);
+    end
+    wait_pages(3);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    line_disruption_window(0);
+    wait_pages(40);
     expect_tracking("capacity end");
     expect_no_errors("capacity end");
+  endtask
+
+  task automatic wait_output_slot(int slot);
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge line_clk);
+      guard++;
+    end while (!(line_out_valid === 1'b1 && line_ready && line_out_slot == 7'(slot)) && guard < 1000);
+    check(guard < 1000, $sformatf("output slot %0d not seen", slot));
   endtask
 
   // Clients on consecutive slots, two apart, and across the page wrap
@@ -301,12 +330,18 @@
     $display("case 5: map write after a commit and before the swap: response %0d, entry unchanged, %0d swap",
              refused_response, express.map_swaps);
 
-    // an entry naming the stopped mapper
-    for (int k = 0; k < 80; k++)
-      write_ok(map_address(k), map_entry(k));
+    // an entry naming the stopped mapper, written into the other half with the unnamed bits set
+    read_ok(STATUS, value);
+    check(value[1] == 0, $sformatf("active map half %0d before the third commit", value[1]));
     map_express[5] = 0;
     map_row[5] = 5;
-    write_ok(map_address(5), map_entry(5));
+    for (int k = 0; k < 80; k++)
+      write_ok(map_address(k), map_entry(k) | 32'h3FFF_FF80);
+    for (int k = 0; k < 80; k++) begin
+      read_ok(map_address(k), value);
+      check(value == map_entry(k), $sformatf("map entry %0d of half 1 reads %08h, expected %08h", k, value,
+                                             map_entry(k)));
+    end
     for (int k = 0; k < 80; k++)
       express.set_next_map(k, map_valid[k], map_express[k], map_row[k]);
     commit_map();
@@ -324,6 +359,39 @@
   task automatic express_slot_wait(int slot);
     while (express_slot != slot)
       @(negedge core_clk);
+  endtask
+
+  // G3 stopped at each cycle around an incoming slot-0 word and started again in mid-page. The first express
+  // page read after each start must be one whole page that began after the start.
+  task automatic run_g3_restart();
+    watchdog_ns = 60000.0;
+    for (int k = 0; k < 80; k++) begin
+      map_valid[k] = 1;
+      map_express[k] = 1;
+      map_row[k] = k;
+    end
+    power_on();
+    demapper.mapped_stopped = 1;
+    provision();
+    start_express();
+    set_ctrl(0, 0, 1);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    wait_pages(12);
+    for (int i = 0; i < 40; i++) begin
+      express.source = oduxc_express_checker::CHANGING;
+      express_slot_wait(79 - i / 8);
+      core_wait(i % 8);
+      set_ctrl(0, 0, 0);
+      wait_pages(2);
+      express.restart();
+      express.source = oduxc_express_checker::RUNNING;
+      express_slot_wait(37);
+      set_ctrl(0, 0, 1);
+      wait_pages(6);
+    end
+    $display("G3 restarts: 40 stops around a slot-0 word, %0d express errors", express.errors);
+    expect_no_errors("G3 restarts");
   endtask
 
   // Mapped traffic with express stopped, then a client reset with the ingress stopped
@@ -398,6 +466,65 @@
     wait_pages(12);
     check(express.words_checked > 0, "no express slot-word checked after G3 started");
     expect_no_errors("after G3 started");
+    check_scan_capture();
+  endtask
+
+  // Scan mode with the functional clocks stopped: scan_clk alone must carry every tree through a reset,
+  // after which the reader sends empty pages and cli_cr_reset falls
+  task automatic check_scan_capture();
+    int words;
+    int wrong;
+    int slot;
+    int guard;
+    framer_paused = 1;
+    framer.strict = 0;
+    express_on = 0;
+    line_disruption_window(1);
+    powered = 0;
+    functional_clocks = 0;
+    #(2.0 * line_period);
+    @(negedge scan_clk);
+    scan_mode = 1;
+    line_ready = 1;
+    core_rst_n = 0;
+    cli_rst_n = 0;
+    line_rst_n = 0;
+    repeat (10) @(negedge scan_clk);
+    core_rst_n = 1;
+    cli_rst_n = 1;
+    line_rst_n = 1;
+    repeat (20) @(negedge scan_clk);
+    check(axi_awready === 1'b1 && axi_arready === 1'b1,
+          $sformatf("scan mode: awready %b and arready %b after the reset", axi_awready, axi_arready));
+
+    // the credit walker visits every client before cli_cr_reset falls
+    guard = 0;
+    while (cli_cr_reset !== 1'b0 && guard < 200) begin
+      @(negedge scan_clk);
+      guard++;
+    end
+    check(cli_cr_reset === 1'b0 && cli_cr_valid === 1'b0,
+          $sformatf("scan mode: cli_cr_reset %b and cli_cr_valid %b 200 scan_clk cycles after the reset", cli_cr_reset,
+                    cli_cr_valid));
+
+    // one empty slot-word per scan_clk cycle, in slot order
+    words = 0;
+    wrong = 0;
+    slot = -1;
+    repeat (160) begin
+      @(negedge scan_clk);
+      if (line_out_valid === 1'b1) begin
+        if ((slot >= 0 && line_out_slot !== 7'((slot + 1) % 80)) || line_out_data !== '0 || line_out_page !== 3'd0)
+          wrong++;
+        slot = int'(line_out_slot);
+        words++;
+      end
+    end
+    check(words >= 150 && wrong == 0,
+          $sformatf("scan mode: %0d slot-words in 160 scan_clk cycles, %0d of them out of order or not empty", words,
+                    wrong));
+    $display("%t scan mode: cli_cr_reset fell %0d scan_clk cycles after the awready check, then %0d empty slot-words in 160 cycles",
+             $realtime, guard, words);
   endtask
 
   function automatic void all_clients_search();
@@ -566,6 +693,93 @@
   localparam int SETTLE_PAGES = 200;
   localparam real HELD_RESET_NS = 300.0;
 
+  // A client that sends nothing is never started and its ring stays empty, so each sweep only takes an
+  // eighth off its cm_filt, and its measured Cm tells how many sweeps ran
+  localparam int SILENT = 9;
+
+  int silent_strobes;
+  int silent_doubt;
+
+  function automatic void add_silent_client(int first);
+    calendar[first] = SILENT;
+    calendar[first + 1] = SILENT;
+    client_slots[SILENT] = 2;
+    client_base[SILENT] = next_block;
+    next_block += 2;
+    client_nominal[SILENT] = oduxc_gmp_reference::payload_positions(2);
+  endfunction
+
+  task automatic enable_silent_client();
+    @(posedge line_mfs);
+    core_wait(100);
+    write_ok(client_address(SILENT, 4), 32'(client_nominal[SILENT]));
+    framer.slots[SILENT] = client_slots[SILENT];
+    framer.enabled[SILENT] = 1;
+    write_ok(client_address(SILENT, 0), client_config(SILENT, 1));
+    silent_strobes = strobes_sent;
+    silent_doubt = strobes_in_doubt;
+  endtask
+
+  // The first sweep after the enable sets cm_filt to the nominal Cm and leaves Cm_meas at it
+  task automatic check_silent_client(string when);
+    logic [31:0] value;
+    int strobes;
+    int doubt;
+    int cm_filt;
+    int expected;
+    bit matched;
+    string allowed;
+    @(posedge line_mfs);
+    core_wait(100);
+    read_ok(client_address(SILENT, 8), value);
+    strobes = strobes_sent - silent_strobes;
+    doubt = strobes_in_doubt - silent_doubt;
+    cm_filt = client_nominal[SILENT] << 8;
+    matched = 0;
+    allowed = "";
+    for (int sweeps = 1; sweeps <= strobes; sweeps++) begin
+      if (sweeps > 1)
+        cm_filt = oduxc_gmp_reference::filter_step(cm_filt, 0);
+      expected = sweeps > 1 ? oduxc_gmp_reference::measured_cm(cm_filt, 0, client_slots[SILENT])
+                            : client_nominal[SILENT];
+      if (sweeps >= strobes - doubt) begin
+        matched |= value[29:16] == expected;
+        allowed = $sformatf("%s %0d", allowed, expected);
+      end
+    end
+    check(matched, $sformatf("%s: silent client %0d measures Cm %0d after %0d strobes (%0d in doubt), expected one of%s",
+                             when, SILENT, value[29:16], strobes, doubt, allowed));
+    $display("%t %s: silent client measures Cm %0d after %0d strobes, %0d in doubt", $realtime, when, value[29:16],
+             strobes, doubt);
+  endtask
+
+  // The idle client is flushed and enabled again, and the client reset comes with the first credit of its
+  // new grant, while the rest still waits in the core. Those credits are lost with the reset, and the grant
+  // that follows it must again be exactly the ring.
+  task automatic cut_grant_with_reset(int c);
+    int guard;
+    framer.enabled[c] = 0;
+    write_ok(client_address(c, 0), client_config(c, 0));
+    wait_flushes("idle client disabled before the cut grant");
+    framer.enabled[c] = 1;
+    write_ok(client_address(c, 0), client_config(c, 1));
+    guard = 0;
+    while (framer.credits_since_grant[c] == 0 && guard < 2000) begin
+      @(negedge cli_clk);
+      guard++;
+    end
+    check(guard < 2000, $sformatf("client %0d got no credit after its enable", c));
+    $display("%t client %0d: client reset after %0d of its %0d credits", $realtime, c, framer.credits_since_grant[c],
+             6 * client_slots[c]);
+    cli_reset(RESET_NS);
+    all_clients_search();
+    wait_credit_reset_low();
+    cli_wait(300);
+    check(framer.grants_after_reset[c] == 6 * client_slots[c],
+          $sformatf("client %0d got %0d credits after a client reset that cut its grant, ring of %0d", c,
+                    framer.grants_after_reset[c], 6 * client_slots[c]));
+  endtask
+
   // Resets at their minimum length in each cycle of the crossings, alone and together
   task automatic run_reset_sweep();
     logic [31:0] value;
@@ -577,6 +791,10 @@
     reset_traffic_plan();
     if (test_name == "reset_sweep_all")
       idle_clients_plan();
+    else begin
+      add_silent_client(50);
+      map_mixed(1);
+    end
     power_on();
     start_express();
     express_restart();
@@ -598,6 +816,10 @@
       cli_wait(100 + $urandom_range(300));
     end
 
+    // client reset while a grant crosses to the framer
+    if (test_name == "reset_sweep")
+      cut_grant_with_reset(8);
+
     // held client reset, rings read empty
     fork
       cli_reset(HELD_RESET_NS);
@@ -616,6 +838,8 @@
     all_clients_search();
     wait_credit_reset_low();
     cli_wait(200);
+    if (test_name == "reset_sweep")
+      enable_silent_client();
 
     // slot-words crossing to the line
     line_disruption_window(1);
@@ -631,6 +855,8 @@
     express.source = oduxc_express_checker::RUNNING;
     line_disruption_window(0);
     all_clients_search();
+    if (test_name == "reset_sweep")
+      check_silent_client("after the line sweep");
 
     // The framers' backlog from the resets comes in bursts that raise cm_filt, and the Cm loop then takes
     // several periods to settle. An underflow in that time leaves stale ring bytes in a stream.
