@@ -72,7 +72,7 @@ rail, its share of the chip's drop.
 Clocks
 ------
 
-.. list-table:: Clock arrivals at the slow corner, on extracted wires (final-4)
+.. list-table:: Clock arrivals at the slow corner, on extracted wires (final-5)
    :header-rows: 1
    :widths: 20 25 20 35
 
@@ -81,25 +81,25 @@ Clocks
      - Specification
      - Note
    * - ``core_clk``
-     - 507.7 ps
+     - 505.9 ps
      - 350 ps
-     - Missed. The chip must allow for 158 ps more
+     - Missed. The chip must allow for 156 ps more
    * - ``cfg_clk``
-     - 488.5 ps
+     - 484.6 ps
      - 420 ps
      - Follows core_clk's leaves, so the AXI ports see it this late
    * - ``cli_clk``
-     - 181.0 ps
+     - 180.4 ps
      - 350 ps
      -
    * - ``line_clk``
-     - 175.1 ps
+     - 174.1 ps
      - 350 ps
      -
 
 The express stream is timed against the south neighbour's core_clk tree,
-which is why core_clk's insertion has a cap. With 507.7 ps the express
-inputs arrive at registers 158 ps later than the cap assumes. The port
+which is why core_clk's insertion has a cap. With 505.9 ps the express
+inputs arrive at registers 156 ps later than the cap assumes. The port
 budgets are counted from the mean clock arrival at the port registers, so
 the neighbour's budget holds once its own tree is balanced to this
 arrival. The chip-level timing must use the block's Liberty views below,

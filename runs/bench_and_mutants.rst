@@ -47,3 +47,49 @@ a fill clear on the core reset that the ring clear also covers, the early
 start condition, the owed-credit clear on a client-side reset, the express
 slot bound and one synchronizer stage of the strobe. None was proved
 equivalent: the sign-off's proof does not finish at this size.
+
+Three more mutants, and a fault
+-------------------------------
+
+Run ``mut-2`` (``--only mutants`` on the bench of d36ac46, the same draw)
+caught 25 of 30 over all modules and 15 of 20 in control logic. The new
+checks, each from the specification:
+
+================================== ==========================================
+Survivor now caught                Check
+================================== ==========================================
+Map macro model, one bit never     The express run's third map edit sets the
+written                            unnamed bits, and all 80 entries must read
+                                   back with 0 there
+Scan-clock input of the core_clk   The gating run ends in scan mode on
+mux                                scan_clk alone, after a reset: the AXI
+                                   slave takes an address, cli_cr_reset falls
+                                   and the line gets one empty slot-word a
+                                   cycle, in slot order
+Strobe toggle after a line reset   A silent client's measured Cm counts the
+                                   multiframe strobes sent in reset_sweep,
+                                   allowing for those a line reset may cut
+================================== ==========================================
+
+Two more checks catch no mutant of this draw, but each failed on a copy of
+the RTL with a fault put in: the grant after a client reset that meets a
+grant must be exactly the ring's 12 words (14 with the owed counters left
+uncleared), and line resets late in a reader page with mapped rows in
+slots 72 to 79 (the switch's assertion fired with the early start taken
+out).
+
+The survivors left change no output in reachable operation (the mapper's
+enable lookup, the map read enable, an index bound that the bit cannot move
+across 80, the fill clear that the ring clear covers), or change only power
+(the G3 gate's test enable, which keeps G3's clock running while the
+express input holds itself cleared). None was proved so by the sign-off,
+whose proof does not finish at this size.
+
+The run ``g3_restart`` stops G3 at 40 offsets around a slot-0 express word
+and fails twice, from a zero and from an all-ones start: the stopped express
+input register holds the slot-0 word, which opens a page at the restart, so
+the first express page read mixes it with stale rows. The interface
+specification's express rule 4 says that such words are ignored. The run
+stays in the bench as a listed miss, outside the sign-off's run list, and
+the RTL fix is the next work. ``reset_sweep_all`` ends at 59.7 us against
+its 60 us watchdog, which leaves almost no room.

@@ -161,9 +161,40 @@ final-5
 -------
 
 The fixes after signoff-5: the line_clk and cli_clk muxes' select
-inverters stand beside their muxes, every input that setup repair left bare
-gets a kept buffer again, and the repair stage pads hold to 10 ps at the
-ends that fall short of it. ``final-5`` has setup +27.3 ps at slow and hold
-+10.0 ps at fast on the layout's own extraction, no router violation,
-51.8% utilization and 5.8% SLVT, core_clk insertion 508.6 ps and cfg_clk
-487.7 ps.
+inverters stand beside their muxes, an input that setup repair left with
+no buffer at all gets a kept one again, and the repair stage pads hold to
+10 ps at the ends that fall short of it. A first version buffered every
+input with any bare load, which put a weak buffer ahead of scan_en's tree:
+a partial sign-off found 434 ps of slew at the chains' scan_out gates, so
+only inputs with no buffer left are treated now.
+
+``final-5`` has setup +21.9 ps at slow and hold +10.6 ps at fast on the
+layout's own extraction, no router violation, 51.9% utilization and 6.1%
+of 87,244 cells SLVT. Its clock report gives core_clk 505.9 ps and cfg_clk
+484.6 ps of insertion at SS, cli_clk 180.4 ps, line_clk 174.1 ps, core_clk
+skew 31.0 ps and the gates' trunk arrivals within 7.4 ps.
+
+signoff-6
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 947f39b was
+stopped after its timing groups, to take in the new bench. By then it had
+passed size, structure, grid, design, lvs, crossings, parasitics, corners,
+bench, equiv and coverage. slack showed only the shift-mode hold misses.
+electrical failed on 12 pins at 332.4 ps of slew at SS against 320, the
+inputs of repair buffers on one net (``rebuffer930/A``). The layout's own
+extraction gives 30.8 ps at the same pin, so the repair stage cannot see
+the miss. Its cause is not found, and it stands in the pending list.
+
+signoff-7
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 8dd901c rebuilt
+``final-5`` to GDS in 41 minutes and gave SIGNOFF OPEN: 24 groups passed,
+and mutants (25 of 30), slack (shift-mode hold only: -96.8 ps at FF on 25
+ends, output hold on 146 of 199 outputs) and electrical (12 pins at 332.4 ps
+of slew) are open, each on its pending row. Functional setup +39.5 ps at
+SS and hold +8.6 ps at FF, IR drop 1.83%, 213.5 mW on the workload run,
+DRC, LVS and the router clean, gatesim passed with the new bench. The own
+checks passed but the clock insertion targets, and each refused its bad
+case. ``runs/signoff.csv`` holds the run's figures.

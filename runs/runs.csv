@@ -61,4 +61,6 @@ final-4,final,cli_clk,283.9,,15.8,,,,,routing_and_hold.rst
 final-4,final,line_clk,174.8,,15.6,,,,,routing_and_hold.rst
 signoff-5,sign-off,core_clk,18.7,,-98.8,,0,18164,87178,routing_and_hold.rst
 trial-6,sign-off,scan_clk,,,-86.9,,0,,,routing_and_hold.rst
-final-5,final,core_clk,27.3,,10.0,,0,18201,87323,routing_and_hold.rst
+final-5,final,core_clk,21.9,,10.6,,0,18209,87244,routing_and_hold.rst
+mut-2,mutants,,,,,,,,,bench_and_mutants.rst
+signoff-7,sign-off,core_clk,39.5,,-96.8,,0,18209,87244,routing_and_hold.rst
