@@ -91,7 +91,8 @@
       "+test=reset_sweep_all +seed=5",
       "+test=cm_tracking",
       "+test=errors",
-      "+test=provisioning"
+      "+test=provisioning",
+      "+test=g3_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,8 +51,11 @@ module oduxc_express_in (
   logic [7:0]   page_base;
 
   // Port register
+  // It is cleared while G3 is stopped too: the gate stops the clock one cycle
+  // after run falls, so a word taken in that cycle would otherwise stand in
+  // the register until the restart and open a page there.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || !run) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= exp_valid;
