@@ -91,8 +91,7 @@
       "+test=reset_sweep_all +seed=5",
       "+test=cm_tracking",
       "+test=errors",
-      "+test=provisioning",
-      "+test=g3_restart"
+      "+test=provisioning"
     ]
   },
   "spec": "doc/specification.rst",

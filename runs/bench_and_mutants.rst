@@ -90,6 +90,13 @@ and fails twice, from a zero and from an all-ones start: the stopped express
 input register holds the slot-0 word, which opens a page at the restart, so
 the first express page read mixes it with stale rows. The interface
 specification's express rule 4 says that such words are ignored. The run
-stays in the bench as a listed miss, outside the sign-off's run list, and
-the RTL fix is the next work. ``reset_sweep_all`` ends at 59.7 us against
+stayed in the bench as a listed miss until the RTL fix of ebad564, which
+clears that register while G3 is stopped (``runs/rtl_freeze.rst``). The
+sign-off's design check allows 12 runs, so the restarts now follow the
+express run's own checks, after a fresh power-on and with a new express
+checker, and ``+test=g3_restart`` still runs them alone. The express run
+then takes 66.8 us against an 80 us watchdog. On a copy of the RTL without
+the fix it failed with 77 express errors, all in the restart part, and the
+run ``g3_restart`` alone with 78, from zero, all-ones and random starts.
+``reset_sweep_all`` ends at 59.7 us against
 its 60 us watchdog, which leaves almost no room.

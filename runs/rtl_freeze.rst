@@ -42,3 +42,26 @@ utilization and a 4:1 aspect ratio. The routed layout ``final-4`` fills
 
 The die area of 36,130.4 um2 can join the limits as the die area goal. The
 outline does not grow after this.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Reason
+     - Change
+   * - ebad564
+     - Failing test: the run ``g3_restart`` failed twice in 40 stops of G3
+       around a slot-0 express word, from a zero and from an all-ones start.
+       A slot-0 word taken in the cycle in which ``g3_run`` fell stood in the
+       express input's port register while G3's clock was stopped, and
+       opened a page at the restart, so that the first express page read
+       mixed it with stale rows (interface specification, express stream,
+       rule 4).
+     - The express input's port register is cleared while ``g3_run`` is 0,
+       as its page state already was. The restarts pass and run inside the
+       express run, so the sign-off's list keeps its 12 runs. The outline
+       stays as frozen.

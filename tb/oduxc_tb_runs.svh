@@ -234,7 +234,8 @@
     $display("client 0 on 80 slots: %0d periods checked, last Cm %0d", demapper.periods[0], demapper.last_cm[0]);
   endtask
 
-  // Express only, at matched, fast and slow rates, with a map commit and a flagged entry
+  // Express only, at matched, fast and slow rates, with a map commit and a flagged entry, then the G3
+  // restarts after a fresh power-on
   task automatic run_express();
     int discards;
     int repeats;
@@ -243,7 +244,8 @@
     logic [31:0] value;
     logic [1:0] response;
     logic [1:0] refused_response;
-    watchdog_ns = 60000.0;
+    // about 30 us of express checks and 37 us of G3 restarts
+    watchdog_ns = 80000.0;
     for (int k = 0; k < 80; k++) begin
       map_valid[k] = 1;
       map_express[k] = 1;
@@ -354,6 +356,24 @@
     wait_pages(4);
     compare_slips("express end", discards, repeats);
     expect_no_errors("express end");
+
+    $display("%t express checks: %0d express slot-words checked, %0d express errors", $realtime,
+             express.words_checked, express.errors);
+    failures += express.errors;
+
+    // The G3 restarts begin from a fresh power-on with a new express checker and the reset map, so that the
+    // map swaps and slips above leave nothing in the state that they are checked against. The new checker
+    // meets the output in mid-page, so it starts inside the disruption window.
+    express = new();
+    express_on = 0;
+    line_disruption_window(1);
+    power_on();
+    for (int k = 0; k < 80; k++)
+      demapper.set_map(k, 0, 0, 0);
+    wait_pages(3);
+    line_disruption_window(0);
+    express.source = oduxc_express_checker::STOPPED;
+    g3_restarts();
   endtask
 
   task automatic express_slot_wait(int slot);
@@ -363,14 +383,12 @@
 
   // G3 stopped at each cycle around an incoming slot-0 word and started again in mid-page. The first express
   // page read after each start must be one whole page that began after the start.
-  task automatic run_g3_restart();
-    watchdog_ns = 60000.0;
+  task automatic g3_restarts();
     for (int k = 0; k < 80; k++) begin
       map_valid[k] = 1;
       map_express[k] = 1;
       map_row[k] = k;
     end
-    power_on();
     demapper.mapped_stopped = 1;
     provision();
     start_express();
@@ -392,6 +410,12 @@
     end
     $display("G3 restarts: 40 stops around a slot-0 word, %0d express errors", express.errors);
     expect_no_errors("G3 restarts");
+  endtask
+
+  task automatic run_g3_restart();
+    watchdog_ns = 60000.0;
+    power_on();
+    g3_restarts();
   endtask
 
   // Mapped traffic with express stopped, then a client reset with the ingress stopped
