@@ -38,7 +38,7 @@ endef
 # repair step on a routed database: $(1) step, $(2) corner, $(3) database in, $(4) database out
 define run_eco
 	mkdir -p $(dir $(4))
-	ECO_STEP=$(1) $(if $(2),CORNER=$(2)) CLOCK_TREE_BUILT=1 LAYOUT_IN=$(3) LAYOUT_OUT=$(4) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) \
+	ECO_STEP=$(1) $(if $(2),CORNER=$(2)) CLOCK_TREE_BUILT=1 LAYOUT_IN=$(3) LAYOUT_OUT=$(4) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(or $(5),$(SDC_FUNC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(dir $(4)) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl \
 	  > $(dir $(4))/eco_$(1).log 2>&1 || { tail -40 $(dir $(4))/eco_$(1).log; exit 1; }
