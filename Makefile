@@ -43,7 +43,7 @@ $(BUILD)/place/$(TOP).odb: $(FLOW_DIR)/place.sum
 place: $(BUILD)/place/$(TOP).odb
 
 # Clock tree
-$(FLOW_DIR)/cts.sum: $(BUILD)/place/$(TOP).odb $(SETUP) flow/clock.tcl FORCE
+$(FLOW_DIR)/cts.sum: $(BUILD)/place/$(TOP).odb $(SETUP) flow/clock.tcl flow/scan_balance.tcl FORCE
 	$(content_stamp)
 $(BUILD)/cts/$(TOP).odb: $(FLOW_DIR)/cts.sum
 	$(call run_layout,clock,$(BUILD)/place/$(TOP).odb,$@)
@@ -56,11 +56,13 @@ $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 	$(call run_layout,route,$(BUILD)/cts/$(TOP).odb,$@)
 route: $(BUILD)/route/$(TOP).odb
 
-# Repair on the routed database: slew at the slow corner, then hold at the fast one
-$(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl FORCE
+# Repair on the routed database: scan_clk's balance in shift mode, slew at
+# the slow corner, then hold at the fast one
+$(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl flow/scan_balance.tcl FORCE
 	$(content_stamp)
 $(BUILD)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sum
-	$(call run_eco,slew,slow,$(BUILD)/route/$(TOP).odb,$(BUILD)/eco/slew.odb)
+	$(call run_eco,scan,,$(BUILD)/route/$(TOP).odb,$(BUILD)/eco/scan.odb,$(SDC_SHIFT))
+	$(call run_eco,slew,slow,$(BUILD)/eco/scan.odb,$(BUILD)/eco/slew.odb)
 	$(call run_eco,hold,,$(BUILD)/eco/slew.odb,$@)
 eco: $(BUILD)/eco/$(TOP).odb
 

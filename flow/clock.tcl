@@ -479,7 +479,6 @@ repair_design -case_ports -slew_margin $design_slew_margin
 detailed_placement
 
 # Hold in shift mode
-# Under scan_clk, core_clk's tree is 300 ps deeper than cli_clk's and line_clk's.
 # The shift constraints replace the functional ones for good, so the
 # functional reports come first.
 estimate_parasitics -placement
@@ -502,6 +501,16 @@ set_mode shift
 read_sdc constraints/oduxc_shift.sdc
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 estimate_parasitics -placement
+
+# Scan clock balance
+# The scan_clk feeder's slew comes first, as it sets the trees' arrivals.
+repair_design -case_ports -slew_margin $design_slew_margin
+estimate_parasitics -placement
+source flow/scan_balance.tcl
+balance_scan_clock
+detailed_placement
+estimate_parasitics -placement
+
 set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1]
 puts [format "Timing: shift     hold %7.1f ps at fast before repair" [get_property [lindex $hold 0] slack]]
 repair_timing -hold -hold_margin $shift_hold_margin

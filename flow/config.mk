@@ -10,4 +10,5 @@ MACROS := fakeregfile_128x64 fakeregfile_64x64
 MODELS := $(MACROS:%=rtl/%.sv)
 RTL := $(filter-out $(MODELS),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/oduxc_func.sdc
+SDC_SHIFT := constraints/oduxc_shift.sdc
 SDC_ALL := $(wildcard constraints/*.sdc)

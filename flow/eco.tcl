@@ -1,12 +1,13 @@
 # Repair on the routed database
-# Slew and setup are repaired in a session with the slow corner alone, on
+# A first session in shift mode sets scan_clk's pads on extracted wires
+# (flow/scan_balance.tcl) and repairs the shift hold misses left. Slew and setup are repaired in a session with the slow corner alone, on
 # extracted wires, with a margin for sign-off's own extraction. Hold is
 # repaired with both corners loaded, so that its buffers keep setup at the
 # slow corner, and only at the ends under its margin: each new cell near the
 # crowded register-file pins costs the router.
-# Shift-mode hold is left to the clock tree stage: repaired here, its buffers
-# on the ports' paths broke functional setup by 144 ps, which no repair in
-# shift mode can see.
+# Before scan_clk's pads, shift-mode hold repaired here put buffers on the
+# ports' paths that broke functional setup by 144 ps, so only the ends that
+# still miss are repaired, and the slew session repairs setup after it.
 
 source flow/setup.tcl
 
@@ -37,13 +38,71 @@ remove_fillers
 set before [cell_places]
 global_route -start_incremental
 report_step before
-if {$step eq "slew"} {
+set changed_nets {}
+if {$step eq "scan"} {
+    # Port budgets follow the extracted arrivals.
+    read_sdc $::env(SDC)
+    source flow/scan_balance.tcl
+    set changed_nets [balance_scan_clock]
+    if {[sta::worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $eco_shift_hold_margin -hold_missed_only
+    }
+    report_step hold
+} elseif {$step eq "slew"} {
+    # scan_en and scan_mode change with the mode, so sign-off judges the slew
+    # of their trees without case analysis, and so must the repair.
+    set mode_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $mode_ports
     repair_design -case_ports -slew_margin 10
+    set_case_analysis 0 $mode_ports
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     report_step setup
 } elseif {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     report_step hold
+
+    # Ends left under the margin
+    # Hold repair stops short at a few ends (RSZ-0064), such as cfg_phase,
+    # whose launch at the core_clk port and capture at the tree's leaves give
+    # sign-off's derates 16 ps more to take. Where setup has room, delay
+    # cells go straight ahead of the pin.
+    # The chain ahead of such a pin goes to SLVT first, whose delay grows less
+    # from the fast corner to the slow one, so that its hold costs setup less.
+    proc fast_chain {pin} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set swapped 0
+        for {set depth 0} {$depth < 40} {incr depth} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(HB|BUF|INV)} $master]} break
+            if {[regexp {^HB.*_ASAP7_75t_[RL]$} $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [regsub {_[RL]$} $master _SL]]
+                incr swapped
+            }
+            set iterm [$inst findITerm A]
+        }
+        return $swapped
+    }
+    set mended 0
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 50 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[catch {get_property $pin direction} direction] || $direction ne "input"} continue
+        set swapped [fast_chain $pin]
+        for {set count 0} {$count < 8} {incr count} {
+            set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+            set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+            if {$hold >= $eco_mend_margin || $setup < $eco_mend_setup} break
+            insert_buffer -load_pins $pin -buffer_cell $eco_mend_cell -buffer_name hold_mend -net_name hold_mend_out
+            incr mended
+        }
+        puts [format "ECO: %s hold %.1f ps, setup %.1f ps after %d cells to SLVT and %d delay cells" [get_full_name $pin] $hold $setup $swapped $count]
+    }
+    puts "ECO: $mended delay cells at ends that hold repair left"
+    report_step mended
 }
 detailed_placement
 
@@ -61,12 +120,15 @@ dict for {name place} $after {
         }
     }
 }
+foreach net $changed_nets {
+    dict set nets [$net getName] $net
+}
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [llength [dict keys $nets]] nets of [expr {[dict size $after] - [dict size $before]}] new and moved cells routed again"
+puts [format "ECO: %d nets routed again, %+d cells" [llength [dict keys $nets]] [expr {[dict size $after] - [dict size $before]}]]
 global_route -end_incremental
 
 # Fill and detailed route

@@ -84,6 +84,9 @@ set clock_tree_skew 20
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 5
 set scan_feeder_reach 60
+# Most pads on scan_clk's way into one mux, and half a pad's delay at SS
+set scan_pad_limit 60
+set scan_pad_tolerance 8
 set hold_margin 15
 # Shift-mode hold is repaired only in the clock tree stage. A margin of
 # 30 ps there left more shift misses after routing, not fewer, and 22 slew
@@ -102,3 +105,7 @@ set route_overflow_limit 40
 # divider-to-cfg_strobe path (final-4).
 set eco_setup_margin 10
 set eco_hold_margin 10
+set eco_shift_hold_margin 5
+set eco_mend_margin 25
+set eco_mend_setup 20
+set eco_mend_cell HB4xp67_ASAP7_75t_SL
