@@ -141,7 +141,15 @@ global_connect
 check_placement
 if {[dict size $nets]} {
     set_thread_count $route_thread_count
-    detailed_route -output_drc $report_dir/drc_$step.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    # A call that stops with violations left (DRT-9910) is followed by
+    # another: final-6 kept 28 after the first and none after the second.
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report_dir/drc_$step.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+        set violations [llength [regexp -all -inline {violation type:} [read [set file [open $report_dir/drc_$step.rpt]]]]]
+        close $file
+        puts "ECO: $violations router violations after call $call"
+        if {!$violations} break
+    }
     check_antennas
 }
 

@@ -105,7 +105,8 @@ set route_overflow_limit 40
 # divider-to-cfg_strobe path (final-4).
 set eco_setup_margin 10
 set eco_hold_margin 10
-set eco_shift_hold_margin 5
+# Shift hold on input ports read up to 19 ps worse at sign-off (final-6).
+set eco_shift_hold_margin 20
 set eco_mend_margin 25
 set eco_mend_setup 20
 set eco_mend_cell HB4xp67_ASAP7_75t_SL
