@@ -64,3 +64,9 @@ trial-6,sign-off,scan_clk,,,-86.9,,0,,,routing_and_hold.rst
 final-5,final,core_clk,21.9,,10.6,,0,18209,87244,routing_and_hold.rst
 mut-2,mutants,,,,,,,,,bench_and_mutants.rst
 signoff-7,sign-off,core_clk,39.5,,-96.8,,0,18209,87244,routing_and_hold.rst
+signoff-8,sign-off,scan_clk,8.8,,-252.1,,0,,,shift_balance.rst
+trial-7,sign-off,scan_clk,8.7,,-125.3,,,,,shift_balance.rst
+final-6,final,core_clk,19.4,,12.3,,28,,,shift_balance.rst
+trial-8,sign-off,core_clk,36.6,,3.2,,60,,,shift_balance.rst
+final-7,final,core_clk,19.3,,19.8,,0,18203,87780,shift_balance.rst
+signoff-9,sign-off,core_clk,36.8,,3.3,,0,18203,87780,shift_balance.rst
