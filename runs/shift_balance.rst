@@ -112,3 +112,9 @@ held a row for slack that was taken out while it ran. mutants stayed open at
 487.2 ps of insertion at SS, cli_clk 188.9 ps, line_clk 174.7 ps, core_clk
 skew 37.4 ps and the gate arrivals within 3.6 ps; utilization is 51.8% and
 5.7% of 87,780 cells are SLVT.
+
+The timing audits in shift mode at SS, behind sdc, exceptions, constrained
+and clocks, stopped at the run's time-out of 60 minutes, as in signoff-8;
+the audit in func mode at SS took 55 minutes with the machine to itself.
+The configuration now doubles every time-out. ``runs/signoff.csv`` was not
+renewed, since the run failed.

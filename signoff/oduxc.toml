@@ -1,5 +1,8 @@
 include = ["signoff/oduxc.limits.toml", "signoff/oduxc.sources.toml"]
 design = "design.json"
+# The timing audit in shift mode at SS ran past 60 minutes in signoff-8 and
+# signoff-9, and the one in func mode took 55 minutes alone.
+patience = 6
 
 [files]
 synth = "build/synth/oduxc.v"
