@@ -116,5 +116,6 @@ skew 37.4 ps and the gate arrivals within 3.6 ps; utilization is 51.8% and
 The timing audits in shift mode at SS, behind sdc, exceptions, constrained
 and clocks, stopped at the run's time-out of 60 minutes, as in signoff-8;
 the audit in func mode at SS took 55 minutes with the machine to itself.
-The configuration now doubles every time-out. ``runs/signoff.csv`` was not
-renewed, since the run failed.
+The configuration now doubles every time-out. The run's ``--record``
+rewrote ``runs/signoff.csv`` without the four figures that the audits give,
+so the file keeps the figures of signoff-7 until a whole run measures them.
