@@ -100,3 +100,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_slot_words_per_kcycle"
 min = 1000
+
+# Outline at 52% utilization in a 4:1 east-west rectangle, frozen at RTL
+# freeze (die 380.160 x 95.040 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 36131
