@@ -43,7 +43,7 @@ $(BUILD)/place/$(TOP).odb: $(FLOW_DIR)/place.sum
 place: $(BUILD)/place/$(TOP).odb
 
 # Clock tree
-$(FLOW_DIR)/cts.sum: $(BUILD)/place/$(TOP).odb $(SETUP) flow/clock.tcl flow/scan_balance.tcl FORCE
+$(FLOW_DIR)/cts.sum: $(BUILD)/place/$(TOP).odb $(SETUP) flow/clock.tcl flow/trunk_wires.tcl flow/scan_balance.tcl FORCE
 	$(content_stamp)
 $(BUILD)/cts/$(TOP).odb: $(FLOW_DIR)/cts.sum
 	$(call run_layout,clock,$(BUILD)/place/$(TOP).odb,$@)

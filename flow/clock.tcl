@@ -28,7 +28,7 @@ proc place_cell {inst x y} {
     set y [expr {min(max($y - $height / 2.0, $core_south), $core_north - $height)}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    lappend clock_cells $inst
+    lappend clock_cells [$inst getName]
 }
 
 # A net may not share its name with a cell, which the netlist would break.
@@ -63,7 +63,7 @@ foreach port {core_clk cli_clk line_clk} {
         # The mux's select inverter goes with it, or its output would run
         # the whole way to the port (419 ps of slew at the line_clk mux).
         foreach pin [[$iterm getInst] getITerms] {
-            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            if {[[$pin getMTerm] getName] ne "A2" || [$pin getNet] eq "NULL"} continue
             set driver [[$pin getNet] getFirstOutput]
             if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
                 place_cell [$driver getInst] $x $y
@@ -80,7 +80,7 @@ lassign [pin_location [$core_mux findITerm Y]] root_x root_y
 # core_clk port buffer
 # buffer_ports passes clock ports by, so the mux and the divider would meet
 # the port directly.
-set port_buffer [insert_buffer -net core_clk -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name core_clk_port -net_name core_clk_buffered]
+set port_buffer [insert_buffer -net core_clk -buffer_cell $clock_port_buffer -buffer_name core_clk_port -net_name core_clk_buffered]
 place_cell [$block findInst [get_full_name $port_buffer]] $root_x $root_y
 
 set cfg_source [lindex [get_property [get_clocks cfg_clk] sources] 0]
@@ -115,7 +115,7 @@ foreach inst [concat [list $core_mux $cfg_mux $inverter [[[[$inverter findITerm 
 # buffer left 384 ps of slew there, and the tree builder does not see these
 # nets, so each mux beyond reach takes a chain of repeaters of its own.
 proc feed_far_loads {port master prefix} {
-    global block scan_feeder_reach trunk_repeater_distance
+    global block scan_feeder_reach feeder_repeater_distance
     # The feeders start behind the port's input buffer.
     set term [$block findBTerm $port]
     set net [$term getNet]
@@ -153,7 +153,7 @@ proc feed_far_loads {port master prefix} {
         }
         set far $rest
         set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-        set count [expr {int(ceil($distance / $trunk_repeater_distance))}]
+        set count [expr {int(ceil($distance / $feeder_repeater_distance))}]
         set input $net
         incr fed
         for {set index 1} {$index <= $count} {incr index} {
@@ -171,6 +171,38 @@ proc feed_far_loads {port master prefix} {
     }
     return $fed
 }
+
+# Placement's repair buffered scan_clk on its way to the muxes as it saw
+# fit, about 600 ps and 165 ps of slew at SS. Those buffers and inverters
+# go, which keeps each mux input's polarity, and the feeder starts from a
+# port buffer of its own.
+proc strip_buffers {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        incr removed [strip_buffers $output]
+        foreach load [$output getITerms] {
+            if {[$load isOutputSignal]} continue
+            $load disconnect
+            $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    return $removed
+}
+set scan_net [[$block findBTerm scan_clk] getNet]
+set stripped [strip_buffers $scan_net]
+set scan_port_buffer [$block findInst [get_full_name [insert_buffer -net scan_clk -buffer_cell $clock_port_buffer \
+    -buffer_name scan_clk_port -net_name scan_clk_buffered]]]
+set box [[$block findBTerm scan_clk] getBBox]
+place_cell $scan_port_buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+[[$scan_port_buffer findITerm Y] getNet] setSigType CLOCK
+puts "Clock tree: $stripped placement buffers taken off scan_clk"
 puts "Clock tree: [feed_far_loads scan_clk $trunk_buffer scan_clock_feeder] scan_clk and [feed_far_loads scan_mode BUFx4_ASAP7_75t_SL scan_mode_feeder] scan_mode feeders"
 
 # Macros' clock pins
@@ -183,15 +215,16 @@ foreach pin [all_registers -clock_pins] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
+    dict set macro_clocks $iterm [$iterm getNet]
     lappend macro_clock_pins $pin
     $iterm disconnect
 }
 
 # Trunk
-# From the root at the west edge a feeder runs to the centre of the core,
-# splits to the quarter points and again to the eighth-point nodes, so that
-# every node lies 7/8 of the core's width from the root.
+# From the root at the west edge one stage reaches the centre of the core,
+# the next the quarter points and the last the four nodes at 1/8, 3/8, 5/8
+# and 7/8 of the core's width, each 7/8 of the width from the root. The
+# centre and quarter stages are inverters.
 set core_root [[$core_mux findITerm Y] getNet]
 set root_sinks [lmap iterm [$core_root getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -201,50 +234,25 @@ foreach iterm $root_sinks {
     $iterm disconnect
 }
 
-proc trunk_segment {name from to input {last ""}} {
-    global trunk_buffer trunk_repeater_distance trunk_y
-    set count [expr {max(1, int(ceil(abs($to - $from) / $trunk_repeater_distance - 0.05)))}]
-    set net $input
-    for {set index 1} {$index <= $count} {incr index} {
-        set x [expr {$from + ($to - $from) * $index / double($count)}]
-        set net [add_buffer [expr {$index == $count && $last ne "" ? $last : "${name}_$index"}] $trunk_buffer $x $trunk_y $net]
-    }
-    return $net
-}
-
-set share {0.125 0.375 0.625 0.875}
-set node_x [lmap value $share { expr {$core_west + $value * $core_width} }]
+set node_x [lmap share {0.125 0.375 0.625 0.875} { expr {$core_west + $share * $core_width} }]
 set centre_x [expr {$core_west + 0.5 * $core_width}]
 set root_net [add_buffer clock_trunk_root $trunk_buffer $root_x $trunk_y $core_root]
-set centre_net [trunk_segment clock_trunk_feeder $root_x $centre_x $root_net]
+set centre_net [add_buffer clock_trunk_centre $trunk_inverter $centre_x $trunk_y $root_net]
+set trunk_nets [list $root_net $centre_net]
 set node_nets {}
-foreach half {west east} quarter {0.25 0.75} pair {{0 1} {2 3}} {
-    set quarter_x [expr {$core_west + $quarter * $core_width}]
-    set quarter_net [trunk_segment clock_trunk_$half $centre_x $quarter_x $centre_net]
-    foreach index $pair {
-        set node clock_node_[expr {$index + 1}]
-        lappend node_nets [trunk_segment $node $quarter_x [lindex $node_x $index] $quarter_net $node]
-    }
+foreach half {west east} share {0.25 0.75} {
+    set quarter_net [add_buffer clock_trunk_$half $trunk_inverter [expr {$core_west + $share * $core_width}] $trunk_y $centre_net]
+    lappend trunk_nets $quarter_net
+    lappend node_nets $quarter_net $quarter_net
 }
 
-# Gates and ungated branches on the nodes
-set taps {}
-foreach {region pattern node side} $clock_gates {
-    set gate [lindex [lmap inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
-        set inst
-    }] 0]
-    [$gate findITerm CLK] connect [lindex $node_nets $node-1]
-    lappend taps [[$gate findITerm GCLK] getNet]
-}
-set free_taps {}
-foreach net $node_nets x $node_x index {1 2 3 4} {
-    set tap [add_buffer clock_free_$index $gate_match_buffer [expr {$x + 1.0}] [expr {$trunk_y + 1.0}] $net]
-    lappend free_taps $tap
-    lappend taps $tap
+# The trunk's nets, and the feeders below, take the wide rule; like every
+# clock net that reaches no register, they route on M6 and M7.
+create_ndr -name trunk -width "M6:M7 $trunk_width" -spacing "M6:M7 $trunk_spacing"
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk -net [$net getName]
 }
 
-# Ungated sinks go to the nearest node's branch, macros included.
 proc nearest_node {x} {
     global node_x
     set best 0
@@ -255,29 +263,127 @@ proc nearest_node {x} {
     }
     return $best
 }
-set gate_cells [lmap iterm $root_sinks {
-    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-    $iterm getInst
-}]
+
+# Sinks by branch
+# A branch is a region's sinks, or the ungated ones, around one node. The
+# macros join their branch's tree after it is built.
+set branches {}
+set gate_of {}
+foreach {region pattern} $clock_gates {
+    set gate [lindex [lmap inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+        set inst
+    }] 0]
+    dict set gate_of $region $gate
+    set output [[$gate findITerm GCLK] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            error "Clock tree: [$output getName] of [$gate getName] drives a buffer"
+        }
+        $iterm disconnect
+        dict lappend branches [list $region [nearest_node [lindex [pin_location $iterm] 0]]] $iterm
+    }
+}
+set gate_cells [dict values $gate_of]
 foreach iterm $root_sinks {
     if {[lsearch -exact $gate_cells [$iterm getInst]] >= 0} continue
-    $iterm connect [lindex $free_taps [nearest_node [lindex [pin_location $iterm] 0]]]
+    dict lappend branches [list free [nearest_node [lindex [pin_location $iterm] 0]]] $iterm
 }
-set macro_taps {}
-set macro_count 0
-foreach entry $macro_clocks {
-    lassign $entry iterm net
-    if {$net eq $core_root} {
-        set net [lindex $free_taps [nearest_node [lindex [pin_location $iterm] 0]]]
+dict for {iterm net} $macro_clocks {
+    set region free
+    dict for {name gate} $gate_of {
+        if {$net eq [[$gate findITerm GCLK] getNet]} {
+            set region $name
+        }
     }
-    lappend macro_taps [list $iterm $net]
+    dict lappend branches [list $region [nearest_node [lindex [pin_location $iterm] 0]]] $iterm
 }
+
+# Gate cells on the nodes
+# Each branch gets a gate cell of its own at its node, in its region's
+# enable domain; an ungated branch has its enable tied high. A branch over
+# the limit is split by position into two cells side by side. The region's
+# netlist gate serves its largest branch.
+set master [[ord::get_db] findMaster $clock_gate_cell]
+set gate_width [expr {[$master getWidth] / double($dbu)}]
+set node_slots {0 0 0 0}
+set gates {}
+set macro_taps {}
+
+proc place_gate {gate node} {
+    global node_x node_slots trunk_y gate_width
+    set slot [lindex $node_slots $node]
+    lset node_slots $node [expr {$slot + 1}]
+    set offset [expr {($slot % 2 ? 1 : -1) * (int($slot / 2) + 0.5) * ($gate_width + 0.6)}]
+    place_cell $gate [expr {[lindex $node_x $node] + $offset}] [expr {$trunk_y + 1.5}]
+}
+
+set largest {}
+dict for {key sinks} $branches {
+    lassign $key region node
+    if {$region eq "free"} continue
+    if {![dict exists $largest $region] || [llength $sinks] > [llength [dict get $branches [dict get $largest $region]]]} {
+        dict set largest $region $key
+    }
+}
+dict for {key sinks} [lsort -stride 2 -index 0 $branches] {
+    lassign $key region node
+    set parts [list $sinks]
+    if {[llength $sinks] > $clock_branch_limit} {
+        set sorted [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [pin_location $iterm] 0] }]]
+        set half [expr {[llength $sorted] / 2}]
+        set parts [list [lmap item [lrange $sorted 0 $half-1] { lindex $item 0 }] [lmap item [lrange $sorted $half end] { lindex $item 0 }]]
+    }
+    set part_index 0
+    foreach part $parts {
+        incr part_index
+        set name clock_gate_${region}_node[expr {$node + 1}]_$part_index
+        if {$region ne "free" && $part_index == 1 && [dict get $largest $region] eq $key} {
+            set gate [dict get $gate_of $region]
+            set output [[$gate findITerm GCLK] getNet]
+        } else {
+            set gate [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_gclk]
+            $output setSigType CLOCK
+            [$gate findITerm GCLK] connect $output
+            set model [expr {$region eq "free" ? [lindex $gate_cells 0] : [dict get $gate_of $region]}]
+            [$gate findITerm SE] connect [[$model findITerm SE] getNet]
+            if {$region eq "free"} {
+                set tie [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tie_cell] ${name}_tie]
+                set high [odb::dbNet_create $block ${name}_enable]
+                [$tie findITerm H] connect $high
+                [$gate findITerm ENA] connect $high
+            } else {
+                [$gate findITerm ENA] connect [[[dict get $gate_of $region] findITerm ENA] getNet]
+            }
+        }
+        [$gate findITerm CLK] connect [lindex $node_nets $node]
+        place_gate $gate $node
+        if {$region eq "free"} {
+            lassign [pin_location [$gate findITerm ENA]] x y
+            place_cell $tie [expr {$x - $gate_width}] $y
+        }
+        foreach iterm $part {
+            if {[dict exists $macro_clocks $iterm]} {
+                lappend macro_taps [list $iterm $output]
+            } else {
+                $iterm connect $output
+            }
+        }
+        dict set gates $gate [list $region [expr {$node + 1}] [llength $part]]
+        puts [format "Clock tree: %-28s %-4s node %d, %5d sinks" [$gate getName] $region [expr {$node + 1}] [llength $part]]
+    }
+}
+set taps [lmap gate [dict keys $gates] { [$gate findITerm GCLK] getNet }]
+
+source flow/trunk_wires.tcl
 
 # Feeders
 # The other clocks' roots stand at their ports, away from their sinks, so a
 # feeder of trunk buffers takes each to the middle of its sinks first.
 proc feed_tree {name net} {
-    global dbu trunk_buffer trunk_repeater_distance
+    global dbu trunk_buffer feeder_repeater_distance
     set loads [lmap iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set iterm
@@ -293,14 +399,16 @@ proc feed_tree {name net} {
     set to_y [expr {$sum_y / [llength $loads]}]
     lassign [pin_location [$net getFirstOutput]] from_x from_y
     set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    if {$distance < 0.5 * $trunk_repeater_distance} {
+    if {$distance < 0.5 * $feeder_repeater_distance} {
         return $net
     }
     foreach iterm $loads {
         $iterm disconnect
     }
-    set count [expr {max(1, int(ceil($distance / $trunk_repeater_distance - 0.05)))}]
-    for {set index 1} {$index <= $count} {incr index} {
+    # The mux drives only the first repeater, beside it, and the last one
+    # drives the wire to the tree's root.
+    set count [expr {max(1, int(ceil($distance / $feeder_repeater_distance - 0.05)))}]
+    for {set index 0} {$index < $count} {incr index} {
         set share [expr {$index / double($count)}]
         set net [add_buffer ${name}_$index $trunk_buffer [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}] $net]
     }
@@ -322,6 +430,12 @@ foreach clock {cfg_clk cli_clk line_clk} {
     set net [feed_tree clock_feeder_[regsub {_clk$} $clock ""] [[$mux findITerm Y] getNet]]
     dict set clock_roots $clock $net
     lappend tree_nets [$net getName]
+}
+
+foreach inst [$block getInsts] {
+    if {[regexp {^(clock_feeder|scan_clock_feeder)_} [$inst getName]]} {
+        assign_ndr -ndr trunk -net [[[$inst findITerm Y] getNet] getName]
+    }
 }
 
 # Local trees
@@ -377,6 +491,7 @@ foreach entry $macro_taps {
 # leaves' arrivals meets that of the latest branch; cfg_clk is held to the
 # same arrival, as its leaves exchange data with core_clk's.
 estimate_parasitics -placement
+trunk_parasitics
 proc leaf_window {net} {
     set values {}
     foreach leaf [leaf_nets $net] {
@@ -424,7 +539,7 @@ dict for {driver goal} $targets {
         set output [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
         set pad [insert_buffer -net [[$output getNet] getName] -buffer_cell $clock_pad_buffer \
             -buffer_name clock_pad_[incr pad_count] -net_name clock_pad_${pad_count}_out]
-        lappend clock_cells [$block findInst [get_full_name $pad]]
+        lappend clock_cells [get_full_name $pad]
     }
     puts [format "Clock tree: branch %s middle %.1f ps after %d pads" [$driver getName] [tap_middle $driver] $pads]
 }
@@ -432,15 +547,23 @@ dict for {driver goal} $targets {
 # Legalize, then hold the clock network
 global_connect
 detailed_placement
-foreach inst $clock_cells {
+set kept {}
+foreach name [lsort -unique $clock_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "Clock tree: $name is gone"
+        continue
+    }
     $inst setPlacementStatus FIRM
+    lappend kept $name
 }
-set_dont_touch [lmap inst $clock_cells { $inst getName }]
+set_dont_touch $kept
 
 # Port budgets follow the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+trunk_parasitics
 
 # Repair, setup at the slow corner and hold at both
 # The macros need 50 ps of hold and have a typical view only, so their
@@ -482,6 +605,7 @@ detailed_placement
 # The shift constraints replace the functional ones for good, so the
 # functional reports come first.
 estimate_parasitics -placement
+trunk_parasitics
 foreach clock {core_clk cfg_clk cli_clk line_clk} {
     set worst [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1]
     set hold [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1]
@@ -501,15 +625,18 @@ set_mode shift
 read_sdc constraints/oduxc_shift.sdc
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 estimate_parasitics -placement
+trunk_parasitics
 
 # Scan clock balance
 # The scan_clk feeder's slew comes first, as it sets the trees' arrivals.
 repair_design -case_ports -slew_margin $design_slew_margin
 estimate_parasitics -placement
+trunk_parasitics
 source flow/scan_balance.tcl
 balance_scan_clock
 detailed_placement
 estimate_parasitics -placement
+trunk_parasitics
 
 set hold [find_timing_paths -path_delay min -corner fast -group_path_count 1]
 puts [format "Timing: shift     hold %7.1f ps at fast before repair" [get_property [lindex $hold 0] slack]]
@@ -518,6 +645,7 @@ repair_design -case_ports -slew_margin $design_slew_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+trunk_parasitics
 foreach corner {slow fast} {
     set hold [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
     puts [format "Timing: shift     hold %7.1f ps at %s" [get_property [lindex $hold 0] slack] $corner]

@@ -1,4 +1,4 @@
-# Regional clock gates and their enable flops at the trunk's eighth-point nodes
+# Regional clock gates and the mapper constants' region, ahead of placement
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -7,25 +7,6 @@ set core_west [expr {[$core xMin] / double($dbu)}]
 set core_south [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
-
-# The trunk splits from the core's centre to the quarter points and then to
-# the four eighth-point nodes, at 1/8, 3/8, 5/8 and 7/8 of the core's width.
-# A gate on the south side sits below the trunk, in the band between the
-# macro rows.
-proc place_fixed {inst x y} {
-    global block dbu core_west core_south
-    set site_width 0.054
-    set row_height 0.270
-    set x [expr {$core_west + round(($x - $core_west) / $site_width) * $site_width}]
-    set row [expr {int(($y - $core_south) / $row_height)}]
-    set y [expr {$core_south + $row * $row_height}]
-    set orientation [expr {$row % 2 ? "MX" : "R0"}]
-    $inst setOrient $orientation
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    lappend ::gate_cells $inst
-    return [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
-}
 
 # The enable's source: the flop behind any buffers and inverters on ENA
 proc enable_chain {gate} {
@@ -43,10 +24,9 @@ proc enable_chain {gate} {
     return $cells
 }
 
-# The cells stay fixed through global placement and are released to the
-# legalizer, which moves them by a few sites at most.
-set gate_cells {}
-foreach {region pattern node side} $clock_gates {
+# Each region has one gate in the netlist, which the clock script clones at
+# the trunk's nodes. Every clone takes its enable from the same flop.
+foreach {region pattern} $clock_gates {
     set gates [lmap inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
         set inst
@@ -55,16 +35,98 @@ foreach {region pattern node side} $clock_gates {
         error "Clock gates: $region matches [llength $gates] gates with $pattern"
     }
     set gate [lindex $gates 0]
-    set cells [enable_chain $gate]
-    set source [lindex $cells end]
+    set source [lindex [enable_chain $gate] end]
     if {![regexp {^(DFF|SDF)} [[$source getMaster] getName]]} {
         error "Clock gates: the enable of [$gate getName] comes from [$source getName], not a flop"
     }
-    set x [expr {$core_west + (2 * $node - 1) / 8.0 * $core_width}]
-    set y [expr {$core_south + $core_height / 2.0 - ($side eq "south" ? 4.0 : 0.0)}]
-    set x [place_fixed $gate $x $y]
-    foreach cell $cells {
-        set x [place_fixed $cell [expr {$x + 0.108}] $y]
-    }
-    puts "Clock gates: $region [$gate getName] at node $node ($side), enable [$source getName]"
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    puts "Clock gates: $region [$gate getName], enable [$source getName]"
 }
+
+# Mapper constants
+# The per-client constants are about 5,000 flops of G2. Left to the placer
+# they spread over the east third of the core, where a G2 branch took 220 to
+# 270 ps. A region keeps them, with their read multiplexers, beside the
+# mapper, so that the G2 gates at the two middle nodes share them.
+set constants {}
+foreach inst [$block getInsts] {
+    if {[string match $constants_pattern [$inst getName]]} {
+        dict set constants $inst 1
+    }
+}
+
+# Read multiplexers: cells that take at least half of their inputs from the
+# array, found level by level from the flops' outputs
+proc array_inputs {inst} {
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $::constants [$driver getInst]]} {
+            incr inside
+        } else {
+            incr outside
+        }
+    }
+    return [list $inside $outside]
+}
+set flop_count [dict size $constants]
+set front [dict keys $constants]
+for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                set cell [$load getInst]
+                if {[dict exists $constants $cell] || [[$cell getMaster] isBlock]} continue
+                if {[regexp {^(DFF|SDF|ICG)} [[$cell getMaster] getName]]} continue
+                lassign [array_inputs $cell] inside outside
+                if {$inside >= $outside} {
+                    dict set constants $cell 1
+                    lappend next $cell
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+# The region is a band across the core, centred on the boundary of the two
+# middle quarters and widened until its room outside the macros holds the
+# array at the placement density.
+set array_area 0.0
+foreach inst [dict keys $constants] {
+    set master [$inst getMaster]
+    set array_area [expr {$array_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+proc macro_overlap {west east} {
+    global block dbu macro_halo
+    set area 0.0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        set left [expr {max($west, [$box xMin] / double($dbu) - $macro_halo)}]
+        set right [expr {min($east, [$box xMax] / double($dbu) + $macro_halo)}]
+        if {$right > $left} {
+            set area [expr {$area + ($right - $left) * ([$box dy] / double($dbu) + 2 * $macro_halo)}]
+        }
+    }
+    return $area
+}
+set centre [expr {$core_west + $constants_centre * $core_width}]
+set band_width [expr {$array_area / $constants_density / $core_height}]
+while {($band_width * $core_height - [macro_overlap [expr {$centre - $band_width / 2.0}] [expr {$centre + $band_width / 2.0}]]) * $constants_density < $array_area} {
+    set band_width [expr {$band_width + 1.0}]
+}
+set band_west [expr {$centre - $band_width / 2.0}]
+set region [odb::dbRegion_create $block constants]
+odb::dbBox_create $region [expr {round($band_west * $dbu)}] [$core yMin] \
+    [expr {round(($band_west + $band_width) * $dbu)}] [$core yMax]
+set group [odb::dbGroup_create $region constants]
+foreach inst [dict keys $constants] {
+    $group addInst $inst
+}
+puts [format "Place: constants region %.1f um wide at x %.1f um, %d flops and %d read cells, %.0f um2" \
+    $band_width $band_west $flop_count [expr {[dict size $constants] - $flop_count}] $array_area]

@@ -23,11 +23,19 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 # -case_ports lets repair build the buffer tree of scan_en, which the
 # functional constraints hold at 0.
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
+
+# The constants' region guides global placement only. The legalizer keeps
+# other cells out of a region, which would push the clock tree's and the
+# repairs' buffers for these flops to its edge.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design -case_ports
-foreach inst $gate_cells {
-    $inst setPlacementStatus PLACED
-}
 detailed_placement
 
 # Setup repair at the slow corner, with ideal clocks

@@ -56,24 +56,46 @@ set supply_pin_layer M7
 set scan_chain_count 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
-# Clock gates: region, gate pattern, trunk node (1 to 4, west to east), side
+# Clock gates: region and gate pattern
+# The clock script clones each gate at every trunk node whose quarter holds
+# sinks of its region, and hangs the ungated sinks on the same cell with its
+# enable tied high.
 set clock_gates {
-    g1 *u_g1_gate*  1 centre
-    g2 *u_g2_gate*  2 centre
-    g3 *u_g3_gate*  3 south
+    g1 *u_g1_gate*
+    g2 *u_g2_gate*
+    g3 *u_g3_gate*
 }
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_tie_cell TIEHIx1_ASAP7_75t_SL
+
+# Mapper constants' region: its centre as a share of the core width, on the
+# boundary of the two middle quarters, and the density that sizes it
+set constants_pattern u_mapper.u_constants.*
+set constants_centre 0.50
+set constants_density 0.30
 
 # Placement
 set place_density 0.60
 
 # Clock tree
-# The trunk runs along the middle of the core with a repeater about every
-# 95 um, near the best spacing for BUFx12f on M5. Each node drives its gate
-# and, for the ungated leaves, a buffer of about the gate's delay.
+# The trunk has three stages with no repeater between its splits: the root
+# buffer drives the wire to the centre, the centre inverter those to the
+# quarter points, and each quarter inverter those to its two nodes. An
+# inverter of the clock family takes about 25 ps into these loads at SS,
+# where a buffer takes 35 to 40, and the two inverters keep the polarity.
+# The trunk is routed on M6 and M7 at 0.16 um with 0.072 um spacing
+# (2.4 ohm per um).
 set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_SL
-set trunk_repeater_distance 95
-set gate_match_buffer BUFx4_ASAP7_75t_SL
+set trunk_inverter CKINVDCx20_ASAP7_75t_SL
+set trunk_width 0.160
+set trunk_spacing 0.072
+set trunk_resistance 0.00237
+set trunk_capacitance 0.220
+set clock_port_buffer BUFx6f_ASAP7_75t_SL
+# A branch below a node with more sinks than this is split into two gate
+# cells side by side.
+set clock_branch_limit 1800
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_slew 60
@@ -84,6 +106,9 @@ set clock_tree_skew 20
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 5
 set scan_feeder_reach 60
+# Feeders of the scan clock and of the other clocks take the trunk's wide
+# wire, on which 150 um cost about 8 ps, so a repeater every 150 um.
+set feeder_repeater_distance 150
 # Most pads on scan_clk's way into one mux, and half a pad's delay at SS
 set scan_pad_limit 60
 set scan_pad_tolerance 8
@@ -96,7 +121,7 @@ set shift_hold_margin 15
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_routing_layer M4
+set min_clock_routing_layer M6
 set route_thread_count 8
 set route_overflow_limit 40
 

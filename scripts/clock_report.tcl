@@ -6,7 +6,10 @@ source $::env(CLOCK_TARGETS)
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
+    source flow/trunk_wires.tcl
+    trunk_parasitics
 }
 
 set block [ord::get_db_block]
@@ -17,14 +20,14 @@ puts "Clock report: mode $mode, corner $corner, [expr {[info exists ::env(SPEF)]
 
 # Arrivals are looked up by net, since a search by pin name scans the design.
 set net_arrivals {}
-proc arrival {iterm} {
+proc arrival {iterm {edge rise}} {
     global net_arrivals
     set net [$iterm getNet]
-    set key [$net getName]
+    set key [$net getName]/$edge
     if {![dict exists $net_arrivals $key]} {
         set values {}
-        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} $key]]] {
-            dict set values [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]] {
+            dict set values [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_$edge]
         }
         dict set net_arrivals $key $values
     }
@@ -89,53 +92,157 @@ proc check {name value limit} {
 }
 
 # Trunk
-# Node buffers are named clock_node_N by the clock script, west to east.
-set nodes [lsort -dictionary [lmap inst [$block getInsts] {
-    if {![string match clock_node_* [$inst getName]]} continue
-    set inst
-}]]
-puts "\nTrunk nodes: [llength $nodes]"
-if {[llength $nodes] != 4} {
-    lappend failures "trunk has [llength $nodes] nodes, not 4"
+# The core_clk mux drives the trunk's root buffer; the gate cells hang on
+# the nets of the quarter buffers, at the four nodes.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set node_x [lmap share {0.125 0.375 0.625 0.875} { expr {([$core xMin] + $share * [$core dx]) / double($dbu)} }]
+set core_mux [$block findInst u_clock_root.u_core_mux.u_select]
+if {$core_mux eq "NULL"} {
+    lappend failures "no core_clk mux"
 }
-set gate_arrivals {}
-foreach node $nodes {
-    set net [[$node findITerm Y] getNet]
-    set x [expr {[lindex [[$node findITerm Y] getAvgXY] 1] / double([$block getDefUnits])}]
-    puts [format "\n%s at x %.1f um, arrival %.1f ps" [$node getName] $x [arrival [$node findITerm Y]]]
-    set node_values {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "branch"}]
-        set input_arrival [arrival $iterm]
-        if {$kind eq "gate"} {
-            dict set gate_arrivals [$inst getName] $input_arrival
+set mux_arrival [arrival [$core_mux findITerm Y]]
+puts [format "\nTrunk: port buffer and scan mux reached at %.1f ps" $mux_arrival]
+set stage_arrivals {}
+foreach name {clock_trunk_root clock_trunk_centre clock_trunk_west clock_trunk_east} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend failures "no trunk buffer $name"
+        continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set wire [expr {[$net getWire] eq "NULL" ? "" : [format ", %.1f um routed" [expr {[[$net getWire] getLength] / double($dbu)}]]}]
+    # The centre and quarter stages invert, so their clock edge alternates.
+    set inverted [expr {$name in {clock_trunk_west clock_trunk_east}}]
+    set edges [expr {[string match *INV* [[$inst getMaster] getName]] ? ($inverted ? {fall rise} : {rise fall}) : {rise rise}}]
+    puts [format "  %-20s %-24s input %6.1f ps  output %6.1f ps  at x %6.1f um%s" $name [[$inst getMaster] getName] \
+        [arrival [$inst findITerm A] [lindex $edges 0]] [arrival $output [lindex $edges 1]] \
+        [expr {[lindex [$output getAvgXY] 1] / double($dbu)}] $wire]
+}
+
+# Gate cells
+# A cell's region follows from the flop behind its enable; a tied enable
+# marks an ungated branch.
+proc enable_source {gate} {
+    set term [$gate findITerm ENA]
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
         }
-        puts [format "  %-6s %-30s input arrival %7.1f ps" $kind [$inst getName] $input_arrival]
-        set branch_values {}
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal]} continue
-            foreach leaf [leaf_nets [$output getNet]] {
-                lassign $leaf leaf_net loads
-                set values {}
-                foreach load $loads {
-                    set value [arrival $load]
-                    if {$value ne ""} {
-                        lappend values $value
-                    }
-                }
-                lassign [summary $values] count low high mean
-                puts [format "    leaf %-40s %4d sinks  min %6.1f  max %6.1f  mean %6.1f" [$leaf_net getName] $count $low $high $mean]
-                lappend branch_values {*}$values
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            return ungated
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return [$source getName]
+        }
+        set term [$source findITerm A]
+    }
+    return ""
+}
+proc nearest_node {x} {
+    global node_x
+    set best 0
+    foreach value $node_x index {0 1 2 3} {
+        if {abs($value - $x) < abs([lindex $node_x $best] - $x)} {
+            set best $index
+        }
+    }
+    return [expr {$best + 1}]
+}
+
+set gates {}
+foreach name {clock_trunk_west clock_trunk_east} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set gate [$iterm getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            lappend failures "[$gate getName] on a trunk node is not a clock-gate cell"
+            continue
+        }
+        lappend gates $gate
+    }
+}
+puts [format "\nGate cells: %d\n" [llength $gates]]
+puts [format "  %-30s %-8s %4s %6s %8s %8s %8s %8s %8s %9s" cell region node sinks trunk gate "leaf min" "leaf max" tree "enable"]
+set trunk_values {}
+set gate_delays {}
+set tree_delays {}
+set leaf_high 0.0
+set regions {}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set source [enable_source $gate]
+    if {$source eq ""} {
+        lappend failures "the enable of [$gate getName] has no source"
+        set region "?"
+    } elseif {$source eq "ungated"} {
+        set region ungated
+    } elseif {[regexp {^(g[0-9])_enable} $source -> region]} {
+        dict lappend regions $region $source
+    } else {
+        lappend failures "the enable of [$gate getName] comes from $source, not a region's enable flop"
+        set region "?"
+    }
+    set clock_in [arrival [$gate findITerm CLK]]
+    set clock_out [arrival [$gate findITerm GCLK]]
+    set values {}
+    foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
+        foreach load [lindex $leaf 1] {
+            set value [arrival $load]
+            if {$value ne ""} {
+                lappend values $value
             }
         }
-        lassign [summary $branch_values] count low high mean
-        puts [format "  %-6s %-30s %5d sinks  min %6.1f  max %6.1f  mean %6.1f ps" $kind [$inst getName] $count $low $high $mean]
-        lappend node_values {*}$branch_values
     }
-    lassign [summary $node_values] count low high mean
-    puts [format "  node   %-30s %5d sinks  min %6.1f  max %6.1f  mean %6.1f ps" [$node getName] $count $low $high $mean]
+    lassign [summary $values] count low high mean
+    set slack ""
+    if {$region ni {ungated ?}} {
+        set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
+        if {![llength $path]} {
+            lappend failures "the enable of [$gate getName] is not timed"
+            set slack "untimed"
+        } else {
+            set slack [format %.1f [get_property [lindex $path 0] slack]]
+            if {$slack < 0} {
+                lappend failures "the enable of [$gate getName] misses by $slack ps"
+            }
+        }
+    }
+    puts [format "  %-30s %-8s %4d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %9s" [$gate getName] $region \
+        [nearest_node [expr {[lindex [[$gate findITerm CLK] getAvgXY] 1] / double($dbu)}]] $count $clock_in $clock_out $low $high \
+        [expr {$high - $clock_out}] $slack]
+    lappend trunk_values $clock_in
+    lappend gate_delays [expr {$clock_out - $clock_in}]
+    lappend tree_delays [expr {$high - $clock_out}]
+    set leaf_high [expr {max($leaf_high, $high)}]
+}
+dict for {region sources} $regions {
+    if {[llength [lsort -unique $sources]] != 1} {
+        lappend failures "region $region takes its enable from [llength [lsort -unique $sources]] flops"
+    }
+}
+
+# Budget at this mode and corner
+if {[llength $gates]} {
+    set trunk_low [tcl::mathfunc::min {*}$trunk_values]
+    set trunk_high [tcl::mathfunc::max {*}$trunk_values]
+    puts "\nBudget"
+    puts [format "  %-32s %7.1f ps  budget 50 ps" "port buffer and scan mux" $mux_arrival]
+    puts [format "  %-32s %7.1f ps  budget 95 ps" "trunk, three stages" [expr {$trunk_high - $mux_arrival}]]
+    puts [format "  %-32s %7.1f ps  budget 25 ps" "gate cell, largest" [tcl::mathfunc::max {*}$gate_delays]]
+    puts [format "  %-32s %7.1f ps  budget 160 ps" "local tree, largest" [tcl::mathfunc::max {*}$tree_delays]]
+    puts [format "  %-32s %7.1f ps  budget 330 ps, 20 ps margin" "latest leaf" $leaf_high]
+    puts [format "  %-32s %7.1f ps  target 20 ps" "spread of the gate cells' arrivals" [expr {$trunk_high - $trunk_low}]]
+    if {$mode eq "func"} {
+        check "gate cells' arrivals on the trunk" [expr {$trunk_high - $trunk_low}] $gate_spread_limit
+    }
+} else {
+    lappend failures "no gate cell on the trunk"
 }
 
 # Trees by their root mux
@@ -185,14 +292,6 @@ foreach root [lsort -dictionary $roots] {
     check "$clock_name skew in the $tree tree" [expr {$high - $low}] $skew_limit
 }
 
-if {$mode eq "func"} {
-    if {[dict size $gate_arrivals] != 3} {
-        lappend failures "found [dict size $gate_arrivals] gates on the trunk nodes, not 3"
-    } else {
-        set values [dict values $gate_arrivals]
-        check "gate arrivals on the trunk" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $gate_spread_limit
-    }
-}
 
 puts ""
 if {[llength $failures]} {
