@@ -242,3 +242,5 @@ clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv
 
 FORCE:
+
+include handoff.mk

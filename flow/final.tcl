@@ -22,6 +22,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out.v
 write_abstract_lef -bloat_occupied_layers $out.lef
 
+# The abstract names its generator in place of the layout tool's stamp, so
+# that the committed copy under views/ says where it comes from.
+set channel [open $out.lef]
+set text [read $channel]
+close $channel
+regsub {^#[^\n]*\n} $text "" text
+set channel [open $out.lef w]
+puts -nonewline $channel "# Abstract of $design, written by flow/final.tcl (make final) from the routed database; regenerate, do not edit.\n$text"
+close $channel
+
 # Parasitics
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -93,3 +93,25 @@ scheme = "qualified"
 from = ["u_credit_return.tokens"]
 to = ["u_credit_return.cli_cr_clear", "u_credit_return.cli_cr_tag"]
 reason = "credit words held in the credit FIFO's flops, read only behind the synchronized write pointer"
+
+# Hand-off views: the abstract and the timing models committed under views/
+# (make views) equal those of the layout just built
+[[rebuilt]]
+committed = "views/oduxc.lef"
+built = "build/final/oduxc.lef"
+
+[[rebuilt]]
+committed = "views/oduxc.func_slow.lib"
+built = "build/final/oduxc.func_slow.lib"
+
+[[rebuilt]]
+committed = "views/oduxc.func_fast.lib"
+built = "build/final/oduxc.func_fast.lib"
+
+[[rebuilt]]
+committed = "views/oduxc.shift_slow.lib"
+built = "build/final/oduxc.shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/oduxc.shift_fast.lib"
+built = "build/final/oduxc.shift_fast.lib"
