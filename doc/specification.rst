@@ -793,7 +793,7 @@ Modes
 The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode``
 selects scan_clk in a clock mux at the root of each of the four functional
 trees (for cfg_clk after the divider), and ``scan_en`` selects the scan path
-and is the test enable of the three clock gates. There are eight scan chains
+and is the test enable of every regional gate cell. There are eight scan chains
 (``scan_in[7:0]``, ``scan_out[7:0]``). A chain stays inside one clock tree, so
 shift needs no lockup latch. Each tree has at least one chain and core_clk
 takes the rest. ASAP7's scan flip-flop has no asynchronous reset, which is why
@@ -817,45 +817,68 @@ Trunk
 ~~~~~
 
 core_clk is built as a balanced trunk along the block's length L. From the
-root at the middle of the west edge a feeder runs on M6 to the centre, splits
-to the quarter points and then to the eighth points (L/8, 3L/8, 5L/8 and
-7L/8). Each of these four nodes lies ``L/2 + L/4 + L/8 = 7L/8`` of trunk from
-the root and drives the local trees around it. The three regional gates sit
-at nodes, and their trunk arrivals match within the 20 ps target.
+root at the middle of the west edge (port buffer, scan mux and the cfg_clk
+divider) one buffer drives the wire to the centre, an inverter there drives
+the wires to the quarter points, and an inverter at each quarter point drives
+the wires to its two nodes at the eighth points (L/8, 3L/8, 5L/8 and 7L/8).
+Every node lies ``L/2 + L/4 + L/8 = 7L/8`` of trunk from the root, and there
+is no repeater between the splits. The trunk is routed on M6 and M7 at
+0.16 um with 0.072 um spacing, about 2.4 ohm per um, so each of its three
+stages is mostly the delay of its cell.
+
+Each node serves the quarter of the core around it. A sink takes the gate
+cell of its own region at its nearest node, so no gated tree crosses a
+quarter. The three regional gates are three enable domains: each is built as
+one ICGx4 cell in SLVT at every node whose quarter holds sinks of that
+region, and these cells are clones, with one enable from one flip-flop, so
+that the region stops and starts in the same cycle everywhere. The ungated
+leaves of each node (switch, egress FIFO's write side, gate enables and cfg
+logic) hang on the same cell with its enable tied high, so that gated and
+ungated branches track from SS to FF. A branch of more than 1,800 sinks is
+split by position into two cells side by side, which adds no stage above the
+gates. The mapper's per-client constants, about 5,400 flip-flops with their
+read multiplexers, are placed first inside a region centred on the boundary
+of the two middle quarters, so that the G2 cells of nodes 2 and 3 share them.
 
 .. list-table:: Regional gates
    :header-rows: 1
    :widths: 8 22 40 30
 
    * - Gate
-     - Node
+     - Nodes
      - Region
      - Forced on during
    * - G1
-     - L/8
+     - every node with sinks of the region
      - Ingress FIFO read side, credit return core side, elastic buffers,
        aligner
-     - Core reset, client-side reset, any client flush
+     - Core reset, client-side reset, any client flush, the credit walk, a
+       CLI_STAT read
    * - G2
-     - 3L/8
-     - Measurement, context file, mapper
-     - Core reset, client-side reset, any client flush
+     - every node with sinks of the region
+     - Measurement, context file, mapper and its constants
+     - Core reset, client-side reset, any client flush, the mapper's last
+       write of a started page
    * - G3
-     - 5L/8, south side
+     - every node with sinks of the region
      - Express input
      - Core reset
 
-The switch, the egress FIFO's write side, the gate enable logic and the cfg
-logic hang on ungated branches of the same nodes, through a cell that matches
-the gate's delay.
+The core_clk insertion budget at SS, from the port, is 50 ps for the port
+buffer and scan mux, 95 ps for the three trunk stages, 25 ps for the gate
+cell, 160 ps for the local tree and 20 ps of margin, 350 ps in all. The
+largest branch sets the insertion, since every branch is padded at its gate
+to the latest, so each branch is sized from its own sink count. The trunk
+report (``make clock-report``) lists every gate cell with its region, node,
+sink count, trunk arrival and enable slack, the spread of the cells' trunk
+arrivals, and each part of the budget.
 
-Each gate is an ``oduxc_clock_gate`` with its test enable on ``scan_en``. Its
-enable comes from a flip-flop placed beside the gate and clocked from an
-ordinary balanced leaf of the ungated branch, and it adds nothing to the skew.
-The enable is the region's CTRL run bit OR its force-on, and the enable
-flip-flop resets to 1. The path loses the region's downstream latency, about
-150 ps, and keeps about 700 ps (derived below). It closes with no timing
-exception.
+Each gate cell has its test enable on ``scan_en``. The enable of a region is
+the whole force-on expression of the RTL OR its CTRL run bit, registered in
+one flip-flop that is clocked from an ordinary balanced leaf of an ungated
+branch, and every clone of the region takes it. The path loses the region's
+downstream latency, about 150 ps, and up to about 150 ps of wire to the
+farthest clone, and closes with no timing exception.
 
 A region is forced on while any reset that clears logic in it is asserted or
 its clear is still in progress. G1 holds the core side of two crossings to
@@ -863,7 +886,9 @@ cli_clk, and a client-side reset forces it on as well as a core reset. The
 client-side reset also clears the ring read pointers, which live in G2, and a
 flush clears state in both regions, so both are forced on for these too. A
 region may also stay on a little longer to finish work that it has started,
-such as a credit grant or a mapped page. Under the rules of use (see the
+such as a credit grant or a mapped page. A CLI_STAT read clears sticky bits
+that live in G1, so it holds G1 on and waits, at most two core cycles, until
+G1 takes the edge that clears them. Under the rules of use (see the
 interface specification, section Software rules) G1 and G2 run anyway while a
 client is enabled, and the force-on matters when software stops a region
 early.

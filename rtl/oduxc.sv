@@ -167,6 +167,7 @@ module oduxc #(
 
   // Client status
   logic [6:0]   stat_client;
+  logic         stat_wait;
   logic         stat_clear;
   logic [13:0]  stat_cm_cur;
   logic [13:0]  stat_cm_meas;
@@ -285,9 +286,10 @@ module oduxc #(
   // Region clock gates
   // A region's clock is forced on while a reset or a client flush clears
   // logic in it. G1 also runs until the credit walker has granted every
-  // client, and G2 until the mapper's last write of a started page.
+  // client and while a CLI_STAT read clears its sticky bits, and G2 until
+  // the mapper's last write of a started page.
   always_ff @(posedge core_root) begin
-    g1_enable <= core_reset || core_cli_reset || flush_busy || !credit_ready || ctrl[0];
+    g1_enable <= core_reset || core_cli_reset || flush_busy || !credit_ready || stat_wait || ctrl[0];
     g2_enable <= core_reset || core_cli_reset || flush_busy || mapper_writing || ctrl[1];
     g3_enable <= core_reset || ctrl[2];
     g1_clocked <= g1_enable;
@@ -400,12 +402,14 @@ module oduxc #(
     .stopped_source     (stopped_source),
     .cli_cr_reset       (cli_cr_reset),
     .g1_clocked         (g1_clocked),
+    .g1_enable          (g1_enable),
     .g3_clocked         (g3_clocked),
     .discard_event      (discard_event),
     .repeat_event       (repeat_event),
     .overflow_event     (overflow_event),
     .underflow_event    (underflow_event),
     .stat_client        (stat_client),
+    .stat_wait          (stat_wait),
     .stat_clear         (stat_clear),
     .stat_cm_cur        (stat_cm_cur),
     .stat_cm_meas       (stat_cm_meas),

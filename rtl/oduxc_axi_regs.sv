@@ -69,6 +69,7 @@ module oduxc_axi_regs #(
   input  logic                          cli_cr_reset,
 
   input  logic                          g1_clocked,
+  input  logic                          g1_enable,
   input  logic                          g3_clocked,
   input  logic                          discard_event,
   input  logic                          repeat_event,
@@ -76,6 +77,7 @@ module oduxc_axi_regs #(
   input  logic                          underflow_event,
 
   output logic [6:0]                    stat_client,
+  output logic                          stat_wait,
   output logic                          stat_clear,
   input  logic [13:0]                   stat_cm_cur,
   input  logic [13:0]                   stat_cm_meas,
@@ -473,8 +475,11 @@ module oduxc_axi_regs #(
 
   // Read capture and clear on read
   // Counters and sticky bits clear at the core edge that captures them, so
-  // an event in that cycle counts towards the next read.
-  assign read_capture = read_wait && !read_ready && !cfg_strobe && (!read_map || map_read_done);
+  // an event in that cycle counts towards the next read. The sticky bits of
+  // CLI_STAT lie in G1, so a CLI_STAT read holds G1's clock on and waits
+  // until G1 takes that edge, or a stopped G1 would lose the clear.
+  assign stat_wait = read_wait && read_client && read_address[3:2] == 2'd3;
+  assign read_capture = read_wait && !read_ready && !cfg_strobe && (!read_map || map_read_done) && (!stat_wait || g1_enable);
   assign clear_slips = read_capture && read_address[11:2] == 10'h004;
   assign clear_errors = read_capture && read_address[11:2] == 10'h005;
   assign stat_clear = read_capture && read_client && read_address[3:2] == 2'd3;
