@@ -100,3 +100,183 @@ the fix it failed with 77 express errors, all in the restart part, and the
 run ``g3_restart`` alone with 78, from zero, all-ones and random starts.
 ``reset_sweep_all`` ends at 59.7 us against
 its 60 us watchdog, which leaves almost no room.
+
+Stopped regions, watchdogs and the draw on the frozen RTL
+---------------------------------------------------------
+
+After ebad564 we gave G1 and G2 the check that G3 needed. Each is stopped
+and started again in traffic, with the CTRL write moved a cycle at a time
+around the events of its region, and each is taken through the resets
+that must clear it while provisioning keeps it stopped. The software rules
+stop G1 and G2 only with every client disabled, so what the ports can show
+of a stopped G1 or G2 is the stray words for disabled clients that wait at
+the ingress, the mapper's page count, the pages it has written, and the
+exact start of the clients enabled afterwards. All of it runs in
+``gating``, so the sign-off's list keeps its 12 runs.
+
+=============================== ============================================= =======================================
+Check in ``gating``             Passes when                                   Seen to fail on
+=============================== ============================================= =======================================
+Held page                       The line is held, so the mapper keeps a       A switch whose finished pages stay
+                                finished page of client data, the clients are ready across a stop: the disabled
+                                disabled and G1 and G2 stopped. After the     clients show client data
+                                start every slot-word of those clients is 0.
+G2 stopped 16 times             The stop falls at output slots 6 to 21, which A switch whose ``map_start`` ignores
+                                spans the mapper's page end (line slot 13)    ``g2_run`` (pages jump by 4 to 5), and
+                                and the reader's swap and the mapper's start  a G2 enable without the mapper's last
+                                (line slots 18 and 19). A mapped slot holds   write (the switch's assertion)
+                                the last page read (PAGES) while stopped, and
+                                after the start goes on 1 to 3 pages later,
+                                then in order.
+G1 stopped 24 times             A stray word at each stop and start, the CTRL A counter that ignores ``g1_clocked``
+                                write moved a core cycle and the word a       (47 counts while stopped, stops 11 and
+                                seventh of one, and a word sent while G1 is   23), and G1 always on (a word counted
+                                stopped. ERRORS counts each word once, none   while stopped at every stop)
+                                while stopped, and its overflow bit is set.
+Sticky bit read while G1 is     CLI_STAT[45], with its overflow bit set, is   Fails on the RTL, see below
+stopped                         read twice with G1 stopped: the second read
+                                and one after the start show the bit clear.
+``cli_rst_n`` with G1 and G2    Three words wait at the ingress through the   A G1 enable without the client-side
+stopped                         reset. None is counted after the start, the   reset (102 overflows after the start)
+                                mapper's count goes on, and the clients start
+                                with exactly their ring's credit and a known
+                                first byte.
+``core_rst_n`` with G1, G2 and  Words waiting, a sticky bit set and the       A G1 enable without the core reset
+G3 stopped                      mapper's count at 2 to 5. Every register then (CLI_STAT of clients 0 to 5 reads
+                                reads its reset value, no word is counted,    ``00040000``), and a G2 enable without
+                                the first mapped page is page 0, the clients  it (pages 4 to 7 after the start)
+                                start exactly, and G3 started mid-page takes
+                                the first whole page after its start.
+=============================== ============================================= =======================================
+
+The faults in the last column were put into scratch copies of the RTL, one
+at a time, and run with the simulator. Of the 24 stray words sent around a
+G1 stop, 11 were counted before the stop and 13 after the start.
+
+Three things that a stopped region holds are not seen at the ports. A G2
+clock that kept running while G2 is stopped changes nothing there, because
+with every client disabled the mapper cannot start a page and the sweep has
+no client to measure. The client-side reset's clear of the read pointers in
+G2 is hidden by the flushes before the stop, which clear them too. The core
+reset's clear of the express input is hidden because the input clears
+itself while G3 is stopped (ebad564): a copy of the RTL whose G3 enable
+leaves out the core reset passed ``gating`` and ``express``, also from
+zero, all-ones and random starts.
+
+The failing check
+~~~~~~~~~~~~~~~~~
+
+``gating`` (``+test=gating``, seed 1, with the sign-off's
+``+period_ns=1.0``) fails on the frozen RTL in run ``tb-1`` and in the
+simulator from four-state, zero, all-ones and random starts::
+
+    26289300 FAIL CLI_STAT[45] reads 00040000 at its second read with G1 stopped, the first read did not clear the overflow bit
+    26321300 FAIL CLI_STAT[45] reads 00040000 after G1 started again, the overflow bit was never cleared
+
+The interface specification says that the sticky bits of CLI_STAT clear on
+read, once. The configuration block raises ``stat_clear`` for the one core
+cycle in which it captures the read, but the sticky flip-flops are in the
+elastic buffer on G1's clock, which does not run in that cycle while
+``g1_run`` is 0 and nothing forces G1 on. The read returns the bit and the
+clear is lost. The underflow bit shares the same clear. The check stays in
+the bench as a listed miss for the RTL change. We did not change the RTL.
+
+Because ``gating`` fails with no mutant on, run ``tb-1`` could not measure
+coverage or the draw::
+
+    FAIL  bench        17 of 18 items passed
+    ERROR coverage     1 of 2 items passed
+    ERROR mutants      0 of 1 items passed
+            error run: with no mutant on, run test=gating of oduxc_tb does not pass on the RTL as Yosys reads it
+
+Run ``tb-info`` repeated it on a scratch copy of the project in which the
+two failing reads only print their value, to give the figures for
+information. They are not the project's sign-off.
+
+=============================== ============== ==================
+Figure                          ``tb-1``       ``tb-info``
+=============================== ============== ==================
+Bench runs passing              11 of 12       12 of 12
+Bench time, all 12 runs         9.2 s          10.9 s
+Lines covered                   not measured   100% (1,110)
+Branches covered                not measured   98.6% (491 of 498)
+Mutants caught, all modules     not measured   25 of 30 (bar 26)
+Mutants caught, control logic   not measured   15 of 20 (bar 14)
+=============================== ============== ==================
+
+Watchdogs
+~~~~~~~~~
+
+Every run now states its planned length, from its pages of traffic, core
+cycles, register accesses, resets and gaps, and its watchdog is that length
+plus a quarter, or plus 5 us where a quarter is less. Both are printed at
+the start of the run, and its end time at the end. ``reset_sweep_all``
+had ended 0.3 us short of its fixed 60 us watchdog in Verilator, and in
+the simulator it ran into it. A copy of the bench in which the express
+source stops before G3 starts hung in ``gating``, and the watchdog failed
+it at 65 us.
+
+=================== ========== ================ =================== ==========
+Run                 Planned    Ended, ``tb-1``  Ended, simulator    Watchdog
+=================== ========== ================ =================== ==========
+workload            32.1 us    32.0 us          32.0 us             40.1 us
+capacity            22.7 us    22.3 us          22.3 us             28.4 us
+adjacent            29.0 us    28.9 us          28.9 us             36.2 us
+flex80              16.1 us    16.0 us          16.0 us             21.1 us
+express             67.3 us    66.8 us          66.8 us             84.2 us
+gating              52.2 us    48.6 us          48.6 us             65.3 us
+resets              40.6 us    41.7 us          41.6 us             50.7 us
+reset_sweep         56.2 us    56.3 us          57.8 us             70.2 us
+reset_sweep_all     60.5 us    59.7 us          60.1 us             75.6 us
+cm_tracking         30.3 us    30.3 us          30.3 us             37.9 us
+errors              18.8 us    18.3 us          18.3 us             23.8 us
+provisioning        57.7 us    56.0 us          56.0 us             72.1 us
+=================== ========== ================ =================== ==========
+
+The simulator's column is run ``sim-1``, four-state. Runs ``sim-1-zero``,
+``sim-1-ones`` and ``sim-1-random`` (seed 11) start the block from two-state
+zeros, ones and random values, and gave the same ends and the same result:
+11 runs pass and ``gating`` fails on the check above alone.
+
+Survivors of the draw
+~~~~~~~~~~~~~~~~~~~~~
+
+Run ``tb-info`` left the five survivors of ``mut-2``. No test from the
+specification can catch them, by reading the RTL and not by a proof.
+
+================================== ============================================================
+Survivor                           Reason
+================================== ============================================================
+Mapper's ``cli_enable`` lookup     A disabled client's ``started`` and ``ring_primed`` bits are
+stuck at 1 (mapper, line 237)      cleared by its flush and cannot be set again while it is
+                                   disabled: no word is accepted for it, so its ring never
+                                   reaches half full and it never starts
+``map_ren`` stuck at 1 (switch,    The extra reads come in cycles where no stage uses the map
+line 360)                          data, since R1 uses it only after an issue and the AXI
+                                   capture only after its own turn
+G3 gate's test enable inverted     See below
+Address bit 3 stuck at 0 in the    Clearing bit 1 of an index never moves it from 80 or above
+bound of 80 (register decoder,     to below 80 (80 and 81 have that bit clear, and 82 becomes 80)
+line 182)
+Fill clear on the core reset       The client-side reset is asserted in every cycle of a core
+stuck at 0 (elastic buffer, line   reset, so the ring clear covers it
+195)
+================================== ============================================================
+
+The G3 gate's test enable inverted keeps G3's clock running in functional
+mode. While G3 is stopped the running clock loads only the port register's
+slot, strobe and data and the express ring's write address and data, all
+of which wait behind valid bits that the stop holds at 0. At a start it
+gives the express input one edge that the RTL does not, in the first core
+cycle after the CTRL write, so a slot-0 word in that cycle opens a page. On
+a scratch copy of the RTL with the mutant, we moved the slot-0 word a cycle
+at a time across 16 starts. In 15 the mutant and the RTL both read first
+the page that began after the write. In the other the slot-0 word came in
+the first core cycle after the write, and the mutant read that page
+(express page 45) where the RTL read the next (page 46). The
+specification lets a region start within two core cycles of the write, so
+both are correct and a test from it cannot tell them apart. If the
+specification named the cycle, that sweep would catch the mutant.
+
+The bar of 26 of 30 is therefore missed on this RTL and draw, and the
+pending list keeps its row.

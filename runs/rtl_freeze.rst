@@ -65,3 +65,14 @@ Changes after the freeze
        as its page state already was. The restarts pass and run inside the
        express run, so the sign-off's list keeps its 12 runs. The outline
        stays as frozen.
+
+Open after the freeze
+---------------------
+
+The run ``gating`` fails on the frozen RTL (run ``tb-1``, the record on
+the bench and mutants). A CLI_STAT read while G1 is stopped returns a
+sticky bit but does not clear it, against the interface specification's
+register CLI_STAT (cleared on read), because the one-cycle clear from the
+configuration block meets the sticky flip-flops on G1's stopped clock. This
+is a failing test that calls for an RTL change. No change has been made,
+and the check stays in the bench until one lands.

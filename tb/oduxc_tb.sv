@@ -137,7 +137,6 @@ module oduxc_tb;
   real core_period = 1.0;
   real cli_period = 1.142857;
   real line_period = 1.176471;
-  real watchdog_ns = 60000.0;
   int failures;
 
   oduxc_demapper demapper;
@@ -208,12 +207,52 @@ module oduxc_tb;
     end
   end
 
-  // Watchdog, on the limit that the run sets
+  // Planned length and watchdog
+  // Each run states its length from its plan: line pages, core cycles, register accesses and resets. The
+  // watchdog allows a quarter more, and at least 5 us more, so that a hang still fails and a small change
+  // to a run does not.
+  localparam real WATCHDOG_SHARE = 0.25;
+  localparam real WATCHDOG_FLOOR_NS = 5000.0;
+  // An access of the AXI master below takes about eight core cycles, a MAP read up to a reader page more.
+  localparam real AXI_CYCLES = 8.0;
+
+  real planned_ns;
+  real watchdog_ns;
+
+  // wait_pages counts line_clk cycles
+  function automatic real pages_ns(real pages);
+    return pages * 80.0 * line_period;
+  endfunction
+
+  function automatic real cycles_ns(real cycles);
+    return cycles * core_period;
+  endfunction
+
+  function automatic real axi_ns(real accesses);
+    return accesses * AXI_CYCLES * core_period;
+  endfunction
+
+  task automatic plan_run(real length_ns);
+    real margin;
+    planned_ns = length_ns;
+    margin = WATCHDOG_SHARE * length_ns;
+    if (margin < WATCHDOG_FLOOR_NS)
+      margin = WATCHDOG_FLOOR_NS;
+    watchdog_ns = length_ns + margin;
+    $display("run %s: planned length %.1f us, watchdog %.1f us", test_name, planned_ns / 1000.0,
+             watchdog_ns / 1000.0);
+  endtask
+
   initial begin
-    #1;
+    #1000;
+    if (planned_ns <= 0.0) begin
+      $display("run %s has no planned length", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
     while ($realtime < watchdog_ns)
       #100;
-    $display("%t watchdog: run %s did not finish", $realtime, test_name);
+    $display("%t watchdog: run %s did not finish within %.1f us", $realtime, test_name, watchdog_ns / 1000.0);
     $display("BENCH FAIL");
     $finish;
   end
@@ -593,6 +632,10 @@ module oduxc_tb;
   bit line_held;
   logic [137:0] line_held_word;
 
+  // Page numbers that one output slot carries, a page at a time
+  int page_log_slot = -1;
+  int page_log[$];
+
   // line_ready is driven here for the next rising edge, so the word shown now moves at that edge
   always @(negedge line_clk) begin
     line_ready = line_ready_duty >= 1.0 || $urandom_range(999) < int'(line_ready_duty * 1000.0);
@@ -616,6 +659,8 @@ module oduxc_tb;
       end
       demapper.accept(int'(line_out_slot), line_out_data, int'(line_out_page));
       express.accept(int'(line_out_slot), line_out_data, int'(line_out_page));
+      if (int'(line_out_slot) == page_log_slot)
+        page_log.push_back(int'(line_out_page));
       line_words++;
       mfs_count++;
     end
@@ -936,6 +981,8 @@ module oduxc_tb;
     $display("run %s: %0d credit windows checked", test_name, credit_windows);
     $display("run %s: demapper %0d errors, express %0d errors, credit %0d errors, %0d client streams found",
              test_name, demapper.errors, express.errors, framer.errors, demapper.syncs);
+    $display("run %s: ended at %.1f us, planned %.1f us, watchdog %.1f us", test_name, $realtime / 1000.0,
+             planned_ns / 1000.0, watchdog_ns / 1000.0);
     failures += demapper.errors + express.errors + framer.errors;
     if (failures == 0)
       $display("BENCH PASS");

@@ -8,6 +8,59 @@
     return 118;
   endfunction
 
+  // Plan pieces
+  function automatic int clients_used(bit busy_only = 0);
+    int count;
+    count = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      count += client_used[c] && !(busy_only && client_idle[c]);
+    return count;
+  endfunction
+
+  function automatic real power_on_ns();
+    return 100.0 + axi_ns(1);
+  endfunction
+
+  // Calendar, nominal Cm and map writes, and a commit that waits up to a page for the swap
+  function automatic real provision_ns();
+    return axi_ns(163 + clients_used()) + pages_ns(1);
+  endfunction
+
+  function automatic real start_traffic_ns();
+    return provision_ns() + axi_ns(2 + clients_used()) + pages_ns(24);
+  endfunction
+
+  function automatic real exact_start_ns();
+    return axi_ns(3 * clients_used()) + cycles_ns(400);
+  endfunction
+
+  function automatic real ceiling_ns();
+    return clients_used(1) * (cycles_ns(60) + axi_ns(1));
+  endfunction
+
+  // A live client's flush: its clear through the credit path, the drain and the clear of its state
+  function automatic real flushes_ns(int clients);
+    return clients * cycles_ns(140) + axi_ns(2);
+  endfunction
+
+  function automatic real slips_ns();
+    return axi_ns(1) + pages_ns(5);
+  endfunction
+
+  // cli_cr_reset falls once the credit walker has visited every client
+  function automatic real credit_reset_ns();
+    return RESET_NS + cycles_ns(CLIENTS + 20);
+  endfunction
+
+  // The register check after a core reset, whose MAP reads wait up to a reader page for the map port
+  function automatic real reset_values_ns();
+    return axi_ns(4 * clients_used() + 83) + 16 * (axi_ns(1) + cycles_ns(80));
+  endfunction
+
+  function automatic real core_restart_ns(bit check_registers);
+    return pages_ns(3) + axi_ns(2) + (check_registers ? reset_values_ns() : 0.0) + provision_ns() + exact_start_ns();
+  endfunction
+
   // Slips seen by the checker before and after a status read, to bound the counts in it
   int discards_seen_read;
   int repeats_seen_read;
@@ -72,7 +125,6 @@
     int discards;
     int repeats;
     real largest_backlog;
-    watchdog_ns = 40000.0;
     for (int c = 0; c < 30; c++)
       add_client(c, 2 + c, 1, 1, nominal_odu0(), nominal_odu0());
     add_client(30, 79, 3, 1, 370, 370);
@@ -80,6 +132,7 @@
     add_client(CLIENTS - 2, 40, 8, 2, 1000, 1000);
     add_client(CLIENTS - 1, 41, 8, 2, 990, 990);
     map_mixed(1);
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(260) + 2 * slips_ns() + axi_ns(4) + ceiling_ns());
     power_on();
     start_express();
     express_restart();
@@ -114,7 +167,6 @@
     longint words;
     longint cycles;
     int figure;
-    watchdog_ns = 40000.0;
     slot_ns = core_period;
     for (int c = 0; c < 24; c++)
       add_client(c, c, 1, 1, nominal_odu0(), nominal_odu0());
@@ -126,6 +178,8 @@
       map_express[k] = 0;
       map_row[k] = k - 72;
     end
+    plan_run(power_on_ns() + start_traffic_ns() + cycles_ns(15000) + 8 * (pages_ns(1) + RESET_NS + 100.0 * line_period)
+             + pages_ns(43) + axi_ns(2));
     power_on();
     start_express();
     express_rate = 1.0;
@@ -174,7 +228,6 @@
   task automatic run_adjacent();
     int discards;
     int repeats;
-    watchdog_ns = 40000.0;
     set_line_duty(0.95);
     add_client(0, 2, 7, 1, full_rate(7), full_rate(7));
     add_client(1, 10, 8, 2, 1010, 1010);
@@ -185,6 +238,7 @@
     add_client(6, 28, 1, 1, nominal_odu0(), nominal_odu0());
     add_client(7, 30, 1, 1, nominal_odu0(), nominal_odu0());
     map_mixed(7);
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(256) + 2 * slips_ns() + axi_ns(4));
     power_on();
     start_express();
     express_restart();
@@ -220,9 +274,9 @@
   // One ODUflex on all 80 slots at full rate, mapped traffic only
   task automatic run_flex80();
     logic [31:0] status;
-    watchdog_ns = 30000.0;
     add_client(0, 0, 80, 1, 10200, 10200);
     map_mixed(1);
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(130) + axi_ns(3));
     power_on();
     start_express();
     start_traffic(0);
@@ -244,13 +298,14 @@
     logic [31:0] value;
     logic [1:0] response;
     logic [1:0] refused_response;
-    // about 30 us of express checks and 37 us of G3 restarts
-    watchdog_ns = 80000.0;
     for (int k = 0; k < 80; k++) begin
       map_valid[k] = 1;
       map_express[k] = 1;
       map_row[k] = (k * 7) % 80;
     end
+    plan_run(2 * power_on_ns() + provision_ns() + axi_ns(1) + pages_ns(12) + slips_ns() + 4 * (pages_ns(12) + slips_ns())
+             + 120.0 * slot_ns + 2 * (pages_ns(68) + slips_ns()) + axi_ns(500) + pages_ns(19) + slips_ns()
+             + pages_ns(3) + g3_restarts_ns());
     power_on();
     demapper.mapped_stopped = 1;
     provision();
@@ -381,6 +436,11 @@
       @(negedge core_clk);
   endtask
 
+  // The waits for an express slot take half a page on average.
+  function automatic real g3_restarts_ns();
+    return provision_ns() + axi_ns(2) + pages_ns(12) + 40 * (pages_ns(9) + axi_ns(2) + cycles_ns(4));
+  endfunction
+
   // G3 stopped at each cycle around an incoming slot-0 word and started again in mid-page. The first express
   // page read after each start must be one whole page that began after the start.
   task automatic g3_restarts();
@@ -413,18 +473,91 @@
   endtask
 
   task automatic run_g3_restart();
-    watchdog_ns = 60000.0;
+    plan_run(power_on_ns() + g3_restarts_ns());
     power_on();
     g3_restarts();
   endtask
 
-  // Mapped traffic with express stopped, then a client reset with the ingress stopped
+  // Page numbers of a mapped output slot after G2 starts again. While G2 is stopped the slot keeps the number
+  // of the last mapped page read, which PAGES shows. The mapper's count then goes on from where it stopped.
+  // It may have finished one page and started another early before the stop, and neither is read after the
+  // start, so the first new number is one to three on, and the pages after it follow in order. After a core
+  // reset the count starts again at page 0, which reads as the held 0, so the first new number is 1.
+  task automatic check_page_restart(string when, int mark, int last, bit from_reset);
+    int first;
+    int wrong;
+    first = -1;
+    for (int i = mark; i < page_log.size(); i++)
+      if (page_log[i] != last) begin
+        first = i;
+        break;
+      end
+    if (first < 0 || page_log.size() - first < 3) begin
+      fail($sformatf("%s: fewer than three pages with a new number after G2 started, page numbers %p", when,
+                     page_log[mark:$]));
+      return;
+    end
+    if (from_reset)
+      check(page_log[first] == 1, $sformatf("%s: page numbers %p after G2 started, expected the count from page 0",
+                                            when, page_log[mark:$]));
+    else
+      check((page_log[first] - last + 8) % 8 >= 1 && (page_log[first] - last + 8) % 8 <= 3,
+            $sformatf("%s: page numbers %p after G2 started, the last page read before was %0d", when,
+                      page_log[mark:$], last));
+    wrong = 0;
+    for (int i = first + 1; i < page_log.size(); i++)
+      wrong += page_log[i] != (page_log[i - 1] + 1) % 8;
+    check(wrong == 0, $sformatf("%s: page numbers %p after G2 started", when, page_log[mark:$]));
+  endtask
+
+  task automatic read_last_page(output int last);
+    logic [31:0] value;
+    read_ok(PAGES, value);
+    last = value[18:16];
+  endtask
+
+  task automatic disable_clients(string when);
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c]) begin
+        demapper.stop(c);
+        framer.enabled[c] = 0;
+        write_ok(client_address(c, 0), client_config(c, 0));
+      end
+    wait_flushes(when);
+  endtask
+
+  function automatic void expect_empty_slot_words();
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_used[c])
+        demapper.disabled[c] = 1;
+  endfunction
+
+  localparam int G2_STOPS = 16;
+  localparam int G1_STOPS = 24;
+
+  // The scan-mode part at the end takes up to 400 scan_clk cycles.
+  function automatic real gating_ns();
+    return power_on_ns() + start_traffic_ns() + pages_ns(30) + axi_ns(3)
+           + cycles_ns(320) + axi_ns(clients_used() + 3) + flushes_ns(clients_used()) + pages_ns(8)
+           + G2_STOPS * (pages_ns(8) + axi_ns(3))
+           + G1_STOPS * (axi_ns(9) + cycles_ns(150)) + axi_ns(8) + cycles_ns(100)
+           + axi_ns(4) + cycles_ns(560) + credit_reset_ns() + pages_ns(75) + axi_ns(3) + exact_start_ns()
+           + axi_ns(clients_used()) + flushes_ns(clients_used()) + pages_ns(4) + axi_ns(3) + RESET_NS
+           + pages_ns(3) + axi_ns(1) + reset_values_ns() + provision_ns() + pages_ns(65) + axi_ns(3) + exact_start_ns()
+           + pages_ns(13) + axi_ns(2) + 400 * 10.0;
+  endfunction
+
+  // Mapped traffic with express stopped. Each region is then stopped and started again around its traffic,
+  // alone and through each reset that clears it, and the run ends in scan mode.
   task automatic run_gating();
-    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0] response;
     int overflows;
     int underflows;
     int guard;
-    watchdog_ns = 30000.0;
+    int last;
+    int mark;
+    int counted_early;
     for (int c = 0; c < 4; c++)
       add_client(c, 10 * c, 1, 1, nominal_odu0(), nominal_odu0());
     add_client(4, 50, 4, 1, 490, 490);
@@ -436,37 +569,133 @@
     end
     map_express[75] = 1;
     map_row[75] = 75;
+    plan_run(gating_ns());
+    page_log_slot = 0;
     power_on();
     start_express();
     start_traffic(0);
     wait_pages(30);
-    read_ok(STATUS, status);
-    check(status[4] == 1, "the entry naming the stopped express input is not flagged");
+    read_ok(STATUS, value);
+    check(value[4] == 1, "the entry naming the stopped express input is not flagged");
     expect_tracking("mapped traffic with express stopped");
     expect_no_errors("mapped traffic with express stopped");
 
-    // every client disabled, then G1 and G2 stopped
+    // The line is held, so that the reader stops inside a page and the mapper keeps a finished page of client
+    // data, which must never be read once G2 has stopped.
+    line_ready_duty = 0.0;
+    core_wait(300);
     framer.late_allowed = 2;
-    for (int c = 0; c < CLIENTS; c++)
-      if (client_used[c]) begin
-        demapper.stop(c);
-        framer.enabled[c] = 0;
-        write_ok(client_address(c, 0), client_config(c, 0));
-      end
-    guard = 0;
-    do begin
-      read_ok(STATUS, status);
-      guard++;
-    end while (status[3] && guard < 500);
-    check(!status[3], "flushes never ended");
+    disable_clients("disable of every client");
     read_errors(overflows, underflows);
     $display("%t after the flushes: %0d overflows, %0d underflows, %0d words sent after a clear", $realtime,
              overflows, underflows, framer.late_sent.sum());
     check(overflows >= framer.late_sent.sum(), "words sent after a clear were not all counted as overflows");
     set_ctrl(0, 0, 0);
-    core_wait(200);
+    core_wait(20);
+    line_ready_duty = 1.0;
+    wait_pages(3);
+    expect_empty_slot_words();
+    read_last_page(last);
+    mark = page_log.size();
+    set_ctrl(1, 1, 0);
+    wait_pages(5);
+    check_page_restart("G2 start after the held page", mark, last, 0);
 
-    // client reset with the ingress stopped; a word in its first cycle must be dropped
+    // G2 stopped and started around the reader's page swap and the mapper's page start and end, which the
+    // line shows at about output slots 13 to 19
+    for (int i = 0; i < G2_STOPS; i++) begin
+      wait_output_slot(6 + i);
+      set_ctrl(1, 0, 0);
+      wait_pages(2);
+      read_last_page(last);
+      mark = page_log.size();
+      wait_output_slot(6 + (5 * i) % G2_STOPS);
+      set_ctrl(1, 1, 0);
+      wait_pages(5);
+      check_page_restart($sformatf("G2 start %0d", i), mark, last, 0);
+    end
+
+    // G1 stopped and started with stray words for disabled clients crossing the ingress. The CTRL write moves
+    // a core cycle at a time across each word's way into the region, and the word a seventh of a core cycle,
+    // since the write only takes effect at a cfg_clk edge. Every word is counted once: before the stop, or
+    // after the start if it was caught in the stopped region or arrived while G1 was stopped.
+    read_errors(overflows, underflows);
+    counted_early = 0;
+    for (int i = 0; i < G1_STOPS; i++) begin
+      int tag;
+      int stopped_early;
+      int started_late;
+      tag = 6 + (3 * i) % 36;
+      fork
+        begin
+          cli_wait(i % 8);
+          send_stray(tag);
+        end
+        begin
+          core_wait(i / 2);
+          set_ctrl(0, 1, 0);
+        end
+      join
+      core_wait(40);
+      read_errors(stopped_early, underflows);
+      send_stray(tag + 1);
+      core_wait(40);
+      read_errors(overflows, underflows);
+      check(overflows == 0, $sformatf("G1 stop %0d: %0d overflows counted while G1 was stopped", i, overflows));
+      fork
+        begin
+          cli_wait(i % 8);
+          send_stray(tag + 2);
+        end
+        begin
+          core_wait(i / 2);
+          set_ctrl(1, 1, 0);
+        end
+      join
+      core_wait(60);
+      read_errors(started_late, underflows);
+      check(stopped_early + started_late == 3 && underflows == 0,
+            $sformatf("G1 stop %0d: %0d overflows before the stop and %0d after the start for three words, %0d underflows",
+                      i, stopped_early, started_late, underflows));
+      counted_early += stopped_early;
+      for (int j = 0; j < 3; j++) begin
+        read_ok(client_address(tag + j, 12), value);
+        check(value[18] == 1, $sformatf("G1 stop %0d: client %0d overflow bit not set", i, tag + j));
+      end
+    end
+    $display("%t G1 stops: %0d of %0d words sent around a stop were counted before it", $realtime, counted_early,
+             G1_STOPS);
+
+    // A sticky bit read while G1 is stopped clears as at any other time
+    send_stray(45);
+    core_wait(60);
+    read_errors(overflows, underflows);
+    set_ctrl(0, 1, 0);
+    core_wait(20);
+    read_ok(client_address(45, 12), value);
+    check(value[18] == 1, $sformatf("CLI_STAT[45] reads %08h with G1 stopped, the overflow bit set before is missing",
+                                    value));
+    read_ok(client_address(45, 12), value);
+    check(value[18] == 0, $sformatf("CLI_STAT[45] reads %08h at its second read with G1 stopped, the first read did not clear the overflow bit",
+                                    value));
+    set_ctrl(1, 1, 0);
+    core_wait(20);
+    read_ok(client_address(45, 12), value);
+    check(value[18] == 0, $sformatf("CLI_STAT[45] reads %08h after G1 started again, the overflow bit was never cleared",
+                                    value));
+
+    // Client reset with G1 and G2 stopped and words waiting in the ingress. The words are lost with the reset,
+    // a word in its first cycle is dropped, and the mapper keeps its page count.
+    set_ctrl(0, 0, 0);
+    core_wait(200);
+    send_stray(42);
+    send_stray(43);
+    send_stray(44);
+    core_wait(60);
+    read_errors(overflows, underflows);
+    check(overflows == 0, $sformatf("%0d overflows counted for words sent while G1 was stopped", overflows));
+    read_last_page(last);
+    mark = page_log.size();
     cli_reset(RESET_NS);
     stray_tag = 0;
     stray_word = 1;
@@ -477,13 +706,54 @@
 
     // restart with traffic
     set_ctrl(1, 1, 0);
+    wait_pages(5);
+    check_page_restart("G2 start after cli_rst_n", mark, last, 0);
+    expect_no_errors("G1 start after cli_rst_n, with words waiting through it");
     exact_start("after cli_rst_n with the ingress stopped");
     expect_no_errors("after cli_rst_n with the ingress stopped");
     wait_pages(70);
-    expect_tracking("gating end");
-    expect_no_errors("gating end");
+    expect_tracking("after cli_rst_n with the ingress stopped");
+    expect_no_errors("after cli_rst_n with the ingress stopped");
 
-    // express started mid-page
+    // Core reset with every region stopped by provisioning. It clears the words waiting in the ingress, a
+    // sticky bit and the mapper's page count, which is taken between 2 and 5 so that a count left standing
+    // can't pass for one from page 0.
+    disable_clients("disable before the core reset");
+    send_stray(2);
+    guard = 0;
+    do begin
+      read_last_page(last);
+      guard++;
+    end while ((last < 2 || last > 5) && guard < 200);
+    // G2 runs on until the mapper has written the page it started
+    set_ctrl(0, 0, 0);
+    send_stray(46);
+    send_stray(47);
+    send_stray(3);
+    wait_pages(2);
+    line_disruption_window(1);
+    core_reset(RESET_NS);
+    axi_read(ID, value, response);
+    check(value == 32'h0DC0_0100 && response == 2'b00,
+          $sformatf("first read after core_rst_n with every region stopped: ID %08h, response %0d", value, response));
+    wait_pages(3);
+    line_disruption_window(0);
+    express.source = oduxc_express_checker::STOPPED;
+    read_ok(CTRL, value);
+    check(value[2:0] == 3'b000, $sformatf("CTRL reads %08h after core_rst_n", value));
+    check_reset_values("after core_rst_n with every region stopped");
+    provision();
+    mark = page_log.size();
+    set_ctrl(1, 1, 0);
+    wait_pages(5);
+    check_page_restart("G2 start after core_rst_n", mark, 0, 1);
+    expect_no_errors("G1 start after core_rst_n, with words waiting through it");
+    exact_start("after core_rst_n with every region stopped");
+    wait_pages(60);
+    expect_tracking("after core_rst_n with every region stopped");
+    expect_no_errors("after core_rst_n with every region stopped");
+
+    // G3, stopped through the core reset, started in the middle of an incoming page
     express.source = oduxc_express_checker::RUNNING;
     express_slot_wait(37);
     set_ctrl(1, 1, 1);
@@ -613,9 +883,12 @@
     logic [1:0] response;
     int overflows;
     int underflows;
-    watchdog_ns = 60000.0;
     reset_traffic_plan();
     idle_clients_plan();
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(30) + axi_ns(2) + cycles_ns(200) + axi_ns(2 * clients_used())
+             + 4 * 100.0 * line_period + credit_reset_ns() + 400.0 * cli_period + pages_ns(50) + axi_ns(2) + ceiling_ns()
+             + RESET_NS + pages_ns(38) + axi_ns(1) + 2 * (RESET_NS + axi_ns(2) + pages_ns(60)) + core_restart_ns(1)
+             + core_restart_ns(0));
     power_on();
     start_express();
     express_restart();
@@ -811,7 +1084,6 @@
     real offset;
     int overflows;
     int underflows;
-    watchdog_ns = 60000.0;
     reset_traffic_plan();
     if (test_name == "reset_sweep_all")
       idle_clients_plan();
@@ -819,6 +1091,14 @@
       add_silent_client(50);
       map_mixed(1);
     end
+    // after a restart from Cm 0 the next credit leaves a period or two later
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(20) + 12 * (credit_reset_ns() + 250.0 * cli_period)
+             + (test_name == "reset_sweep" ? axi_ns(4) + flushes_ns(1) + credit_reset_ns() + 300.0 * cli_period : 0.0)
+             + HELD_RESET_NS + credit_reset_ns() + 200.0 * cli_period
+             + (test_name == "reset_sweep" ? pages_ns(8) + cycles_ns(200) + axi_ns(3) : 0.0)
+             + 12 * (RESET_NS + 150.0 * line_period) + pages_ns(3 + SETTLE_PAGES + 30) + axi_ns(3)
+             + cycles_ns(100) + axi_ns(clients_used() - clients_used(1)) + ceiling_ns()
+             + 4 * (RESET_NS + axi_ns(1) + core_restart_ns(0) + pages_ns(6)) + 3 * pages_ns(12) + pages_ns(30) + axi_ns(1));
     power_on();
     start_express();
     express_restart();
@@ -932,7 +1212,6 @@
   task automatic run_cm_tracking();
     int fill;
     real backlog_mid[8];
-    watchdog_ns = 40000.0;
     add_client(0, 0, 1, 1, 110, 116);
     add_client(1, 1, 1, 1, 110, 104);
     add_client(2, 2, 2, 1, 226, 236);
@@ -941,6 +1220,7 @@
     add_client(5, 11, 4, 1, 0, 120);
     add_client(6, 20, 1, 1, 62, 62);
     map_mixed(1);
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(280) + axi_ns(8));
     power_on();
     start_express();
     express_restart();
@@ -1068,12 +1348,14 @@
     logic [1:0] response;
     int dropped;
     string wrong_bits;
-    watchdog_ns = 30000.0;
     for (int c = 0; c < 4; c++)
       add_client(c, 20 * c, 1, 1, c == 1 ? nominal_odu0() : 0, nominal_odu0());
     add_client(4, 50, 3, 1, 0, 370);
     add_client(41, 70, 1, 1, 0, nominal_odu0());
     map_mixed(1);
+    // the stray words take two cli_clk cycles each, one to every tag
+    plan_run(power_on_ns() + provision_ns() + axi_ns(1 + clients_used()) + cycles_ns(700) + 2 * 128 * cli_period
+             + axi_ns(4 + 2 * CLIENTS + 20 + 6 * (128 - CLIENTS)) + cycles_ns(80) + pages_ns(120) + axi_ns(6));
     power_on();
     start_express();
     express_restart();
@@ -1239,7 +1521,6 @@
     int overflows;
     int underflows;
     int guard;
-    watchdog_ns = 80000.0;
     for (int c = 0; c < 4; c++)
       add_client(c, 10 * c, 1, 1, nominal_odu0(), nominal_odu0());
     add_client(4, 40, 2, 1, 248, 248);
@@ -1250,6 +1531,12 @@
       add_client(c, slot % 80, 1, 1, nominal_odu0(), nominal_odu0());
     end
     map_mixed(1);
+    // a client enabled from Cm 0 waits for two strobes, a period and a half on average
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(20) + axi_ns(1) + flushes_ns(2) + pages_ns(3) + axi_ns(88)
+             + pages_ns(1) + 300.0 * cli_period + axi_ns(3) + pages_ns(12) + cycles_ns(250) + pages_ns(44) + axi_ns(6)
+             + cycles_ns(500) + axi_ns(5) + credit_reset_ns() + 600.0 * cli_period + pages_ns(SETTLE_PAGES + 30)
+             + axi_ns(2) + ceiling_ns() + axi_ns(3 * CLIENTS) + flushes_ns(CLIENTS) + cycles_ns(10 * CLIENTS)
+             + 300.0 * cli_period + pages_ns(60) + ceiling_ns() + axi_ns(3));
     power_on();
     start_express();
     express_restart();
