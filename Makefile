@@ -57,13 +57,14 @@ $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 route: $(BUILD)/route/$(TOP).odb
 
 # Repair on the routed database: scan_clk's balance in shift mode, slew at
-# the slow corner, then hold at the fast one
+# the slow corner, hold at the fast one, then the router's last violations
 $(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl flow/scan_balance.tcl FORCE
 	$(content_stamp)
 $(BUILD)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sum
 	$(call run_eco,scan,,$(BUILD)/route/$(TOP).odb,$(BUILD)/eco/scan.odb,$(SDC_SHIFT))
 	$(call run_eco,slew,slow,$(BUILD)/eco/scan.odb,$(BUILD)/eco/slew.odb)
-	$(call run_eco,hold,,$(BUILD)/eco/slew.odb,$@)
+	$(call run_eco,hold,,$(BUILD)/eco/slew.odb,$(BUILD)/eco/hold.odb)
+	$(call run_eco,route,,$(BUILD)/eco/hold.odb,$@)
 eco: $(BUILD)/eco/$(TOP).odb
 
 # Fill, extraction, reports and views
@@ -197,8 +198,12 @@ ci-flow: place
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-report layout-figures scan-shift xcheck
-OWN_CASES := clock-report-case layout-figures-case scan-shift-case xcheck-case
+# The hand-off folder is built between the clock report, which it carries,
+# and the checks of its views.
+OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures scan-shift xcheck
+OWN_CASES := clock-report-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case
+# The run that the hand-off manifest names
+SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 signoff: final
 	@status=0; \
 	$(PYTHON) scripts/ir_sources.py $(BUILD)/final/$(TOP).def $(BUILD)/final/sources.toml > /dev/null && \
@@ -207,7 +212,7 @@ signoff: final
 	signoff run signoff/oduxc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  key=$$(echo $$target | tr - _); \
-	  if $(MAKE) --no-print-directory $$target CLOCK_STAGE=final; then echo "=== passed: make $$target"; \
+	  if $(MAKE) --no-print-directory $$target CLOCK_STAGE=final RUN=$(SIGNOFF_RUN); then echo "=== passed: make $$target"; \
 	  elif grep -q "^$$key " signoff/pending; then echo "=== open: make $$target, listed in signoff/pending"; \
 	  else echo "=== FAILED: make $$target"; status=1; fi; \
 	done; \

@@ -111,8 +111,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/oduxc_func.sdc",
-      "constraints/oduxc_shift.sdc"
+      "constraints/oduxc_func.sdc"
     ]
   },
   "goal": {

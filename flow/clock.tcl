@@ -152,14 +152,18 @@ proc feed_far_loads {port master prefix} {
             }
         }
         set far $rest
+        # The chain runs along the middle of the core and turns to the mux at
+        # its last repeater. Along the edge it passed over the south macro
+        # row, where the router left it in 13 violations (route-18).
         set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
         set count [expr {int(ceil($distance / $feeder_repeater_distance))}]
         set input $net
         incr fed
         for {set index 1} {$index <= $count} {incr index} {
             set share [expr {$index / double($count)}]
+            set y [expr {$index == $count ? $to_y : $::trunk_y}]
             set input [add_buffer ${prefix}_${fed}_$index $master \
-                [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}] $input]
+                [expr {$from_x + ($to_x - $from_x) * $share}] $y $input]
             if {$master ne $::trunk_buffer} {
                 $input setSigType SIGNAL
             }
@@ -246,8 +250,9 @@ foreach half {west east} share {0.25 0.75} {
     lappend node_nets $quarter_net $quarter_net
 }
 
-# The trunk's nets, and the feeders below, take the wide rule; like every
-# clock net that reaches no register, they route on M6 and M7.
+# The trunk's nets, and the functional clocks' feeders below, take the wide
+# rule; like every clock net that reaches no register, they route on M6 and
+# M7.
 create_ndr -name trunk -width "M6:M7 $trunk_width" -spacing "M6:M7 $trunk_spacing"
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
@@ -433,7 +438,7 @@ foreach clock {cfg_clk cli_clk line_clk} {
 }
 
 foreach inst [$block getInsts] {
-    if {[regexp {^(clock_feeder|scan_clock_feeder)_} [$inst getName]]} {
+    if {[string match clock_feeder_* [$inst getName]]} {
         assign_ndr -ndr trunk -net [[[$inst findITerm Y] getNet] getName]
     }
 }

@@ -1,10 +1,12 @@
 # Repair on the routed database
 # A first session in shift mode sets scan_clk's pads on extracted wires
-# (flow/scan_balance.tcl) and repairs the shift hold misses left. Slew and setup are repaired in a session with the slow corner alone, on
-# extracted wires, with a margin for sign-off's own extraction. Hold is
-# repaired with both corners loaded, so that its buffers keep setup at the
-# slow corner, and only at the ends under its margin: each new cell near the
-# crowded register-file pins costs the router.
+# (flow/scan_balance.tcl) and repairs the shift hold misses left. Slew and
+# setup are repaired in a session with the slow corner alone, on extracted
+# wires, with a margin for sign-off's own extraction. Hold is repaired with
+# both corners loaded, so that its buffers keep setup at the slow corner,
+# and only at the ends under its margin: each new cell near the crowded
+# register-file pins costs the router. A last session only routes, until
+# the router's violations are gone.
 # Before scan_clk's pads, shift-mode hold repaired here put buffers on the
 # ports' paths that broke functional setup by 144 ps, so only the ends that
 # still miss are repaired, and the slew session repairs setup after it.
@@ -39,7 +41,9 @@ set before [cell_places]
 global_route -start_incremental
 report_step before
 set changed_nets {}
-if {$step eq "scan"} {
+if {$step eq "route"} {
+    # Routing only
+} elseif {$step eq "scan"} {
     # Port budgets follow the extracted arrivals.
     read_sdc $::env(SDC)
     source flow/scan_balance.tcl
@@ -139,14 +143,22 @@ foreach vt $vt_suffixes {
 filler_placement $fill_cells
 global_connect
 check_placement
-if {[dict size $nets]} {
+# A call that stops with violations left (DRT-9910) is followed by another:
+# final-6 kept 28 after the first and none after the second. Taking out the
+# wires of the nets in violations before the next call made it worse (55 to
+# 84 in route-11). The last step routes even when it changed nothing, to
+# clear what the others left.
+proc violation_count {report} {
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+if {[dict size $nets] || $step eq "route"} {
     set_thread_count $route_thread_count
-    # A call that stops with violations left (DRT-9910) is followed by
-    # another: final-6 kept 28 after the first and none after the second.
-    for {set call 1} {$call <= 3} {incr call} {
+    for {set call 1} {$call <= $eco_route_calls} {incr call} {
         detailed_route -output_drc $report_dir/drc_$step.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-        set violations [llength [regexp -all -inline {violation type:} [read [set file [open $report_dir/drc_$step.rpt]]]]]
-        close $file
+        set violations [violation_count $report_dir/drc_$step.rpt]
         puts "ECO: $violations router violations after call $call"
         if {!$violations} break
     }

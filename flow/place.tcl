@@ -14,6 +14,19 @@ source flow/clock_gates.tcl
 
 # First placement, for the chains' order
 global_placement -density $place_density -random_seed 1
+
+# The constants' region guides the first placement only. Held as a fence
+# through the timing-driven pass, it kept every other cell out of a band
+# across the core and overflowed global routing on over 5,000 edges, and the
+# legalizer would push the clock tree's and the repairs' buffers for these
+# flops to its edge.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 source flow/scan_stitch.tcl
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     insert_buffer -net "scan_in\[$index\]" -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_${index}_port -net_name scan_in_${index}_buffered
@@ -23,17 +36,6 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 # -case_ports lets repair build the buffer tree of scan_en, which the
 # functional constraints hold at 0.
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
-
-# The constants' region guides global placement only. The legalizer keeps
-# other cells out of a region, which would push the clock tree's and the
-# repairs' buffers for these flops to its edge.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -72,10 +72,10 @@ set clock_tie_cell TIEHIx1_ASAP7_75t_SL
 # boundary of the two middle quarters, and the density that sizes it
 set constants_pattern u_mapper.u_constants.*
 set constants_centre 0.50
-set constants_density 0.30
+set constants_density 0.60
 
 # Placement
-set place_density 0.60
+set place_density 0.50
 
 # Clock tree
 # The trunk has three stages with no repeater between its splits: the root
@@ -135,3 +135,4 @@ set eco_shift_hold_margin 20
 set eco_mend_margin 25
 set eco_mend_setup 20
 set eco_mend_cell HB4xp67_ASAP7_75t_SL
+set eco_route_calls 4

@@ -1,9 +1,9 @@
 # Trunk wires
-# Estimates price the trunk's and the feeders' nets on M6 and M7 at their
-# narrow width, about five times the resistance of the wide wire, so these
-# nets get their own reduced models after each estimate: a line from the
-# driver to each side, as long as the Manhattan distance to each load, cut
-# into 5 um pieces, with its pins' capacitance.
+# Estimates price the trunk's and the clock feeders' nets on M6 and M7 at
+# their narrow width, about five times the resistance of the wide wire, so
+# these nets get their own reduced models after each estimate: a line from
+# the driver to each side, as long as the Manhattan distance to each load,
+# cut into 5 um pieces, with its pins' capacitance.
 proc trunk_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     set dbu [[ord::get_db_block] getDefUnits]
@@ -13,7 +13,7 @@ proc trunk_location {iterm} {
 proc trunk_parasitics {} {
     global trunk_resistance trunk_capacitance
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(clock_trunk|clock_feeder|scan_clock_feeder)_} [$inst getName]]} continue
+        if {![regexp {^(clock_trunk|clock_feeder)_} [$inst getName]]} continue
         set driver [$inst findITerm Y]
         set net [$driver getNet]
         lassign [trunk_location $driver] driver_x driver_y

@@ -65,14 +65,14 @@ Changes after the freeze
        as its page state already was. The restarts pass and run inside the
        express run, so the sign-off's list keeps its 12 runs. The outline
        stays as frozen.
-
-Open after the freeze
----------------------
-
-The run ``gating`` fails on the frozen RTL (run ``tb-1``, the record on
-the bench and mutants). A CLI_STAT read while G1 is stopped returns a
-sticky bit but does not clear it, against the interface specification's
-register CLI_STAT (cleared on read), because the one-cycle clear from the
-configuration block meets the sticky flip-flops on G1's stopped clock. This
-is a failing test that calls for an RTL change. No change has been made,
-and the check stays in the bench until one lands.
+   * - 5d2be93
+     - Failing test: the run ``gating`` (run ``tb-1``, the record on the
+       bench and mutants) read a CLI_STAT sticky bit twice while G1 was
+       stopped and saw it set both times, against the interface
+       specification's register CLI_STAT (cleared on read). The one-cycle
+       clear from the configuration block met the sticky flip-flops on G1's
+       stopped clock.
+     - A CLI_STAT read forces G1 on, as a term of G1's registered enable, and
+       its capture waits until that enable is high, so that G1 takes the
+       clearing edge (at most two core cycles more). All 12 runs pass on the
+       new RTL (run ``bench-10``). The outline stays as frozen.

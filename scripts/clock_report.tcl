@@ -174,6 +174,8 @@ set trunk_values {}
 set gate_delays {}
 set tree_delays {}
 set leaf_high 0.0
+set latest_value -1.0
+set latest_load ""
 set regions {}
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
     set source [enable_source $gate]
@@ -196,6 +198,10 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
             set value [arrival $load]
             if {$value ne ""} {
                 lappend values $value
+                if {$value > $latest_value} {
+                    set latest_value $value
+                    set latest_load $load
+                }
             }
         }
     }
@@ -224,6 +230,26 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 dict for {region sources} $regions {
     if {[llength [lsort -unique $sources]] != 1} {
         lappend failures "region $region takes its enable from [llength [lsort -unique $sources]] flops"
+    }
+}
+
+# Clock path of the latest leaf, from the leaf back to the core_clk mux
+if {$latest_load ne ""} {
+    puts [format "\nLatest leaf %s/%s at %.1f ps, by way of" [[$latest_load getInst] getName] [[$latest_load getMTerm] getName] $latest_value]
+    set iterm $latest_load
+    set edge rise
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        puts [format "  %-44s %-26s output %7.1f ps" [$inst getName] $master [arrival $driver $edge]]
+        if {$inst eq $core_mux} break
+        if {[regexp {^(CKINV|INV)} $master]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        set iterm [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} break
     }
 }
 
