@@ -190,3 +190,79 @@ rates, no page lost").
      - A commit-pending status bit. MAP writes while a commit is pending
        return SLVERR and change nothing.
      - express, case 5
+
+Review of the clock revision
+----------------------------
+
+The trunk and gates were revised after the first full pass, and the revision
+was reviewed in the same way. Rows C1 to C5 are its findings. Each is
+covered by a figure that the trunk report prints at the clock stage, on
+estimated wires, and after routing, on extracted wires, or by a sign-off
+check, as the last column says. The figures are in the record of the
+clock trunk, section Cloned gates.
+
+.. list-table:: Findings on the clock revision
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first budget gave root, trunk and gate 200 ps, taken before the
+       port buffer was added. Port buffer and mux took about 56 ps, five
+       BUFx12f trunk stages 134 ps of cell delay and an ICGx1 in RVT about
+       35 ps, about 235 ps in all.
+     - high
+     - Three trunk stages with no repeater between splits, the centre and
+       quarter stages as clock inverters (about 25 ps into their loads
+       against 35 to 40 ps for a buffer), a BUFx6f port buffer, an ICGx4 in
+       SLVT for every branch, the ungated ones included, and budget rows
+       taken from the library and the measured root.
+     - the trunk report's budget rows (port buffer and mux, trunk, gate
+       cell, local tree, latest leaf), at the clock stage and on extracted
+       wires
+   * - C2
+     - Every branch is padded to the latest, so the largest branch sets the
+       insertion. With the mapper's constants at the east end a G2 cell at
+       the east node would drive about 5,000 sinks, about 165 to 185 ps of
+       tree.
+     - high
+     - Each branch is sized from its own sink count, a branch of more than
+       1,800 sinks is split into gate cells side by side, each within that
+       count, and the
+       constants are placed first inside a region that covers the array
+       alone, on the boundary of the two middle quarters.
+     - the trunk report's sink count, leaf arrivals and tree delay for every
+       gate cell
+   * - C3
+     - A double-width M6 trunk (0.064 um) is not a width that the technology
+       allows (0.032, 0.16, 0.288, 0.416, 0.544 um), and its spacing breaks
+       the 0.072 um rule above the minimum width.
+     - medium
+     - A non-default rule of 0.16 um width and 0.072 um spacing on M6 and
+       M7 for the trunk's and the feeders' nets, with each stage's load
+       worked out for the wider wire (0.22 fF and 2.4 ohm per um).
+     - sign-off's routing and DRC checks on the routed block
+   * - C4
+     - The centres of the north and south halves of a quarter lie in the
+       macro rows, so five of eight sub-nodes fall on macros, and where one
+       fits it adds a stage and about 25 ps above the gates.
+     - medium
+     - No sub-node. An oversized branch is split below its node instead
+       (C2), so every gate cell hangs on a quarter inverter's net.
+     - the trunk report, which fails on a gate cell that is not on a node
+   * - C5
+     - An enable copy built from the plan's shorter definition would stop G2
+       while the mapper has written slots 0 to 39 of a page; the reader
+       would swap and slots 40 to 79 would leave two pages old.
+     - medium
+     - Each region's enable is the RTL's whole expression in one flip-flop,
+       and every clone takes that flip-flop's output. The trunk report
+       fails if a region's cells take their enable from more than one flop.
+     - the bench on the final netlist (sign-off's gatesim), whose run
+       ``gating`` stops G2 sixteen times round the reader's swap and the
+       mapper's page start and end, the equivalence checks, and the trunk
+       report's enable column

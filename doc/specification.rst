@@ -835,8 +835,8 @@ that the region stops and starts in the same cycle everywhere. The ungated
 leaves of each node (switch, egress FIFO's write side, gate enables and cfg
 logic) hang on the same cell with its enable tied high, so that gated and
 ungated branches track from SS to FF. A branch of more than 1,800 sinks is
-split by position into two cells side by side, which adds no stage above the
-gates. The mapper's per-client constants, about 5,400 flip-flops with their
+split by position into cells side by side, each within that count, which
+adds no stage above the gates. The mapper's per-client constants, about 5,400 flip-flops with their
 read multiplexers, are placed first inside a region centred on the boundary
 of the two middle quarters, so that the G2 cells of nodes 2 and 3 share them.
 

@@ -252,8 +252,10 @@ foreach half {west east} share {0.25 0.75} {
 
 # The trunk's nets, and the functional clocks' feeders below, take the wide
 # rule; like every clock net that reaches no register, they route on M6 and
-# M7.
-create_ndr -name trunk -width "M6:M7 $trunk_width" -spacing "M6:M7 $trunk_spacing"
+# M7. The rule covers M4 and M5 too, where the router reaches the cells'
+# pins: at 0.024 um, 10 um of M4 beside the centre inverter cost about
+# 270 ohm (final-11).
+create_ndr -name trunk -width "M4:M5 $trunk_lower_width M6:M7 $trunk_width" -spacing "M4:M7 $trunk_spacing"
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
 }
@@ -308,8 +310,9 @@ dict for {iterm net} $macro_clocks {
 # Gate cells on the nodes
 # Each branch gets a gate cell of its own at its node, in its region's
 # enable domain; an ungated branch has its enable tied high. A branch over
-# the limit is split by position into two cells side by side. The region's
-# netlist gate serves its largest branch.
+# the limit is split by position into cells side by side, as many as keep
+# each within it: G2's 4,000 sinks at node 2 took 158 ps of tree as two
+# halves (cts-12). The region's netlist gate serves its largest branch.
 set master [[ord::get_db] findMaster $clock_gate_cell]
 set gate_width [expr {[$master getWidth] / double($dbu)}]
 set node_slots {0 0 0 0}
@@ -334,11 +337,13 @@ dict for {key sinks} $branches {
 }
 dict for {key sinks} [lsort -stride 2 -index 0 $branches] {
     lassign $key region node
-    set parts [list $sinks]
-    if {[llength $sinks] > $clock_branch_limit} {
-        set sorted [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [pin_location $iterm] 0] }]]
-        set half [expr {[llength $sorted] / 2}]
-        set parts [list [lmap item [lrange $sorted 0 $half-1] { lindex $item 0 }] [lmap item [lrange $sorted $half end] { lindex $item 0 }]]
+    set count [expr {int(ceil([llength $sinks] / double($clock_branch_limit)))}]
+    set sorted [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [pin_location $iterm] 0] }]]
+    set parts {}
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * [llength $sorted] / $count}]
+        set last [expr {($part + 1) * [llength $sorted] / $count - 1}]
+        lappend parts [lmap item [lrange $sorted $first $last] { lindex $item 0 }]
     }
     set part_index 0
     foreach part $parts {

@@ -61,7 +61,56 @@ if {$step eq "route"} {
     set_case_analysis 0 $mode_ports
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     report_step setup
-} elseif {[sta::worst_slack -min] < $eco_hold_margin} {
+} else {
+    # Hold buffers that setup cannot afford
+    # The clock stage puts hold buffers on estimated wires, and some are not
+    # needed on extracted ones: a slow HB1xp67 (210 ps at SS) ahead of an
+    # express input register left its setup 16.7 ps short, with 155 ps of
+    # hold to spare (final-11). A delay cell or hold buffer right ahead of
+    # an end that misses its setup margin goes where the hold slack through
+    # it, less its delay at the fast corner, keeps the unhold margin.
+    set removed 0
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[catch {get_property $pin direction} direction] || $direction ne "input"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(HB|BUF)} $master] || [llength [[$iterm getNet] getITerms]] != 2} break
+            set name [$inst getName]
+            set input [get_pins $name/A]
+            set output [get_pins $name/Y]
+            set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+            set hold [get_property [lindex [find_timing_paths -through $input -path_delay min] 0] slack]
+            set next [$inst findITerm A]
+            if {[string match hold* $name] || [string match HB* $master]} {
+                if {$hold - $delay >= $eco_unhold_margin} {
+                    remove_buffers $name
+                    lappend changed_nets [$iterm getNet]
+                    incr removed
+                    puts [format "ECO: %s (%s) taken out ahead of %s, hold %.1f ps less %.1f ps" $name $master [get_full_name $pin] $hold $delay]
+                    break
+                }
+            }
+            set iterm $next
+        }
+    }
+    puts "ECO: $removed hold buffers taken out where setup missed"
+    report_step unhold
+
+    # Setup with both corners loaded
+    # The slow corner alone met setup by 10.4 ps where both corners together
+    # left the express inputs' long wires 19.5 ps short (final-13), so the
+    # buffers on them are sized again here, ahead of the hold repair.
+    if {[sta::worst_slack -max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+        report_step setup
+    }
+}
+if {$step eq "hold" && [sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     report_step hold
 

@@ -89,12 +89,15 @@ set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_inverter CKINVDCx20_ASAP7_75t_SL
 set trunk_width 0.160
+set trunk_lower_width 0.120
 set trunk_spacing 0.072
-set trunk_resistance 0.00237
-set trunk_capacitance 0.220
+# Per um of the routed trunk with its vias, from the extracted root net
+# (188 um, 638 ohm, 45.9 fF in final-11)
+set trunk_resistance 0.0034
+set trunk_capacitance 0.244
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
-# A branch below a node with more sinks than this is split into two gate
-# cells side by side.
+# A branch below a node with more sinks than this is split into gate cells
+# side by side, each within the limit.
 set clock_branch_limit 1800
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -136,3 +139,6 @@ set eco_mend_margin 25
 set eco_mend_setup 20
 set eco_mend_cell HB4xp67_ASAP7_75t_SL
 set eco_route_calls 4
+# Hold that a hold buffer's removal must leave at the fast corner in func
+# mode; shift mode had 16 ps less on the same input paths (final-11).
+set eco_unhold_margin 40

@@ -178,8 +178,10 @@ read, once. The configuration block raises ``stat_clear`` for the one core
 cycle in which it captures the read, but the sticky flip-flops are in the
 elastic buffer on G1's clock, which does not run in that cycle while
 ``g1_run`` is 0 and nothing forces G1 on. The read returns the bit and the
-clear is lost. The underflow bit shares the same clear. The check stays in
-the bench as a listed miss for the RTL change. We did not change the RTL.
+clear is lost. The underflow bit shares the same clear. The check stayed in
+the bench as a listed miss until the RTL change 5d2be93 (the record of the
+RTL freeze), which holds G1 on for a CLI_STAT read and lets the read's
+capture wait until G1 takes that edge.
 
 Because ``gating`` fails with no mutant on, run ``tb-1`` could not measure
 coverage or the draw::
@@ -203,6 +205,17 @@ Branches covered                not measured   98.6% (491 of 498)
 Mutants caught, all modules     not measured   25 of 30 (bar 26)
 Mutants caught, control logic   not measured   15 of 20 (bar 14)
 =============================== ============== ==================
+
+With the RTL change, run ``bench-10`` (``--only design,bench``) passed all
+12 runs, and run ``mut-4`` (``--only coverage,mutants``, the same draw)
+gave::
+
+    PASS  coverage     3 of 3 items passed, 139 s
+    OPEN  mutants      1 of 2 items passed, 960 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Control logic has 15 of 20 (bar 14). The five survivors over all modules
+are those of ``tb-info`` below.
 
 Watchdogs
 ~~~~~~~~~

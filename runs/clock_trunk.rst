@@ -65,3 +65,99 @@ kept every other cell out of the region and packed it into the east, so it
 was dropped. Bringing G2's insertion down needs either its sinks kept near
 node 2 or a copy of G2 at each node, which changes the plan and goes back
 to review first.
+
+Cloned gates
+------------
+
+Runs ``cts-7`` to ``cts-11``: the revised plan, with every regional gate
+cloned at each node that holds its sinks, the ungated sinks of a node on the
+same ICGx4 cell with its enable tied high, branches over 1,800 sinks split
+in two, a three-stage trunk with no repeater between its splits, and the
+mapper's constants placed first inside a region on the boundary of the two
+middle quarters. The trunk's and the feeders' nets have a wide rule on M6
+and M7 (0.16 um, 0.072 um spacing), and the estimates give them reduced
+models of that wire (``flow/trunk_wires.tcl``), since the estimator prices
+them at the narrow width. All figures are at SS from the trunk report on
+estimated wires (``make clock-report CLOCK_STAGE=cts``).
+
+============================ ======= ======= ======= ======= ======= ======
+Figure                       cts-7   cts-8   cts-9   cts-10  cts-11  Budget
+============================ ======= ======= ======= ======= ======= ======
+Port buffer and scan mux     54.2    48.9    48.8    48.7    48.7    50
+Trunk, three stages          126.8   125.4   109.5   109.3   109.2   95
+Gate cell, largest           26.2    29.4    30.4    28.7    28.7    25
+Local tree, largest          146.3   150.1   150.2   150.3   150.8   160
+core_clk insertion           347.1   349.9   335.5   326.8   327.2   350
+Spread of the gate cells     1.7     1.5     1.8     2.1     2.1     20
+core_clk skew                38.1    40.3    40.7    24.8    25.4    80
+cfg_clk insertion            420.7   376.2   369.1   358.2   322.1   420
+============================ ======= ======= ======= ======= ======= ======
+
+``cts-7`` built the trunk from BUFx12f in SLVT, and its three stages took
+33, 39 and 35 ps of cell delay into the wide wire's load. The legalizer kept
+the centre buffer out of the constants' region, 28 um east of the centre,
+and pushed the leaf buffers of the constants to the region's edge, so the
+G2 branch at node 3 spread over 40 ps. cfg_clk's divider and mux drove a
+90 um wire to their feeder, and the feeder repeated every 95 um.
+
+``cts-8`` tried BUFx24 in the trunk, a BUFx6f port buffer and a repeater
+beside the cfg_clk mux. A bigger buffer was no faster into these loads
+(BUFx24 36 ps at 45 fF, BUFx12f 34 ps), and the port buffer and mux came
+within their 50 ps.
+
+``cts-9`` put clock inverters (CKINVDCx20) at the centre and the quarter
+points, two stages so that the polarity holds. An inverter takes 21 to 25
+ps into these loads, and the trunk came down by 16 ps.
+
+``cts-10`` kept the constants' region for the first placement only, so that
+the legalizer and the tree builder could put their cells among the
+constants. core_clk's skew fell from 41 to 25 ps and its insertion to
+326.8 ps.
+
+``cts-11`` put the feeders of cfg_clk, cli_clk and line_clk on the wide wire
+with a repeater every 150 um (about 8 ps of wire), which brought cfg_clk's
+mean leaf arrival to 318.0 ps against core_clk's 313.4 ps.
+
+The trunk still takes about 109 ps against its 95 ps: the root buffer drives
+190 um of wire and the centre inverter's 12 fF input (33 ps and 14 ps of
+wire), and the centre and quarter inverters take 27 and 25 ps. The gate
+cells take 20 ps, or up to 29 ps where their tree's root stands away from
+the node. The local trees stay within 151 ps, so the latest leaf lands
+within the 350 ps with about 23 ps to spare on estimates.
+
+Routing the cloned trunk
+------------------------
+
+The constants' region first held the array as a fence through both
+placements. Global routing then overflowed on 5,195 gcell edges at
+density 0.60 (``route-10``) and on 11,001 at 0.30 (``route-11``): the fence
+kept every other cell out of a band across the core, and the datapath's
+buses had to cross it. With the region on the first placement only
+(``route-12``) the array still stands beside the mapper, at 0.40 to 0.58 of
+the core's width, and the overflow fell to 3 edges. The timing-driven
+placement that follows decides where the array ends: a region centred at
+0.40 (``route-15``) left it at the same place, and one at 0.30
+(``route-16``) among the elastic buffer's macros overflowed on 8,016 edges.
+
+The clock nets that reach no register route on M6 and M7. On M4 to M7
+(``route-13``) global routing overflowed on 40 edges and the route stage's
+setup was 193.6 ps short. What overflow remains is one track over the
+derated capacity (15% held back on M2 and M3, 5% above), with free tracks
+on every such edge (the router's GRT-9010 note), in the middle band and over
+the switch's south macros at 195 to 245 um, where the array's buses meet the
+switch's gather and the south macro row leaves only M6 for east-west wires.
+Target densities of 0.50 and 0.55 gave 22 and 13 such edges (``route-17``,
+``route-18``); 0.50 left the router 2 violations where 0.55 left 645, so it
+stays.
+
+The scan clock's feeder to the line_clk mux ran along the south edge with
+the trunk's wide rule, and the router left 13 violations on it over the
+switch's south macros. It now runs along the core's middle with no wide
+rule (``route-19``: 16 edges over, 10 router violations, cleared by the
+repair stage's router calls, ``final-11``).
+
+On extracted wires (``final-11``) the trunk took 135 ps, not the 109 ps of
+the estimates. The routed root net has 638 ohm and 45.9 fF over 188 um, and
+the centre inverter's net reached the pin through 10 um of M4 at the narrow
+width. The wide rule now covers M4 and M5 at 0.12 um, and the estimates use
+the routed root net's resistance and capacitance per micron.

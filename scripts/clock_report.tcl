@@ -168,6 +168,11 @@ foreach name {clock_trunk_west clock_trunk_east} {
         lappend gates $gate
     }
 }
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
+        lappend failures "clock-gate cell [$inst getName] is not on a trunk node"
+    }
+}
 puts [format "\nGate cells: %d\n" [llength $gates]]
 puts [format "  %-30s %-8s %4s %6s %8s %8s %8s %8s %8s %9s" cell region node sinks trunk gate "leaf min" "leaf max" tree "enable"]
 set trunk_values {}
