@@ -130,3 +130,62 @@ foreach inst [dict keys $constants] {
 }
 puts [format "Place: constants region %.1f um wide at x %.1f um, %d flops and %d read cells, %.0f um2" \
     $band_width $band_west $flop_count [expr {[dict size $constants] - $flop_count}] $array_area]
+
+# Express input's port registers
+# The express pins stand in the south middle and the express input's logic
+# further east, by the switch. Placed with the logic, the port registers
+# were 60 to 150 um from their pins, and the long wires of the inputs broke
+# the slew limit and their 500 ps budget once the router's detours round the
+# switch's south macros came in (final-11, final-15). A fence in the south
+# strip round the pins, clear of the macros, keeps them there. The pins
+# stand 0.096 um apart, 13 um in all, and a strip only that wide overflowed
+# global routing on 542 edges (route-20).
+set pin_xs {}
+foreach term [$block getBTerms] {
+    if {![string match $express_pin_pattern [$term getName]]} continue
+    set box [$term getBBox]
+    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set strip_top [expr {$core_south + $express_strip_height}]
+set spans [list [list [expr {[tcl::mathfunc::min {*}$pin_xs] - $express_strip_reach}] [expr {[tcl::mathfunc::max {*}$pin_xs] + $express_strip_reach}]]]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {[$box yMin] / double($dbu) - $macro_halo > $strip_top} continue
+    set left [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set right [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set kept {}
+    foreach span $spans {
+        lassign $span from to
+        if {$right <= $from || $left >= $to} {
+            lappend kept $span
+            continue
+        }
+        if {$left > $from} {
+            lappend kept [list $from $left]
+        }
+        if {$right < $to} {
+            lappend kept [list $right $to]
+        }
+    }
+    set spans $kept
+}
+set widest [lindex $spans 0]
+foreach span $spans {
+    if {[lindex $span 1] - [lindex $span 0] > [lindex $widest 1] - [lindex $widest 0]} {
+        set widest $span
+    }
+}
+lassign $widest strip_west strip_east
+set region [odb::dbRegion_create $block express_ports]
+odb::dbBox_create $region [expr {round($strip_west * $dbu)}] [$core yMin] \
+    [expr {round($strip_east * $dbu)}] [expr {round($strip_top * $dbu)}]
+set group [odb::dbGroup_create $region express_ports]
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match $express_register_pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+    }
+}
+puts [format "Place: express port registers, %d flops, in x %.1f to %.1f um, y up to %.1f um, spans %s" $count $strip_west $strip_east $strip_top $spans]

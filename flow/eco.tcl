@@ -5,8 +5,8 @@
 # wires, with a margin for sign-off's own extraction. Hold is repaired with
 # both corners loaded, so that its buffers keep setup at the slow corner,
 # and only at the ends under its margin: each new cell near the crowded
-# register-file pins costs the router. A last session only routes, until
-# the router's violations are gone.
+# register-file pins costs the router. A last session repairs the slew that
+# the others' routes left and routes until the router's violations are gone.
 # Before scan_clk's pads, shift-mode hold repaired here put buffers on the
 # ports' paths that broke functional setup by 144 ps, so only the ends that
 # still miss are repaired, and the slew session repairs setup after it.
@@ -42,7 +42,15 @@ global_route -start_incremental
 report_step before
 set changed_nets {}
 if {$step eq "route"} {
-    # Routing only
+    # Slew left by the other steps' routes
+    # The router's detours round the switch's south macros lengthen some
+    # wires after the slew step has repaired them: final-16 ended with 14
+    # slew misses, up to 650 ps against 320 ps.
+    set mode_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $mode_ports
+    repair_design -case_ports -slew_margin $eco_slew_margin
+    set_case_analysis 0 $mode_ports
+    report_step slew
 } elseif {$step eq "scan"} {
     # Port budgets follow the extracted arrivals.
     read_sdc $::env(SDC)
@@ -57,7 +65,7 @@ if {$step eq "route"} {
     # of their trees without case analysis, and so must the repair.
     set mode_ports [get_ports {scan_en scan_mode}]
     unset_case_analysis $mode_ports
-    repair_design -case_ports -slew_margin 10
+    repair_design -case_ports -slew_margin $eco_slew_margin
     set_case_analysis 0 $mode_ports
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     report_step setup
@@ -101,14 +109,18 @@ if {$step eq "route"} {
     puts "ECO: $removed hold buffers taken out where setup missed"
     report_step unhold
 
-    # Setup with both corners loaded
-    # The slow corner alone met setup by 10.4 ps where both corners together
-    # left the express inputs' long wires 19.5 ps short (final-13), so the
-    # buffers on them are sized again here, ahead of the hold repair.
+    # Slew and setup with both corners loaded
+    # A buffer taken out leaves its driver the whole wire, which broke the
+    # slew limit on three express inputs (507 ps against 320 ps, final-14),
+    # so slew is repaired first. The slow corner alone met setup by 10.4 ps
+    # where both corners together left the express inputs' long wires
+    # 19.5 ps short (final-13), so the buffers on them are sized again here,
+    # ahead of the hold repair.
+    repair_design -slew_margin $eco_slew_margin
     if {[sta::worst_slack -max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-        report_step setup
     }
+    report_step setup
 }
 if {$step eq "hold" && [sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only

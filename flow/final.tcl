@@ -48,5 +48,8 @@ foreach clock {core_clk cfg_clk cli_clk line_clk} {
 }
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/timing_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/timing_limits.rpt
+set file [open $report_dir/timing_limits.rpt]
+puts "Timing: [regexp -all {VIOLATED} [read $file]] slew, capacitance or fanout violations"
+close $file
 report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
 report_design_area

@@ -21,11 +21,11 @@ global_placement -density $place_density -random_seed 1
 # legalizer would push the clock tree's and the repairs' buffers for these
 # flops to its edge.
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
+odb::dbGroup_destroy [$block findGroup constants]
 foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
+    if {[$region getName] eq "constants"} {
+        odb::dbRegion_destroy $region
+    }
 }
 source flow/scan_stitch.tcl
 for {set index 0} {$index < $scan_chain_count} {incr index} {

@@ -73,6 +73,12 @@ set clock_tie_cell TIEHIx1_ASAP7_75t_SL
 set constants_pattern u_mapper.u_constants.*
 set constants_centre 0.50
 set constants_density 0.60
+# The express input's port registers, held in a strip this tall that
+# reaches this far past the express pins on either side
+set express_pin_pattern exp_*
+set express_register_pattern u_express_in.in_*
+set express_strip_height 8.0
+set express_strip_reach 20.0
 
 # Placement
 set place_density 0.50
@@ -139,6 +145,7 @@ set eco_mend_margin 25
 set eco_mend_setup 20
 set eco_mend_cell HB4xp67_ASAP7_75t_SL
 set eco_route_calls 4
+set eco_slew_margin 10
 # Hold that a hold buffer's removal must leave at the fast corner in func
 # mode; shift mode had 16 ps less on the same input paths (final-11).
 set eco_unhold_margin 40

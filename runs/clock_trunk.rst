@@ -161,3 +161,71 @@ the estimates. The routed root net has 638 ohm and 45.9 fF over 188 um, and
 the centre inverter's net reached the pin through 10 um of M4 at the narrow
 width. The wide rule now covers M4 and M5 at 0.12 um, and the estimates use
 the routed root net's resistance and capacitance per micron.
+
+On extracted wires
+------------------
+
+``cts-12`` split G2's 2,680 sinks at node 2 into two halves and the trunk's
+wide rule went onto M4 and M5. Its estimate, now priced from the routed root
+net, gave 350.2 ps, with 158 ps of tree below the node-2 halves. ``final-14``
+splits every branch into as many cells as keep each within 1,800 sinks (17
+gate cells in all, three of G2 at node 2). The trunk report on the extracted
+wires of ``final-14`` (``make clock-report CLOCK_STAGE=final``, SS, func):
+
+================================ ============ ============ ======
+Figure                           ``final-11`` ``final-14`` Budget
+================================ ============ ============ ======
+Port buffer and scan mux         47.0         47.1         50
+Trunk, three stages              135.2        138.3        95
+Gate cell, largest               29.2         32.7         25
+Local tree, largest              163.8        151.6        160
+core_clk insertion               368.2        348.7        350
+Spread of the gate cells         5.5          10.8         20
+core_clk skew                    42.0         32.3         80
+cfg_clk insertion                340.8        342.4        420
+cli_clk and line_clk insertion   139.1, 132.3 139.1, 132.5 350
+================================ ============ ============ ======
+
+The latest leaf of ``final-14`` is a constants flop below G2's third cell at
+node 2::
+
+    Latest leaf u_mapper.u_constants.stale\[5\]$_DFFE_PP_/CLK at 348.7 ps, by way of
+      clkbuf_leaf_3_clock_gate_g2_node2_3_gclk     BUFx12_ASAP7_75t_SL        output   344.3 ps
+      clkbuf_2_0__f_clock_gate_g2_node2_3_gclk     BUFx12_ASAP7_75t_SL        output   302.2 ps
+      clkbuf_0_clock_gate_g2_node2_3_gclk          BUFx12_ASAP7_75t_SL        output   269.0 ps
+      clock_pad_1817174                            BUFx2_ASAP7_75t_SL         output   231.3 ps
+      clock_gate_g2_node2_3                        ICGx4_ASAP7_75t_SL         output   197.1 ps
+      clock_trunk_west                             CKINVDCx20_ASAP7_75t_SL    output   169.3 ps
+      clock_trunk_centre                           CKINVDCx20_ASAP7_75t_SL    output   129.8 ps
+      clock_trunk_root                             BUFx12f_ASAP7_75t_SL       output    78.7 ps
+      u_clock_root.u_core_mux.u_select             AO22x2_ASAP7_75t_SL        output    47.1 ps
+
+core_clk meets its 350 ps with 1.3 ps to spare, which is less than the
+budget's 20 ps of margin. The trunk takes 138 ps against its 95 ps: the
+three cells take 31, 30 and 29 to 32 ps, and the wires 21, 11 to 14 and
+5 to 10 ps, and the trunk inverters' nets reach their pins through short pieces of
+M4 and M5. The local trees and the port buffer come in under their shares,
+which pays for the trunk. The gate cells' trunk arrivals spread over
+10.8 ps, since node 3's cells stand at the end of a longer quarter wire
+(111 um routed against 105 um at node 2's). The enables of all gate cells
+meet setup at their own clock arrival with no exception, the least slack
+being 60.4 ps at G1's cell at node 1, the farthest from the enable flop.
+
+Scan clock feeder
+-----------------
+
+scan_clk reaches the four clock muxes from a port buffer through chains of
+BUFx12f that the clock script builds along the core's middle, in place of
+placement's repair buffers (about 600 ps and 165 ps of slew at SS before),
+and ``flow/scan_balance.tcl`` pads the way into the cli_clk, line_clk and
+cfg_clk muxes until each tree's mean arrival meets core_clk's. The trees'
+mean shift-mode arrival at SS came down from about 1,090 ps to about 377 ps
+on estimated wires, and the hold buffers that shift mode needed fell:
+
+================================ ====================== ============
+Shift-mode hold buffers          ``final-8`` (final-7's  ``final-14``
+                                 flow again)
+================================ ====================== ============
+Clock stage, estimated wires     1,572                  326
+Repair stage, extracted wires    1,070                  795
+================================ ====================== ============

@@ -70,3 +70,26 @@ final-6,final,core_clk,19.4,,12.3,,28,,,shift_balance.rst
 trial-8,sign-off,core_clk,36.6,,3.2,,60,,,shift_balance.rst
 final-7,final,core_clk,19.3,,19.8,,0,18203,87780,shift_balance.rst
 signoff-9,sign-off,core_clk,36.8,,3.3,,0,18203,87780,shift_balance.rst
+final-8,final,core_clk,19.3,,19.8,16,0,18203,87780,handoff.rst
+audit-1,sign-off,,,,,,,,,signoff_10.rst
+cts-7,clock tree,core_clk,,,,,,,,clock_trunk.rst
+cts-8,clock tree,core_clk,,,,,,,,clock_trunk.rst
+cts-9,clock tree,core_clk,,,,,,,,clock_trunk.rst
+cts-10,clock tree,core_clk,,,,,,,,clock_trunk.rst
+cts-11,clock tree,core_clk,,,,,,,,clock_trunk.rst
+route-10,global route,core_clk,,,,5195,,,,repair_stage.rst
+route-11,global route,core_clk,,,,11001,,,,repair_stage.rst
+route-12,route,core_clk,,,,3,83,,,repair_stage.rst
+final-9,final,core_clk,44.6,,15.9,3,42,,,repair_stage.rst
+route-13,route,core_clk,-193.6,,-35.5,40,,,,repair_stage.rst
+bench-10,bench,,,,,,,,,rtl_freeze.rst
+mut-4,mutants,,,,,,,,,bench_and_mutants.rst
+route-14,route,core_clk,-83.9,,-17.7,33,136,,,repair_stage.rst
+route-15,global route,core_clk,,,,56,,,,repair_stage.rst
+route-16,global route,core_clk,,,,8016,,,,repair_stage.rst
+route-17,route,core_clk,-89.3,,-15.6,22,2,,,repair_stage.rst
+route-18,route,core_clk,-27.6,,-8.3,13,645,,,repair_stage.rst
+route-19,route,core_clk,,,,16,10,,,repair_stage.rst
+final-11,final,core_clk,-16.7,,13.1,16,0,,,repair_stage.rst
+final-13,final,core_clk,-15.9,,19.7,28,0,,,repair_stage.rst
+final-14,final,core_clk,10.5,,18.2,28,0,18273,,clock_trunk.rst

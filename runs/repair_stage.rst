@@ -1,0 +1,111 @@
+Routing and the repair stage
+============================
+
+Runs ``route-10`` to ``route-19`` and ``final-9`` to ``final-14``: routing
+of the cloned trunk, and the repair stage on the routed database
+(``flow/eco.tcl``), which now has four steps: scan_clk's balance and shift
+hold (shift mode, both corners), slew and setup (func, SS alone), hold
+(func, both corners) and a last step that only routes. Each step routes
+again the nets of every cell that it added, moved or resized.
+
+Global routing
+--------------
+
+No run started detailed routing with no global-route overflow. The overflow
+that is left is one track over the derated capacity, which holds back 15% of
+M2 and M3 and 5% of M4 to M7, on each of 3 to 56 gcell edges, and every
+such edge still has free tracks (the router's GRT-9010 note). It lies in the
+middle band and over the switch's south macros between 195 and 245 um,
+where the constants' buses meet the switch's gather point and the south
+macro row leaves only M6 for east-west wires (macros block M1 to M4).
+
+=========== ============================================ ============ ============
+Run         Change                                       Overflow     Router left
+=========== ============================================ ============ ============
+route-9     final-7's flow (signoff-9's layout)          up to 40
+final-8     final-7's flow again, this session           16           0 after repair
+route-10    constants' region as a fence, density 0.60   5,195        not routed
+route-11    the same at 0.30                             11,001       not routed
+route-12    region for the first placement only          3            83
+route-13    clock nets that reach no register on M4-M7   40           not routed
+route-14    RTL change 5d2be93, synthesis again          33           136
+route-15    region centred at 0.40 of the width          56           not routed
+route-16    region centred at 0.30                       8,016        not routed
+route-17    target density 0.50                          22           2
+route-18    target density 0.55                          13           645
+route-19    scan clock feeders along the core's middle   16           10
+final-14    gates split within 1,800 sinks               28           384
+=========== ============================================ ============ ============
+
+The target of no overflow is missed after these attempts, and stays open in
+the README with ``final-14``'s figure. The three different causes tried were
+the region's fence (which made the overflow), the clock nets' layers, and the
+cells' density where the buses meet; a region centred elsewhere moved the
+overflow but did not remove it. The adjustment on M4 to M7 set to 0 still
+left 10 edges over on M2 (a test of global routing alone on ``route-17``'s
+clock tree database), so the reserve was kept.
+
+Repair stage
+------------
+
+``final-14``, on the extracted wires of each step (the layout's own
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+     - Cells
+     - Router left
+   * - route
+     - setup -34.0 ps (global routes), hold +2.5 ps
+     - \-
+     - \-
+     - 384 violations after 4 rounds
+   * - scan
+     - shift hold -14.3 ps
+     - shift hold +20.0 ps
+     - +796
+     - 0 after 1 call
+   * - slew
+     - setup +10.4 ps (SS alone)
+     - setup +10.4 ps
+     - +27
+     - 0 after 1 call
+   * - hold
+     - setup -19.5 ps (both corners)
+     - setup +10.4 ps, hold +18.2 ps
+     - 2 taken out, others resized
+     - 0 after 1 call
+   * - route only
+     - setup +10.5 ps, hold +18.2 ps
+     - unchanged
+     - none
+     - 0 after 1 call
+
+The router's violations after the route stage stood over the switch's south
+macros (M6 shorts and end-of-line spacing among express data bits and the
+macros' pin nets). The scan step's router calls cleared them. Two classes
+were mended at their cause in this session:
+
+- Router violations left by a step that changed nothing. A step with no
+  changed net did not call the router, so ``final-9`` kept 42 violations
+  from the slew step to the end. The last step now always routes, and every
+  step calls the router up to four times while violations remain. Taking out
+  the wires of the nets in violations between calls made things worse (55 to
+  84 in ``route-14``'s repair) and was dropped.
+- Setup of the express inputs. With both corners loaded the slow corner's
+  setup read 30 ps worse than with the slow corner alone, on the express
+  inputs' long wires from their pins to their registers. In ``final-11`` a
+  hold buffer (HB1xp67, 210 ps at SS) ahead of ``u_express_in.in_data[35]``
+  left setup 16.7 ps short with 155 ps of hold to spare. The hold step now
+  takes out such a buffer where the hold through it, less its delay at FF,
+  keeps 40 ps, and then sizes setup again with both corners loaded. In
+  ``final-14`` it took out two (``in_data[48]`` and ``in_data[49]``, 156 ps
+  of hold each, 34 ps of delay at FF) and the setup repair closed the rest.
+
+Not checked here: shift-mode hold after the hold step, which has no shift
+constraints loaded. The buffers that it takes out had 139 ps of shift-mode
+hold in ``final-11``; sign-off times both modes.
