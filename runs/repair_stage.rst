@@ -106,6 +106,35 @@ were mended at their cause in this session:
   ``final-14`` it took out two (``in_data[48]`` and ``in_data[49]``, 156 ps
   of hold each, 34 ps of delay at FF) and the setup repair closed the rest.
 
+Slew after the repair stage
+---------------------------
+
+``final-14`` ended with 10 slew misses on the express inputs' wires, up to
+507 ps against the 320 ps limit, two of them where the hold step had taken
+out a buffer and left the driver the whole wire. Three attempts followed:
+
+- ``final-15``: a slew repair in the hold step after the buffers come out.
+  Its routing then left setup 71.2 ps short on the express inputs and 6 slew
+  misses, since the router's detours round the switch's south macros
+  lengthened the repaired wires.
+- ``final-16``: the express input's 137 port registers fenced in a strip
+  round their pins (164.6 to 199.3 um, up to 9.1 um from the south edge),
+  where placement had put them 60 to 150 um away by the switch. Setup and
+  hold then held (+10.2 ps and +12.2 ps) and global routing overflowed on 9
+  edges, but 14 slew misses remained, now on repair buffers in the switch
+  macros' channels. A first strip only as wide as the pins (13 um) overflowed
+  on 542 edges (``route-20``).
+- ``final-17``: a slew repair in the last repair step, on the routed wires
+  of the others: 14 misses became 6, worst 513 ps. Each is a repair
+  buffer's net between two of the switch's south channels or round the map
+  macro, whose ends stand 20 to 30 um apart and whose route is 200 to 270 um
+  long, since the macros block M1 to M4 and M6 over them is full.
+
+The six stay open (``signoff/pending``, the electrical row). What would cure
+them is room for east-west wires over the south macro row, which the
+floorplan gives only on M6: fewer M6 straps over the macros, or the switch's
+south macros set apart by the width of a channel.
+
 Not checked here: shift-mode hold after the hold step, which has no shift
 constraints loaded. The buffers that it takes out had 139 ps of shift-mode
 hold in ``final-11``; sign-off times both modes.

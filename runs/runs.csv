@@ -93,3 +93,7 @@ route-19,route,core_clk,,,,16,10,,,repair_stage.rst
 final-11,final,core_clk,-16.7,,13.1,16,0,,,repair_stage.rst
 final-13,final,core_clk,-15.9,,19.7,28,0,,,repair_stage.rst
 final-14,final,core_clk,10.5,,18.2,28,0,18273,,clock_trunk.rst
+final-15,final,core_clk,-71.2,,19.7,28,0,,,repair_stage.rst
+route-20,global route,core_clk,,,,542,,,,repair_stage.rst
+final-16,final,core_clk,10.2,,12.2,9,0,,,repair_stage.rst
+final-17,final,core_clk,10.4,,12.2,9,0,,,repair_stage.rst
