@@ -297,12 +297,22 @@ foreach iterm $root_sinks {
     if {[lsearch -exact $gate_cells [$iterm getInst]] >= 0} continue
     dict lappend branches [list free [nearest_node [lindex [pin_location $iterm] 0]]] $iterm
 }
+# A macro clocked by cli_clk, line_clk or cfg_clk keeps its own clock and
+# joins that tree's nearest leaf.
+set macro_taps {}
 dict for {iterm net} $macro_clocks {
-    set region free
+    set region ""
+    if {$net eq $core_root} {
+        set region free
+    }
     dict for {name gate} $gate_of {
         if {$net eq [[$gate findITerm GCLK] getNet]} {
             set region $name
         }
+    }
+    if {$region eq ""} {
+        lappend macro_taps [list $iterm $net]
+        continue
     }
     dict lappend branches [list $region [nearest_node [lindex [pin_location $iterm] 0]]] $iterm
 }
@@ -317,7 +327,6 @@ set master [[ord::get_db] findMaster $clock_gate_cell]
 set gate_width [expr {[$master getWidth] / double($dbu)}]
 set node_slots {0 0 0 0}
 set gates {}
-set macro_taps {}
 
 proc place_gate {gate node} {
     global node_x node_slots trunk_y gate_width
