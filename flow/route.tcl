@@ -7,10 +7,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Routing resources
 # M2 and M3 carry the cells' pins and the macros' channel wiring, so they
-# give up more of their tracks than the layers above.
+# give up some of their tracks. M4 to M7 carry no pin, and their 5% held
+# back made the neck between the north and south macros at 260 to 280 um
+# overflow on 182 edges, each with free tracks (final-18's first route).
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.05
+set_global_routing_layer_adjustment M4-M7 0.0
 
 # Global route
 # An overflow stops the stage here, before detailed routing. A few edges
