@@ -229,3 +229,39 @@ Shift-mode hold buffers          ``final-8`` (final-7's  ``final-14``
 Clock stage, estimated wires     1,572                  326
 Repair stage, extracted wires    1,070                  795
 ================================ ====================== ============
+
+The release layout
+------------------
+
+``final-11`` to ``final-17`` hung every macro's clock pin on core_clk's
+branches, the two-clock FIFOs' cli_clk and line_clk sides among them, which
+sign-off's crossings check found (the record of ``signoff-10``). With the
+macros back on their own clocks' trees, ``final-18`` has 19 gate cells and
+gives, on extracted wires at SS in func mode:
+
+================================ ============ ======
+Figure                           ``final-18`` Budget
+================================ ============ ======
+Port buffer and scan mux         47.0         50
+Trunk, three stages              145.3        95
+Gate cell, largest               31.3         25
+Local tree, largest              147.4        160
+core_clk insertion               361.4        350
+Spread of the gate cells         10.0         20
+core_clk skew                    45.1         80
+cfg_clk insertion                377.7        420
+cli_clk and line_clk insertion   209.9, 148.9 350
+================================ ============ ======
+
+core_clk misses its 350 ps by 11.4 ps. Its latest leaf is the switch map
+macro's read clock, whose own leaf buffer (``clock_macro_8``, 358.7 ps at its
+output) the script hangs on the net of the register leaf nearest the macro,
+one level up the tree, so that the macro comes about 20 ps after the
+registers round it; without it the latest leaf is at 354.2 ps. The three
+trunk cells take 29 to 32 ps each into the wide wire's load, and the trunk
+is 50 ps over its budget, which the local trees and the port buffer repay
+only in part. The enables meet setup at every gate cell's own arrival, the
+least slack being 70.9 ps at G2's cells at node 1. FF and shift mode meet
+every clock target. The row stays in ``signoff/pending``; the next step is
+to hang each macro's leaf buffer on the leaf level of its tree and to give
+the root stage an inverter pair.

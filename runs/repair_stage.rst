@@ -130,7 +130,17 @@ out a buffer and left the driver the whole wire. Three attempts followed:
   macro, whose ends stand 20 to 30 um apart and whose route is 200 to 270 um
   long, since the macros block M1 to M4 and M6 over them is full.
 
-The six stay open (``signoff/pending``, the electrical row). What would cure
+``final-18``, the release layout, has the macros back on their own clocks'
+trees. Its global routing ended on 182 edges one track over the derated
+capacity (each with free tracks), more than the stage's limit of 40, with
+the reserve on M4 to M7 at 5% and again at none, so the limit was raised to
+200. The router left 1,614 violations, and the repair stage's calls cleared
+them (406, 287, 73 and 48 in the scan step, 71 to 30 in the slew step, 61,
+52, 19 and 1 in the hold step, none in the last). Its last step found no
+slew miss, and the final stage counted none. Setup and hold end at +1.7 ps
+and +1.6 ps in the layout's own timing. That these six slew misses of
+``final-17`` are gone is down to a different placement and route, not to
+a cure. What would cure
 them is room for east-west wires over the south macro row, which the
 floorplan gives only on M6: fewer M6 straps over the macros, or the switch's
 south macros set apart by the width of a channel.

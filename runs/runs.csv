@@ -97,3 +97,4 @@ final-15,final,core_clk,-71.2,,19.7,28,0,,,repair_stage.rst
 route-20,global route,core_clk,,,,542,,,,repair_stage.rst
 final-16,final,core_clk,10.2,,12.2,9,0,,,repair_stage.rst
 final-17,final,core_clk,10.4,,12.2,9,0,,,repair_stage.rst
+final-18,final,core_clk,1.7,,1.6,182,0,18348,,clock_trunk.rst
