@@ -7,12 +7,16 @@ north and its line framer to the south. These notes give what the chip must
 provide to each slice and what it gets from it. The ports, their meaning and
 their budgets are in the interface specification.
 
-Every figure below comes from the layout run ``final-8`` unless its row or
-sentence names another run. ``final-8`` is the flow of ``final-7`` run
-again at commit 5828c62, and its clock report gives the same figures as
-``final-7``'s. The clock tree is still being worked on, so the clock figures
-and the timing views will change with the next layout. ``make handoff``
-then writes them again.
+Every figure below comes from the layout run ``final-18`` unless its row or
+sentence names another run. ``final-18`` is the layout of commit 86b72f6.
+Its core_clk trunk carries a clone of each regional gate at every node that
+holds sinks of its region (section Clocks), and the express input's port
+registers are placed in a strip beside their pins. Against ``final-17`` the
+macros' clock pins on cli_clk, line_clk and cfg_clk are back on their own
+trees, where ``final-17`` had hung them on core_clk's branches, so nearly
+every clock figure below has changed. The power and IR-drop figures are the
+exception. They are still those of the sign-off run ``signoff-9`` on the
+earlier layout ``final-7``, and each is marked "not measured on final-18".
 
 
 Outline and placement
@@ -62,7 +66,7 @@ edges. Each pin is 0.024 um wide. The positions below are pin centres,
 measured from the south-west corner of the die, along the edge (``make
 lef-check``).
 
-.. list-table:: Pin map
+.. list-table:: Pin map (final-18)
    :header-rows: 1
    :widths: 28 10 8 8 23 23
 
@@ -88,8 +92,8 @@ lef-check``).
      - North
      - M5
      - 148
-     - 26.028 um
-     - 144.684 um
+     - 25.740 um
+     - 170.124 um
    * - Express stream
      - South
      - M5
@@ -103,13 +107,16 @@ lef-check``).
      - 281.388 um
      - 372.492 um
 
-The clock pins are ``core_clk`` at 39.852 um and ``scan_clk`` at 9.324 um on
-the west edge, ``cli_clk`` at 65.772 um on the north edge, and ``line_clk``
-at 281.388 um on the south edge. Each interface keeps to the span of its
-edge that the floorplan gives it, from 0.10 to 0.90 of the west edge for
-configuration, 0.05 to 0.10 for scan, 0.02 to 0.48 of the north edge for the
-client side, 0.33 to 0.52 of the south edge for express and 0.74 to 0.98 for
-the line side.
+The clock pins are ``core_clk`` at 54.636 um and ``scan_clk`` at 8.556 um on
+the west edge, ``cli_clk`` at 65.004 um on the north edge, and ``line_clk``
+at 281.388 um on the south edge. The client pins and the ``core_clk``,
+``scan_clk`` and ``cli_clk`` pins moved with ``final-14`` and keep those
+places in ``final-17`` and ``final-18``, so a pin map taken from a layout
+before ``final-14`` does not hold. Each interface keeps to the span
+of its edge that the floorplan gives it, from 0.10 to 0.90 of the west edge
+for configuration, 0.05 to 0.10 for scan, 0.02 to 0.48 of the north edge for
+the client side, 0.33 to 0.52 of the south edge for express and 0.74 to 0.98
+for the line side.
 
 
 Clocks
@@ -122,7 +129,7 @@ report, which drives each clock pin with ``BUFx2_ASAP7_75t_R``, on extracted
 wires. The port budgets count from the mean arrival at the block's registers,
 taken midway between early and late, without the driver.
 
-.. list-table:: Clock arrivals (final-8)
+.. list-table:: Clock arrivals (final-18)
    :header-rows: 1
    :widths: 13 21 11 15 14 13 13
 
@@ -137,62 +144,140 @@ taken midway between early and late, without the driver.
      - Chip PLL
      - 1.000 ns
      - SS / FF
-     - 513.3 / 327.5 ps
-     - 37.4 / 25.0 ps
-     - 450.4 / 289.2 ps
+     - 361.4 / 239.5 ps
+     - 45.1 / 31.9 ps
+     - 298.0 / 198.0 ps
    * - ``cfg_clk``
      - core_clk / 2 in the block
      - 2.000 ns
      - SS / FF
-     - 487.2 / 300.9 ps
-     - 11.6 / 12.1 ps
-     - 447.2 / 275.2 ps
+     - 377.7 / 235.3 ps
+     - 15.5 / 13.5 ps
+     - 338.0 / 210.4 ps
    * - ``cli_clk``
      - Client framer cluster
      - 1.142857 ns
      - SS / FF
-     - 188.9 / 118.3 ps
-     - 7.4 / 4.8 ps
-     - 169.6 / 107.1 ps
+     - 209.9 / 133.7 ps
+     - 8.0 / 8.0 ps
+     - 189.4 / 118.8 ps
    * - ``line_clk``
      - Line transmit PLL
      - 1.176471 ns
      - SS / FF
-     - 174.7 / 106.6 ps
-     - 10.2 / 5.9 ps
-     - 152.0 / 94.0 ps
+     - 148.9 / 92.4 ps
+     - 9.3 / 5.0 ps
+     - 127.7 / 81.3 ps
    * - ``scan_clk``
      - Tester, shift mode only
      - 10 ns
      - SS / FF
-     - 1,124.1 / 653.9 ps
-     - 37.4 / 37.9 ps
-     - 1,028.4 / 596.6 ps
+     - 403.0 / 267.4 ps
+     - 45.1 / 39.4 ps
+     - 338.4 / 223.7 ps
 
-core_clk misses the specification's 350 ps at SS by 163 ps, and cfg_clk,
-which is balanced to core_clk's leaves, misses its 420 ps by 67 ps. Both are
-open items of the block. The chip must allow for the figures above, not for
-the targets. The three regional gates see their trunk arrivals within 3.6 ps
-at SS. cli_clk and line_clk are asynchronous to core_clk and to each other,
-and the block synchronizes every crossing, so the chip has no phase to keep
-between them. The timing models count insertion from an ideal edge at the
-clock pin, which is about 5 ps less at SS than with the driver.
+On ``final-18`` core_clk misses the specification's 350 ps insertion at SS by
+11.4 ps, not by a fraction of a picosecond. Its latest leaf, the read clock
+of the switch's map macro (``u_switch.u_map.u_macro/rclk``, on the ungated
+cell at node 3), sees 361.4 ps, and the chip must allow for that figure
+rather than the target. A weaker driver or a slower edge at the pin than the
+stated ``BUFx2_ASAP7_75t_R`` adds to it. At FF core_clk meets its target
+(239.5 ps). The other clocks meet their insertion targets at both corners,
+cfg_clk with 42.3 ps to spare at SS, although its mean arrival there is 40.0
+ps later than core_clk's. Every tree meets the skew target at both corners,
+and scan_clk in shift mode too. cli_clk and line_clk are asynchronous to
+core_clk and to each other, and the block synchronizes every crossing, so the
+chip has no phase to keep between them.
+
+The timing models count insertion from an ideal edge at the clock pin. With
+the 5% derate that the boundary constraints apply, the functional model of
+``final-18`` gives core_clk's pin a latest arrival of 368.5 ps at SS. That is
+cfg_clk's latest sink, which the model counts on core_clk's pin because
+cfg_clk is divided inside the block, and it lies 9.2 ps below the clock
+report's cfg_clk insertion. core_clk's own sinks reach 352.2 ps in the same
+timing, 9.2 ps below the report's. For cli_clk and line_clk the models lie
+4.2 and 4.5 ps below the report.
+
+core_clk runs from its pin through the port buffer and scan mux to a trunk
+along the block's length. A buffer at the root drives the wire to the
+centre, a clock inverter there drives the quarter points, and an inverter at
+each quarter point drives two nodes at the eighth points of the core's
+width. Each node carries an ICGx4 gate cell for every region that has sinks
+in its quarter, split into cells side by side where a branch would pass
+1,800 sinks, and one with its enable tied high for the ungated sinks. All
+cells of a region take the same enable. ``final-18`` has 19 ICGx4 gate
+cells, as ``final-17`` had, and the trunk reaches them between 182.4 and
+192.4 ps at SS, within 10.0 ps of each other against the specification's
+20 ps. The five cells at node 3 are reached last, at 191.2 to 192.4 ps.
+
+.. list-table:: Gate cells on the core_clk trunk (final-18)
+   :header-rows: 1
+   :widths: 12 12 12 12 14 14 24
+
+   * - Node
+     - G1
+     - G2
+     - G3
+     - Ungated
+     - Cells
+     - Sinks
+   * - 1
+     - 1
+     - 2
+     - 0
+     - 1
+     - 4
+     - 3,604
+   * - 2
+     - 1
+     - 3
+     - 1
+     - 1
+     - 6
+     - 5,056
+   * - 3
+     - 1
+     - 2
+     - 1
+     - 1
+     - 5
+     - 2,514
+   * - 4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 4
+     - 2,502
+   * - All
+     - 4
+     - 8
+     - 3
+     - 4
+     - 19
+     - 13,676
+
+The trunk report in the hand-off lists every cell with its sinks, trunk
+arrival, leaf arrivals and enable slack.
 
 The express stream is timed against the south neighbour's own core_clk tree.
-Its budget counts from core_clk's mean arrival (450.4 ps at SS, 289.2 ps at
-FF), but the express input registers themselves sit on G3's branch and get
-core_clk at 505.2 to 513.3 ps at SS and 321.1 to 327.5 ps at FF. The
-neighbour's tree must be balanced to this arrival, and not to the 350 ps that
-the specification assumed. The timing models carry it in the express inputs'
-setup and hold arcs.
+Its budget counts from core_clk's mean arrival (298.0 ps at SS, 198.0 ps at
+FF), but the 137 express input registers themselves sit on G3's cells at
+nodes 2 and 3, and get core_clk at 326.5 to 342.1 ps at SS and 212.5 to
+227.8 ps at FF (``final-18``). The neighbour's tree must be balanced to this
+arrival. At SS it lies 7.9 to 23.5 ps inside the 350 ps that the
+specification assumed, a range 9.1 ps wider than on ``final-17`` (324.8 to
+331.3 ps). The timing models carry it in the express
+inputs' setup and hold arcs.
 
 cfg_clk is not a pin. It rises on every second core_clk edge, and
 ``cfg_phase`` is high in the core_clk cycle that ends on such an edge. The
 AXI master runs on core_clk, aligns its transfers to ``cfg_phase``, and has
 two core_clk cycles for each AXI path. The models relate the AXI ports to
 core_clk, and the boundary constraints give those paths the two cycles.
-``cfg_phase`` leaves the block 733.4 ps after a core_clk edge at the pin at
-SS (late) and 370.9 ps after it at FF (early), into 4 fF.
+In the ``final-18`` models ``cfg_phase`` leaves the block 551.4 ps after a
+core_clk edge at the pin at SS (late) and 268.6 ps after it at FF (early),
+into 4 fF.
 
 In shift mode scan_clk passes the clock muxes at the roots of all four trees.
 Its skew above is across all four trees together.
@@ -205,8 +290,8 @@ Every input is driven by ``BUFx2_ASAP7_75t_R``, clocks too, and every output
 carries 4 fF. A budget is the external delay that the neighbour may use,
 counted from the mean arrival of the interface's clock at the block's
 registers (the table of clocks). An input budget of 515 ps on cli_clk at SS
-thus means that the data may arrive at the pin up to 169.6 + 515 = 684.6 ps
-after the cli_clk edge at the pin.
+thus means that the data may arrive at the pin up to 189.4 + 515 = 704.4 ps
+after the cli_clk edge at the pin (``final-18``).
 
 .. list-table:: Interface budgets
    :header-rows: 1
@@ -259,18 +344,22 @@ after the cli_clk edge at the pin.
      - (asynchronous)
 
 With these budgets as input and output delays, a small top that holds only
-the block's timing model meets setup by 62.7 ps (``exp_mfs`` at SS) and hold
-by 59.0 ps (``axi_rdata[13]`` at FF) in functional mode, and hold by 33.8 ps
-in shift mode (``make read-in``, run record Hand-off views and their
-checks).
+the block's timing model meets setup by 39.3 ps (``exp_data[96]`` at SS) and
+hold by 34.1 ps (``exp_data[105]`` at FF) in functional mode, and hold by
+31.9 ps (``exp_data[105]`` at FF) in shift mode (``make read-in`` on the
+``final-18`` views, run record Hand-off views and their checks, section
+Read-in).
 
 The reset bound of 1.0 ns runs from the pin to the reset synchronizers, and
 the block uses part of it. The longest reset path inside the block is
-675.9 ps at SS, from ``core_rst_n`` on the west edge to the line_clk reset
-synchronizer at the east end. ``cli_rst_n`` and ``line_rst_n`` take 131.6 ps
-and 134.5 ps. The chip's own reset paths must stay within the rest, about
-320 ps for ``core_rst_n``. The timing models cannot carry this bound, because
-a Liberty check counts from the clock arrival.
+866.2 ps at SS (434.3 ps at FF), from ``core_rst_n`` on the west edge to the
+line_clk reset synchronizers at the east end, through a chain of 20 repair
+buffers. ``cli_rst_n`` takes 264.0 ps, to its own synchronizer, and
+``line_rst_n`` 229.4 ps (``final-18``, flat timing from the pin at SS). The
+chip's own reset paths must stay within the rest. For ``core_rst_n`` that is
+about 130 ps, as on ``final-17``, against about 300 ps on ``final-14``. The
+timing models cannot carry this bound, because a Liberty check counts from
+the clock arrival.
 
 The block does not read ``axi_wstrb``, the two low address bits and
 ``axi_wdata[29:15]`` (interface specification, section Configuration
@@ -327,22 +416,27 @@ die's south edge. VDD straps then lie at 5.4, 27.0, 48.6, 70.2 and 91.8 um
 and VSS straps at 16.2, 37.8, 59.4 and 81.0 um. Each crossing of an M8 strap
 with an M7 strap of the same net needs a via stack, 175 for VDD and 140 for
 VSS in each slice. ``make lef-check`` checks that every crossing lies on a
-supply pin of its net and that every supply pin is crossed.
+supply pin of its net and that every supply pin is crossed, and it passes on
+``final-18``'s abstract.
 
 The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
 ``signoff/oduxc.sources.toml``. Each of the 22 register-file macros is taken
 at 3 mW and the cells at the activity of the workload run. The block drew
-214 mW and dropped 1.84% of the supply (``signoff-9``, the layout of
-``final-7``, which ``final-8`` repeats). Four slices draw about 856 mW.
+214 mW (``signoff-9`` on the earlier layout ``final-7``, not measured on
+``final-18``) and dropped 1.84% of the supply (``signoff-9`` on the earlier
+layout ``final-7``, not measured on ``final-18``). Four slices draw about
+856 mW (from ``signoff-9`` on the earlier layout ``final-7``, not measured on
+``final-18``).
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
 block's grid, from the M8 crossings down, and 1.0% for the chip's grid, from
-the bumps to the crossings, at the block's currents above. The block's
-1.84% is within its share. The sign-off holds the block to the full 3% from
-ideal sources at the crossings, so the 2.0% share is kept by this note and
-the run records, not by the sign-off.
+the bumps to the crossings, at the block's currents above. The block's 1.84%
+(``signoff-9`` on the earlier layout ``final-7``, not measured on
+``final-18``) is within its share. The sign-off holds the block to the full
+3% from ideal sources at the crossings, so the 2.0% share is kept by this
+note and the run records, not by the sign-off.
 
 
 Modes and scan
@@ -380,7 +474,7 @@ cfg_clk divider ahead of the muxes. Every data port then has 2 ns in and out
 on scan_clk. The eight chains each lie inside one tree. ASAP7's scan flop has
 only an inverted output, so a chain inverts its pattern once per flop.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (final-18)
    :header-rows: 1
    :widths: 15 35 20 30
 
@@ -490,5 +584,12 @@ Estimates and what was not checked
 * The GDS has no metal fill, since the kit's platform defines none, and the
   register-file macros are empty in it.
 * The block has no capture-mode constraints.
-* The clock insertion of core_clk and cfg_clk misses the specification, as
-  stated under Clocks.
+* The limit report of ``final-18``'s final step lists no slew, capacitance
+  or fanout miss. The six max-slew misses of ``final-17``, among them the
+  ``axi_rdata[13]`` output path, are gone. The least margins are 11.7 ps of
+  slew at SS against the 320 ps limit and 7.9 fF of capacitance at both
+  corners. Neither the kit's libraries nor the constraints set a fanout
+  limit, so the fanout check has nothing to test. No sign-off result on this
+  layout has been read yet.
+* The power and IR-drop figures under Power are from ``signoff-9`` on the
+  earlier layout ``final-7`` and were not measured on ``final-18``.
