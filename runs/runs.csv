@@ -98,3 +98,4 @@ route-20,global route,core_clk,,,,542,,,,repair_stage.rst
 final-16,final,core_clk,10.2,,12.2,9,0,,,repair_stage.rst
 final-17,final,core_clk,10.4,,12.2,9,0,,,repair_stage.rst
 final-18,final,core_clk,1.7,,1.6,182,0,18348,,clock_trunk.rst
+signoff-10,sign-off,core_clk,4.1,,-38.3,182,0,12172,90091,signoff_10.rst
