@@ -5,7 +5,25 @@ include flow/config.mk
 BUILD := build
 FLOW_DIR := $(BUILD)/flow
 SYNTH_DIR := $(BUILD)/synth
-SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL)
+# Sequential libraries without the clock gates' conditions
+# The kit's clock-gate cells pass the clock only "when" ENA or SE is 1, and
+# the timer takes a constant 1 on either pin as no edge at all: the registers
+# behind a gate whose enable is tied high, and in shift mode (scan_en at 1)
+# every gated register, went untimed. On final-18, with sign-off's
+# parasitics, the layout's timer read +18.6 ps of shift hold at FF where
+# sign-off read -38.3 ps on 552 ends, and with these copies it reads the
+# same -38.3 ps (run icg-1). Every layout step reads them.
+SEQ_LIB_DIR := $(abspath $(FLOW_DIR)/lib)
+export SEQ_LIB_DIR
+SEQ_LIBS := $(foreach vt,R L SL,$(foreach corner,SS FF,$(FLOW_DIR)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+$(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@.new
+	! grep -q 'when : "(ENA)' $@.new
+	mv $@.new $@
+
+SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
@@ -57,14 +75,15 @@ $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 route: $(BUILD)/route/$(TOP).odb
 
 # Repair on the routed database: scan_clk's balance in shift mode, slew at
-# the slow corner, hold at the fast one, then the router's last violations
-$(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl flow/scan_balance.tcl FORCE
+# the slow corner, hold at the fast one, then the last rounds in each mode
+$(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl flow/extract.tcl flow/scan_balance.tcl FORCE
 	$(content_stamp)
 $(BUILD)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sum
 	$(call run_eco,scan,,$(BUILD)/route/$(TOP).odb,$(BUILD)/eco/scan.odb,$(SDC_SHIFT))
 	$(call run_eco,slew,slow,$(BUILD)/eco/scan.odb,$(BUILD)/eco/slew.odb)
 	$(call run_eco,hold,,$(BUILD)/eco/slew.odb,$(BUILD)/eco/hold.odb)
-	$(call run_eco,route,,$(BUILD)/eco/hold.odb,$@)
+	$(call run_eco,route,,$(BUILD)/eco/hold.odb,$(BUILD)/eco/route.odb,$(SDC_SHIFT))
+	$(call run_eco,close,,$(BUILD)/eco/route.odb,$@)
 eco: $(BUILD)/eco/$(TOP).odb
 
 # Fill, extraction, reports and views

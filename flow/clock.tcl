@@ -506,9 +506,15 @@ foreach entry $macro_taps {
 }
 
 # Balance
-# Each branch below a node is delayed at its root until the middle of its
-# leaves' arrivals meets that of the latest branch; cfg_clk is held to the
-# same arrival, as its leaves exchange data with core_clk's.
+# Each branch below a node is delayed at its root, a pad at a time, until its
+# latest leaf comes within the tolerance of the latest leaf of all branches
+# as built; cfg_clk is held to the same arrival, as its leaves exchange data
+# with core_clk's. A pad that would take a branch's latest leaf past that
+# arrival is taken out again, so that no pad sets the insertion delay. Up to
+# final-18 the branches were balanced by the middles of their leaves, and a
+# pad's step of 10 to 25 ps took wide branches past the latest bare one: a
+# pad ahead of the branch that holds the switch map macro made that macro
+# core_clk's latest leaf (361.4 ps at SS against 350 ps).
 estimate_parasitics -placement
 trunk_parasitics
 proc leaf_window {net} {
@@ -527,40 +533,55 @@ proc leaf_window {net} {
     return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-proc tap_middle {driver} {
-    lassign [leaf_window [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]] low high
-    return [expr {($low + $high) / 2.0}]
+proc tap_output {driver} {
+    return [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
-# cfg_clk is delayed at the end of its feeder, where a pad drives no long wire.
+proc tap_latest {driver} {
+    return [lindex [leaf_window [[tap_output $driver] getNet]] 1]
+}
+
+# A pad out again: its loads go back to its input's net.
+proc remove_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $pad} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+}
+
 set cfg_driver [[[dict get $clock_roots cfg_clk] getFirstOutput] getInst]
 set drivers [lmap net $taps { [$net getFirstOutput] getInst }]
-set target 0.0
+set goal 0.0
 foreach driver $drivers {
-    set middle [tap_middle $driver]
-    puts [format "Clock tree: branch %s middle %.1f ps" [$driver getName] $middle]
-    set target [expr {max($target, $middle)}]
+    lassign [leaf_window [[tap_output $driver] getNet]] low high
+    puts [format "Clock tree: branch %s leaves %.1f to %.1f ps" [$driver getName] $low $high]
+    set goal [expr {max($goal, $high)}]
 }
-puts [format "Clock tree: branches balanced to %.1f ps" $target]
+puts [format "Clock tree: branches balanced to a latest leaf of %.1f ps" $goal]
 set pad_count 0
-set targets {}
 # cfg_clk follows core_clk's leaves even past its own insertion limit. Held
 # short of them, its paths into core_clk took about 100 ps of hold buffers in
 # both modes, which broke setup on the long ones.
-dict set targets $cfg_driver $target
-foreach driver $drivers {
-    dict set targets $driver $target
-}
-dict for {driver goal} $targets {
-    for {set pads 0} {$pads < 16} {incr pads} {
-        set middle [tap_middle $driver]
-        if {$middle > $goal - $clock_balance_tolerance} break
-        set output [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
-        set pad [insert_buffer -net [[$output getNet] getName] -buffer_cell $clock_pad_buffer \
+foreach driver [concat [list $cfg_driver] $drivers] {
+    set pads 0
+    while {$pads < 16 && [tap_latest $driver] < $goal - $clock_balance_tolerance} {
+        set pad [insert_buffer -net [[[tap_output $driver] getNet] getName] -buffer_cell $clock_pad_buffer \
             -buffer_name clock_pad_[incr pad_count] -net_name clock_pad_${pad_count}_out]
-        lappend clock_cells [get_full_name $pad]
+        set pad_name [get_full_name $pad]
+        if {[tap_latest $driver] > $goal} {
+            remove_pad [$block findInst $pad_name]
+            break
+        }
+        lappend clock_cells $pad_name
+        incr pads
     }
-    puts [format "Clock tree: branch %s middle %.1f ps after %d pads" [$driver getName] [tap_middle $driver] $pads]
+    lassign [leaf_window [[tap_output $driver] getNet]] low high
+    puts [format "Clock tree: branch %s leaves %.1f to %.1f ps after %d pads" [$driver getName] $low $high $pads]
 }
 
 # Legalize, then hold the clock network

@@ -5,8 +5,10 @@
 # wires, with a margin for sign-off's own extraction. Hold is repaired with
 # both corners loaded, so that its buffers keep setup at the slow corner,
 # and only at the ends under its margin: each new cell near the crowded
-# register-file pins costs the router. A last session repairs the slew that
-# the others' routes left and routes until the router's violations are gone.
+# register-file pins costs the router. Two last sessions, one in each
+# mode, repair the slew and the hold (and in func mode the setup) that the
+# others' routes left, route, extract again and repeat while any misses.
+# Every session times on parasitics extracted as sign-off extracts them.
 # Before scan_clk's pads, shift-mode hold repaired here put buffers on the
 # ports' paths that broke functional setup by 144 ps, so only the ends that
 # still miss are repaired, and the slew session repairs setup after it.
@@ -17,9 +19,17 @@ set block [ord::get_db_block]
 set step $::env(ECO_STEP)
 set report_dir $::env(REPORT_DIR)
 
-# Parasitics
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# Parasitics as sign-off reads them (flow/extract.tcl)
+proc extract_wires {} {
+    global report_dir step
+    set def $report_dir/extract_$step.def
+    set spef $report_dir/extract_$step.spef
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -threads 1 -no_init -no_splash -exit flow/extract.tcl \
+        > $report_dir/extract_$step.log 2>@1
+    read_spef $spef
+}
+extract_wires
 
 proc report_step {label} {
     global step
@@ -35,22 +45,24 @@ proc cell_places {} {
     return $places
 }
 
+# Slew violations, counted as the timer reports them
+proc slew_violations {} {
+    global report_dir step
+    report_check_types -max_slew -violators > $report_dir/slew_$step.rpt
+    set file [open $report_dir/slew_$step.rpt]
+    set count [regexp -all {VIOLATED} [read $file]]
+    close $file
+    return $count
+}
+
 # Repair
 remove_fillers
 set before [cell_places]
 global_route -start_incremental
 report_step before
 set changed_nets {}
-if {$step eq "route"} {
-    # Slew left by the other steps' routes
-    # The router's detours round the switch's south macros lengthen some
-    # wires after the slew step has repaired them: final-16 ended with 14
-    # slew misses, up to 650 ps against 320 ps.
-    set mode_ports [get_ports {scan_en scan_mode}]
-    unset_case_analysis $mode_ports
-    repair_design -case_ports -slew_margin $eco_slew_margin
-    set_case_analysis 0 $mode_ports
-    report_step slew
+if {$step in {route close}} {
+    # Repaired in rounds below
 } elseif {$step eq "scan"} {
     # Port budgets follow the extracted arrivals.
     read_sdc $::env(SDC)
@@ -169,61 +181,117 @@ if {$step eq "hold" && [sta::worst_slack -min] < $eco_hold_margin} {
     puts "ECO: $mended delay cells at ends that hold repair left"
     report_step mended
 }
-detailed_placement
-
-# Wires of moved cells
+# Legalize, route again and route
 # The router keeps a wire whose pin has moved under it, so every net of a
-# cell that moved, turned or changed its master is routed again.
-set after [cell_places]
-set nets {}
-dict for {name place} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-foreach net $changed_nets {
-    dict set nets [$net getName] $net
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts [format "ECO: %d nets routed again, %+d cells" [llength [dict keys $nets]] [expr {[dict size $after] - [dict size $before]}]]
-global_route -end_incremental
-
-# Fill and detailed route
-set fill_cells {}
-foreach vt $vt_suffixes {
-    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-# A call that stops with violations left (DRT-9910) is followed by another:
-# final-6 kept 28 after the first and none after the second. Taking out the
-# wires of the nets in violations before the next call made it worse (55 to
-# 84 in route-11). The last step routes even when it changed nothing, to
-# clear what the others left.
+# cell that moved, turned or changed its master is routed again. A call of
+# the router that stops with violations left (DRT-9910) is followed by
+# another: final-6 kept 28 after the first and none after the second. Taking
+# out the wires of the nets in violations before the next call made it worse
+# (55 to 84 in route-11). The last step routes even when it changed nothing,
+# to clear what the others left.
 proc violation_count {report} {
     set file [open $report]
     set count [regexp -all {violation type:} [read $file]]
     close $file
     return $count
 }
-if {[dict size $nets] || $step eq "route"} {
-    set_thread_count $route_thread_count
-    for {set call 1} {$call <= $eco_route_calls} {incr call} {
-        detailed_route -output_drc $report_dir/drc_$step.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-        set violations [violation_count $report_dir/drc_$step.rpt]
-        puts "ECO: $violations router violations after call $call"
-        if {!$violations} break
+proc finish_round {before changed_nets} {
+    global step vt_suffixes route_thread_count thread_count eco_route_calls report_dir min_routing_layer max_routing_layer
+    set block [ord::get_db_block]
+    detailed_placement
+    set after [cell_places]
+    set nets {}
+    dict for {name place} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
     }
-    check_antennas
+    foreach net $changed_nets {
+        dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts [format "ECO: %d nets routed again, %+d cells" [llength [dict keys $nets]] [expr {[dict size $after] - [dict size $before]}]]
+    global_route -end_incremental
+
+    set fill_cells {}
+    foreach vt $vt_suffixes {
+        lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    if {[dict size $nets] || $step in {route close}} {
+        set_thread_count $route_thread_count
+        for {set call 1} {$call <= $eco_route_calls} {incr call} {
+            detailed_route -output_drc $report_dir/drc_$step.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+            set violations [violation_count $report_dir/drc_$step.rpt]
+            puts "ECO: $violations router violations after call $call"
+            if {!$violations} break
+        }
+        set_thread_count $thread_count
+        check_antennas
+    }
+}
+
+if {$step in {route close}} {
+    # Last steps
+    # final-18 kept a scan_en leaf at 445 ps of slew against 320 ps, which
+    # its rerouted wires had taken past the limit after this step's repair,
+    # and sign-off read 552 shift-mode ends under hold at FF, which the
+    # steps after the first had not looked at again. Two last steps, the
+    # first in shift mode and the second in func mode, each repair in rounds
+    # the slew, with scan_en and scan_mode free, as sign-off judges the slew
+    # of their trees, and the hold misses of their mode, and in func mode
+    # setup misses, then route, extract and count again.
+    if {[string match *shift* $::env(SDC)]} {
+        set mode shift
+        set mode_value 1
+        set hold_margin $eco_shift_hold_margin
+    } else {
+        set mode func
+        set mode_value 0
+        set hold_margin $eco_hold_margin
+    }
+    set mode_ports [get_ports {scan_en scan_mode}]
+    for {set round 1} {1} {incr round} {
+        unset_case_analysis $mode_ports
+        set slews [slew_violations]
+        set_case_analysis $mode_value $mode_ports
+        if {$round > 1} {
+            set hold [sta::worst_slack -min]
+            set setup [expr {$mode eq "func" ? [sta::worst_slack -max] : 0.0}]
+            puts [format "ECO: round %d in %s mode, %d slew violations, setup %.1f ps and hold %.1f ps after routing" \
+                [expr {$round - 1}] $mode $slews $setup $hold]
+            if {($slews == 0 && $hold >= 0 && $setup >= 0) || $round > $eco_last_rounds} break
+            remove_fillers
+            set before [cell_places]
+            global_route -start_incremental
+        }
+        unset_case_analysis $mode_ports
+        repair_design -case_ports -slew_margin $eco_slew_margin
+        set_case_analysis $mode_value $mode_ports
+        report_step slew
+        if {[sta::worst_slack -min] < $hold_margin} {
+            repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+            report_step hold
+        }
+        if {$mode eq "func" && [sta::worst_slack -max] < 0} {
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+            report_step setup
+        }
+        finish_round $before {}
+        extract_wires
+    }
+} else {
+    finish_round $before $changed_nets
 }
 
 write_db $::env(LAYOUT_OUT)

@@ -47,7 +47,13 @@ foreach clock {core_clk cfg_clk cli_clk line_clk} {
         [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
 }
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/timing_hold.rpt
+# scan_en and scan_mode change with the mode, so their trees' slew is
+# counted with them free, as sign-off judges it: final-18 counted none while
+# sign-off found a scan_en leaf at 445 ps.
+set mode_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $mode_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/timing_limits.rpt
+set_case_analysis 0 $mode_ports
 set file [open $report_dir/timing_limits.rpt]
 puts "Timing: [regexp -all {VIOLATED} [read $file]] slew, capacitance or fanout violations"
 close $file

@@ -97,10 +97,14 @@ set trunk_inverter CKINVDCx20_ASAP7_75t_SL
 set trunk_width 0.160
 set trunk_lower_width 0.120
 set trunk_spacing 0.072
-# Per um of the routed trunk with its vias, from the extracted root net
-# (188 um, 638 ohm, 45.9 fF in final-11)
-set trunk_resistance 0.0034
-set trunk_capacitance 0.244
+# Per um of the routed trunk with its vias, as sign-off's extraction reads
+# the root net (189.3 um, 2,519 ohm, 30.3 fF in final-18), so that the
+# clock stage repairs hold as sign-off will judge it. The layout's own
+# extraction reads the same 0.16 um wires at 688 ohm and 47.9 fF, since the
+# extraction rules give M6 and M7 one width only and sign-off's extractor
+# takes that width's resistance for every wire (flow/extract.tcl).
+set trunk_resistance 0.0133
+set trunk_capacitance 0.160
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
 # A branch below a node with more sinks than this is split into gate cells
 # side by side, each within the limit.
@@ -138,16 +142,20 @@ set route_thread_count 8
 set route_overflow_limit 200
 
 # ECO on the routed database
-# Sign-off's extraction gave 8 ps less hold than the layout's own on the
-# divider-to-cfg_strobe path (final-4).
+# The repair stage times on sign-off's own reading of the wires
+# (flow/extract.tcl), so its margins only keep what the later steps' routes
+# take: those of final-18 (10 ps in func mode, 20 ps in shift mode) were for
+# the layout's own extraction, which read up to 40 ps more hold than
+# sign-off's, and in shift mode the first step added 1,215 cells (final-20).
 set eco_setup_margin 10
-set eco_hold_margin 10
-# Shift hold on input ports read up to 19 ps worse at sign-off (final-6).
-set eco_shift_hold_margin 20
+set eco_hold_margin 5
+set eco_shift_hold_margin 5
 set eco_mend_margin 25
 set eco_mend_setup 20
 set eco_mend_cell HB4xp67_ASAP7_75t_SL
 set eco_route_calls 4
+# Rounds of the last step, each a repair, a route and an extraction
+set eco_last_rounds 3
 set eco_slew_margin 10
 # Hold that a hold buffer's removal must leave at the fast corner in func
 # mode; shift mode had 16 ps less on the same input paths (final-11).

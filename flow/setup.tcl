@@ -5,6 +5,9 @@ set_thread_count $thread_count
 
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
+# Sequential cells from the copies without the clock gates' conditions
+# (Makefile, "Sequential libraries"); a step without them stops.
+set seq_lib_dir $::env(SEQ_LIB_DIR)
 
 # Corners
 # A view or a report may load one corner alone.
@@ -17,7 +20,7 @@ if {[info exists ::env(CORNER)]} {
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
     foreach vt $vt_suffixes {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+        read_liberty -corner $corner $seq_lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
         foreach group {INVBUF AO OA SIMPLE} date {220122 211120 211120 211120} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
         }
