@@ -7,16 +7,21 @@ north and its line framer to the south. These notes give what the chip must
 provide to each slice and what it gets from it. The ports, their meaning and
 their budgets are in the interface specification.
 
-Every figure below comes from the layout run ``final-18`` unless its row or
-sentence names another run. ``final-18`` is the layout of commit 86b72f6.
-Its core_clk trunk carries a clone of each regional gate at every node that
-holds sinks of its region (section Clocks), and the express input's port
-registers are placed in a strip beside their pins. Against ``final-17`` the
-macros' clock pins on cli_clk, line_clk and cfg_clk are back on their own
-trees, where ``final-17`` had hung them on core_clk's branches, so nearly
-every clock figure below has changed. The power and IR-drop figures are the
-exception. They are still those of the sign-off run ``signoff-9`` on the
-earlier layout ``final-7``, and each is marked "not measured on final-18".
+The clock figures below come from the layout run ``final-21``, the layout
+of release 1.1 (commit 1444570, rebuilt by the sign-off run ``signoff-11``).
+Its pins, outline, macros and gate cells are placed as in ``final-18``; its
+clock stage balances each branch by its latest leaf, and its repair stage
+times on sign-off's reading of the wires (``runs/signoff_reading.rst``). The
+other figures, each marked with its run, are those of ``final-18`` where the
+text says so: the express and ``cfg_phase`` timing, the reset paths and the
+port budgets' mean arrivals of the earlier models. The power and IR-drop
+figures are those of the sign-off run ``signoff-9`` on the earlier layout
+``final-7``, each marked "not measured on final-18".
+
+The timing models count the clock gates' registers in shift mode since
+``final-21``: the kit's clock-gate cells carry a condition that the timer
+read as no edge when scan_en held their test enable at 1, so the shift
+models of ``final-18`` and earlier left those registers out.
 
 
 Outline and placement
@@ -129,7 +134,7 @@ report, which drives each clock pin with ``BUFx2_ASAP7_75t_R``, on extracted
 wires. The port budgets count from the mean arrival at the block's registers,
 taken midway between early and late, without the driver.
 
-.. list-table:: Clock arrivals (final-18)
+.. list-table:: Clock arrivals (final-21)
    :header-rows: 1
    :widths: 13 21 11 15 14 13 13
 
@@ -144,50 +149,54 @@ taken midway between early and late, without the driver.
      - Chip PLL
      - 1.000 ns
      - SS / FF
-     - 361.4 / 239.5 ps
-     - 45.1 / 31.9 ps
-     - 298.0 / 198.0 ps
+     - 341.0 / 227.3 ps
+     - 45.1 / 35.1 ps
+     - 281.1 / 186.1 ps
    * - ``cfg_clk``
      - core_clk / 2 in the block
      - 2.000 ns
      - SS / FF
-     - 377.7 / 235.3 ps
-     - 15.5 / 13.5 ps
-     - 338.0 / 210.4 ps
+     - 377.1 / 231.5 ps
+     - 17.5 / 12.0 ps
+     - 335.3 / 208.0 ps
    * - ``cli_clk``
      - Client framer cluster
      - 1.142857 ns
      - SS / FF
-     - 209.9 / 133.7 ps
-     - 8.0 / 8.0 ps
-     - 189.4 / 118.8 ps
+     - 212.3 / 137.5 ps
+     - 8.1 / 11.1 ps
+     - 190.6 / 119.5 ps
    * - ``line_clk``
      - Line transmit PLL
      - 1.176471 ns
      - SS / FF
-     - 148.9 / 92.4 ps
-     - 9.3 / 5.0 ps
-     - 127.7 / 81.3 ps
+     - 149.0 / 92.4 ps
+     - 9.5 / 5.1 ps
+     - 127.9 / 81.3 ps
    * - ``scan_clk``
      - Tester, shift mode only
      - 10 ns
      - SS / FF
-     - 403.0 / 267.4 ps
-     - 45.1 / 39.4 ps
-     - 338.4 / 223.7 ps
+     - 395.5 / 266.5 ps
+     - 45.1 / 35.1 ps
+     - 329.0 / 217.2 ps
 
-On ``final-18`` core_clk misses the specification's 350 ps insertion at SS by
-11.4 ps, not by a fraction of a picosecond. Its latest leaf, the read clock
-of the switch's map macro (``u_switch.u_map.u_macro/rclk``, on the ungated
-cell at node 3), sees 361.4 ps, and the chip must allow for that figure
-rather than the target. A weaker driver or a slower edge at the pin than the
-stated ``BUFx2_ASAP7_75t_R`` adds to it. At FF core_clk meets its target
-(239.5 ps). The other clocks meet their insertion targets at both corners,
-cfg_clk with 42.3 ps to spare at SS, although its mean arrival there is 40.0
-ps later than core_clk's. Every tree meets the skew target at both corners,
-and scan_clk in shift mode too. cli_clk and line_clk are asynchronous to
-core_clk and to each other, and the block synchronizes every crossing, so the
-chip has no phase to keep between them.
+The mean arrivals are those that the boundary constraints of ``final-21``
+give in their headers.
+
+On ``final-21`` every clock meets its insertion target at both corners on
+the layout's own extraction: core_clk's latest leaf, a register of the
+mapper's constants behind G2's gate cell at node 3, sees 341.0 ps at SS,
+9.0 ps inside the specification's 350 ps. A weaker driver or a slower edge
+at the pin than the stated ``BUFx2_ASAP7_75t_R`` adds to it. Sign-off's
+extraction reads the trunk's 0.16 um wires at the resistance that the
+extraction rules give for 0.032 um wires, and on its parasitics the same
+leaf sees 376.1 ps (``runs/signoff_reading.rst``); a chip that extracts as
+sign-off does must allow for that figure. cfg_clk has 42.9 ps to spare at
+SS. Every tree meets the skew target at both corners, and scan_clk in shift
+mode too. cli_clk and line_clk are asynchronous to core_clk and to each
+other, and the block synchronizes every crossing, so the chip has no phase
+to keep between them.
 
 The timing models count insertion from an ideal edge at the clock pin. With
 the 5% derate that the boundary constraints apply, the functional model of
@@ -205,12 +214,12 @@ each quarter point drives two nodes at the eighth points of the core's
 width. Each node carries an ICGx4 gate cell for every region that has sinks
 in its quarter, split into cells side by side where a branch would pass
 1,800 sinks, and one with its enable tied high for the ungated sinks. All
-cells of a region take the same enable. ``final-18`` has 19 ICGx4 gate
-cells, as ``final-17`` had, and the trunk reaches them between 182.4 and
-192.4 ps at SS, within 10.0 ps of each other against the specification's
-20 ps. The five cells at node 3 are reached last, at 191.2 to 192.4 ps.
+cells of a region take the same enable. ``final-21`` has 19 ICGx4 gate
+cells, as ``final-18`` had, and the trunk reaches them between 177.8 and
+184.7 ps at SS, within 6.8 ps of each other against the specification's
+20 ps. The five cells at node 3 are reached last, at 183.1 to 184.7 ps.
 
-.. list-table:: Gate cells on the core_clk trunk (final-18)
+.. list-table:: Gate cells on the core_clk trunk (final-21)
    :header-rows: 1
    :widths: 12 12 12 12 14 14 24
 

@@ -99,3 +99,8 @@ final-16,final,core_clk,10.2,,12.2,9,0,,,repair_stage.rst
 final-17,final,core_clk,10.4,,12.2,9,0,,,repair_stage.rst
 final-18,final,core_clk,1.7,,1.6,182,0,18348,,clock_trunk.rst
 signoff-10,sign-off,core_clk,4.1,,-38.3,182,0,12172,90091,signoff_10.rst
+icg-1,probe,core_clk,,,-38.3,,,,,signoff_reading.rst
+ext-1,probe,core_clk,,,-38.3,,,,,signoff_reading.rst
+final-20,repair (stopped),core_clk,,,,73,412,,,signoff_reading.rst
+final-21,final,core_clk,-18.3,,4.9,73,0,18347,,signoff_reading.rst
+signoff-11,sign-off,core_clk,12.3,,2.2,73,0,12171,89786,signoff_reading.rst

@@ -87,3 +87,100 @@ for the date line), and the clock stage models the trunk's wires at the
 resistance and capacitance that sign-off reads on the root net (13.3 ohm
 and 0.160 fF per um). The trunk report, the hand-off views and their SPEF
 keep the layout's own extraction, which reads the wires at their width.
+
+Pads that never set the insertion delay
+---------------------------------------
+
+The clock script delayed each branch below a node until the middle of its
+leaves met that of the latest branch. A pad is 10 to 25 ps, so wide branches
+went past the latest bare leaf: in ``final-18`` one pad ahead of the branch
+that holds the switch map macro made that macro core_clk's latest leaf
+(361.4 ps at SS). The branches are now balanced by their latest leaf, to the
+latest leaf of all branches as built, and a pad that takes a branch past it
+is taken out again. In ``final-21`` the clock stage put 15 pads on 7
+branches and none on the branch whose leaf was latest (360.7 ps on its
+estimate, with the trunk at sign-off's reading).
+
+The repair stage
+----------------
+
+The repair stage's steps now time on sign-off's reading, with margins of
+5 ps (10 ps of setup), and two last steps repair in rounds: one in shift
+mode and one in func mode, each repairing slew with scan_en and scan_mode
+free, the hold misses of its mode and, in func mode, setup misses, then
+routing, extracting and counting again, for up to three rounds. Run
+``final-20`` (stopped in the repair stage) had the margins of ``final-18``
+(20 ps in shift mode) on sign-off's reading, and its first step added 1,215
+cells after routing; the router left 412 violations after three calls.
+
+Run ``final-21`` (the flow of commit 0815ec3, in its own build folder):
+
+- Global routing ended with 73 gcell edges over the derated capacity, and
+  the route stage's router left 1,369 violations for the repair stage to
+  clear, most over the switch's south macros.
+- Repair, on sign-off's reading: shift hold -11.0 ps, repaired with 44
+  cells (493 router violations after the first call, 69 after the fourth);
+  func setup at SS -76.4 ps after routing, repaired to +10.0 ps; 8 hold
+  buffers taken out where setup missed, func hold -9.3 ps repaired to
+  +5.3 ps; last step in shift mode: hold -4.7 ps repaired with 19 cells,
+  then no slew miss and hold +5.1 ps after routing; last step in func mode:
+  4 slew misses after its first route, none after its second, setup
+  +11.1 ps and hold +5.7 ps, no router violation.
+- The final stage, on the layout tool's own extraction with both corners
+  loaded, reads core_clk's setup at -18.3 ps (a cfg_clk-to-core_clk path
+  into the mapper's constants) and no slew, capacitance or fanout miss.
+- Sign-off's timing and electrical groups on this layout (``--only
+  slack,electrical``): both pass, setup +12.3 ps, hold +2.2 ps::
+
+    PASS  electrical   13 of 13 items passed, 337 s
+    PASS  slack        42 of 42 items passed, 338 s
+    figures: period_ns=1 setup_slack_ns=0.012346 hold_slack_ns=0.002217
+
+- The trunk report (``make clock-report CLOCK_STAGE=final``, the layout's
+  own extraction) meets every target in both modes and corners: core_clk
+  341.0 ps at SS (latest leaf behind G2's gate cell at node 3), skew
+  45.1 ps, the gate cells' trunk arrivals within 6.8 ps, cfg_clk 377.1 ps,
+  cli_clk 212.3 ps, line_clk 149.0 ps, least enable slack 28.1 ps. The
+  trunk takes 137.4 ps against its 95 ps budget. On sign-off's parasitics
+  of the same layout the same report reads core_clk at 376.1 ps, with the
+  centre inverter's input at 122.2 ps against 47.7 ps at the root's.
+
+The clean clone of commit 1444570 (``signoff-11``) rebuilt the same layout:
+its DEF and its four timing models have the same SHA-256 sums as those of
+``final-21``.
+
+Sign-off of release 1.1 (run ``signoff-11``)
+--------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=signoff-11`` in a clean
+clone of commit 0815ec3, with an empty build folder. After its ``make
+final`` the timing models and the picture of its layout were committed
+(commit 1444570, which also takes the clock report's row off the pending
+list and changes no source of the flow), the clone took that commit, and
+``make signoff`` went on from the same build, whose stages were all current.
+The sign-off took 42 minutes, the timing audits included::
+
+    PASS  electrical   13 of 13 items passed, 867 s
+    PASS  slack        42 of 42 items passed, 876 s
+    OPEN  mutants      1 of 2 items passed, 1742 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for equivalence: yosys exited with -9
+    PASS  sdc          25 of 25 items passed, 2509 s
+    figures: ... power_mw=214.17 period_ns=1 setup_slack_ns=0.012346 hold_slack_ns=0.002217 timed_endpoints=72247 ...
+    SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every other group passed: rebuilt, size, placement, structure, grid,
+design, crossings, lvs, bench, coverage (lines 100%, branches 98.6%),
+parasitics, corners, macros, equiv, routing, power (214.2 mW), ir (1.58% on
+VDD, 1.83% on VSS), drc, gatesim (24 of 24), rtl, constrained, exceptions,
+clocks and goals. The lock is not applicable in a clone outside the
+project's folder. The project's own checks then ran and passed: the trunk
+report in both modes and corners, the hand-off folder, the LEF check, the
+model check and the read-in in both modes at SS and FF, utilization 52.3%,
+SLVT share 6.5% of 89,786 cells, the scan shift through all eight chains
+and the four-state reset check (13 outputs); each refused its bad case.
+``runs/signoff.csv`` was renewed by the run.
+
+The CI part (``.ci/run``: lock, design, bench, mutants, the flow through
+placement, early sign-off, equivalence and the floorplan check) passed on a
+clean clone of commit 1444570 with an empty HOME: 5 passed, 0 failed.
