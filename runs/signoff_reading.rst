@@ -184,3 +184,17 @@ and the four-state reset check (13 outputs); each refused its bad case.
 The CI part (``.ci/run``: lock, design, bench, mutants, the flow through
 placement, early sign-off, equivalence and the floorplan check) passed on a
 clean clone of commit 1444570 with an empty HOME: 5 passed, 0 failed.
+
+In ``signoff-11`` the mutants group's proof of the survivors' equivalence
+did not run: its synthesis step was killed (signal 9) while the CI run, with
+its own mutants group, shared the machine. Run ``mut-5`` (``signoff run
+--only mutants`` on the same clone, alone on the machine) ran that step in
+about 31 GB and then tried each mutant for 20 s of CPU; none of the ten
+survivors ended, so the score stays 25 of 30 over all modules and 15 of 20
+in control logic::
+
+    OPEN  mutants      1 of 2 items passed, 629 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
+A whole sign-off should not share the machine with another sign-off run.
