@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow fast
 RUN ?=
 VIEW_FILES := $(TOP).lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP).$(mode)_$(corner).lib))
 
-.PHONY: handoff views lef-check lef-check-case model-check model-check-case read-in read-in-case
+.PHONY: handoff views lef-check lef-check-case model-check model-check-case read-in read-in-case integration-figures
 
 # Hand-off folder
 # The kit's extraction rules hold one model, so one SPEF serves the slow and
@@ -100,3 +100,16 @@ read-in-case:
 	  $(READ_IN) > $(HANDOFF_CHECKS)/read_in_case.txt 2>&1; \
 	  test $$? -ne 0 && grep '^FAIL output cfg_phase is not timed' $(HANDOFF_CHECKS)/read_in_case.txt && \
 	  echo "read-in refuses tests/cases/model_cfg_phase_untimed.tcl"
+
+# Figures of the integration notes, one corner a session
+INTEGRATION_FIGURES = LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 \
+	NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=constraints/oduxc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/integration_figures.tcl
+integration-figures: final
+	@mkdir -p $(HANDOFF_CHECKS); status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECKS)/integration_figures_$$corner.txt; \
+	  CORNER=$$corner $(INTEGRATION_FIGURES) > $$log 2>&1 || status=1; \
+	  grep -E '^(Integration figures|Express|cfg_phase|Reset path|FAIL)' $$log; \
+	  test $$(grep -c '^Reset path' $$log) = 3 || { echo "integration figures at $$corner are incomplete"; status=1; }; \
+	done; exit $$status

@@ -12,11 +12,10 @@ of release 1.1 (commit 1444570, rebuilt by the sign-off run ``signoff-11``).
 Its pins, outline, macros and gate cells are placed as in ``final-18``; its
 clock stage balances each branch by its latest leaf, and its repair stage
 times on sign-off's reading of the wires (``runs/signoff_reading.rst``). The
-other figures, each marked with its run, are those of ``final-18`` where the
-text says so: the express and ``cfg_phase`` timing, the reset paths and the
-port budgets' mean arrivals of the earlier models. The power and IR-drop
-figures are those of the sign-off run ``signoff-9`` on the earlier layout
-``final-7``, each marked "not measured on final-18".
+express and ``cfg_phase`` timing and the reset paths come from ``make
+integration-figures`` on ``final-21``, and the read-in figures from the own
+checks of ``signoff-11``. The power and IR-drop
+figures are those of the sign-off run ``signoff-11`` on ``final-21``.
 
 The timing models count the clock gates' registers in shift mode since
 ``final-21``: the kit's clock-gate cells carry a condition that the timer
@@ -270,23 +269,24 @@ The trunk report in the hand-off lists every cell with its sinks, trunk
 arrival, leaf arrivals and enable slack.
 
 The express stream is timed against the south neighbour's own core_clk tree.
-Its budget counts from core_clk's mean arrival (298.0 ps at SS, 198.0 ps at
-FF), but the 137 express input registers themselves sit on G3's cells at
-nodes 2 and 3, and get core_clk at 326.5 to 342.1 ps at SS and 212.5 to
-227.8 ps at FF (``final-18``). The neighbour's tree must be balanced to this
-arrival. At SS it lies 7.9 to 23.5 ps inside the 350 ps that the
-specification assumed, a range 9.1 ps wider than on ``final-17`` (324.8 to
-331.3 ps). The timing models carry it in the express
-inputs' setup and hold arcs.
+Its budget counts from core_clk's mean arrival (281.1 ps at SS, 186.1 ps at
+FF), but the 137 express input registers themselves sit on
+G3's cells at nodes 2 and 3, and get core_clk at 306.6 to 318.2 ps at SS
+(latest) and 168.1 to 176.5 ps at FF (earliest), in flat timing of
+``final-21`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The neighbour's
+tree must be balanced to this arrival. At SS it lies 31.8 to 43.4 ps inside
+the 350 ps that the specification assumed (326.5 to 342.1 ps on
+``final-18``). The timing models carry it in the express inputs' setup and
+hold arcs.
 
 cfg_clk is not a pin. It rises on every second core_clk edge, and
 ``cfg_phase`` is high in the core_clk cycle that ends on such an edge. The
 AXI master runs on core_clk, aligns its transfers to ``cfg_phase``, and has
 two core_clk cycles for each AXI path. The models relate the AXI ports to
 core_clk, and the boundary constraints give those paths the two cycles.
-In the ``final-18`` models ``cfg_phase`` leaves the block 551.4 ps after a
-core_clk edge at the pin at SS (late) and 268.6 ps after it at FF (early),
-into 4 fF.
+In flat timing of ``final-21`` ``cfg_phase`` leaves the block 536.5 ps after
+a core_clk edge at the pin at SS (late) and 258.8 ps after it at FF (early),
+into 4 fF (551.4 and 268.6 ps in the ``final-18`` models).
 
 In shift mode scan_clk passes the clock muxes at the roots of all four trees.
 Its skew above is across all four trees together.
@@ -299,8 +299,8 @@ Every input is driven by ``BUFx2_ASAP7_75t_R``, clocks too, and every output
 carries 4 fF. A budget is the external delay that the neighbour may use,
 counted from the mean arrival of the interface's clock at the block's
 registers (the table of clocks). An input budget of 515 ps on cli_clk at SS
-thus means that the data may arrive at the pin up to 189.4 + 515 = 704.4 ps
-after the cli_clk edge at the pin (``final-18``).
+thus means that the data may arrive at the pin up to 190.6 + 515 = 705.6 ps
+after the cli_clk edge at the pin (``final-21``).
 
 .. list-table:: Interface budgets
    :header-rows: 1
@@ -353,20 +353,22 @@ after the cli_clk edge at the pin (``final-18``).
      - (asynchronous)
 
 With these budgets as input and output delays, a small top that holds only
-the block's timing model meets setup by 39.3 ps (``exp_data[96]`` at SS) and
-hold by 34.1 ps (``exp_data[105]`` at FF) in functional mode, and hold by
-31.9 ps (``exp_data[105]`` at FF) in shift mode (``make read-in`` on the
-``final-18`` views, run record Hand-off views and their checks, section
-Read-in).
+the block's timing model meets setup by 42.6 ps (``exp_data[91]`` at SS) and
+hold by 23.2 ps (``cli_in_data[71]`` at FF) in functional mode, and hold by
+1.5 ps (``cli_in_data[71]`` at FF) in shift mode (``make read-in`` on the
+``final-21`` views, in the own checks of ``signoff-11``). The shift-mode
+hold margin at the client inputs is thin: a chip that times the block flat,
+or that adds skew on cli_clk's or scan_clk's way to the block, must check
+those inputs' hold in shift mode again.
 
 The reset bound of 1.0 ns runs from the pin to the reset synchronizers, and
 the block uses part of it. The longest reset path inside the block is
-866.2 ps at SS (434.3 ps at FF), from ``core_rst_n`` on the west edge to the
-line_clk reset synchronizers at the east end, through a chain of 20 repair
-buffers. ``cli_rst_n`` takes 264.0 ps, to its own synchronizer, and
-``line_rst_n`` 229.4 ps (``final-18``, flat timing from the pin at SS). The
-chip's own reset paths must stay within the rest. For ``core_rst_n`` that is
-about 130 ps, as on ``final-17``, against about 300 ps on ``final-14``. The
+838.1 ps at SS (420.9 ps at FF), from ``core_rst_n`` on the west edge to the
+line_clk reset synchronizers at the east end. ``cli_rst_n`` takes 263.1 ps,
+to its own synchronizer, and ``line_rst_n`` 225.4 ps (``final-21``, flat
+timing from the pin at SS, ``make integration-figures``; 866.2, 264.0 and
+229.4 ps on ``final-18``). The chip's own reset paths must stay within the
+rest. For ``core_rst_n`` that is about 160 ps. The
 timing models cannot carry this bound, because a Liberty check counts from
 the clock arrival.
 
@@ -426,24 +428,21 @@ and VSS straps at 16.2, 37.8, 59.4 and 81.0 um. Each crossing of an M8 strap
 with an M7 strap of the same net needs a via stack, 175 for VDD and 140 for
 VSS in each slice. ``make lef-check`` checks that every crossing lies on a
 supply pin of its net and that every supply pin is crossed, and it passes on
-``final-18``'s abstract.
+``final-21``'s abstract (own checks of ``signoff-11``).
 
 The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
 ``signoff/oduxc.sources.toml``. Each of the 22 register-file macros is taken
 at 3 mW and the cells at the activity of the workload run. The block drew
-214 mW (``signoff-9`` on the earlier layout ``final-7``, not measured on
-``final-18``) and dropped 1.84% of the supply (``signoff-9`` on the earlier
-layout ``final-7``, not measured on ``final-18``). Four slices draw about
-856 mW (from ``signoff-9`` on the earlier layout ``final-7``, not measured on
-``final-18``).
+214.2 mW, 181.9 mW of it in the macros, and dropped 1.58% of the supply on
+VDD and 1.83% on VSS (``signoff-11`` on ``final-21``). Four slices draw
+about 857 mW.
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
 block's grid, from the M8 crossings down, and 1.0% for the chip's grid, from
-the bumps to the crossings, at the block's currents above. The block's 1.84%
-(``signoff-9`` on the earlier layout ``final-7``, not measured on
-``final-18``) is within its share. The sign-off holds the block to the full
+the bumps to the crossings, at the block's currents above. The block's 1.83%
+(``signoff-11``) is within its share. The sign-off holds the block to the full
 3% from ideal sources at the crossings, so the 2.0% share is kept by this
 note and the run records, not by the sign-off.
 
@@ -593,12 +592,6 @@ Estimates and what was not checked
 * The GDS has no metal fill, since the kit's platform defines none, and the
   register-file macros are empty in it.
 * The block has no capture-mode constraints.
-* The limit report of ``final-18``'s final step lists no slew, capacitance
-  or fanout miss. The six max-slew misses of ``final-17``, among them the
-  ``axi_rdata[13]`` output path, are gone. The least margins are 11.7 ps of
-  slew at SS against the 320 ps limit and 7.9 fF of capacitance at both
-  corners. Neither the kit's libraries nor the constraints set a fanout
-  limit, so the fanout check has nothing to test. No sign-off result on this
-  layout has been read yet.
-* The power and IR-drop figures under Power are from ``signoff-9`` on the
-  earlier layout ``final-7`` and were not measured on ``final-18``.
+* The sign-off's electrical group found no slew, capacitance or fanout
+  miss on ``final-21`` (``signoff-11``). Neither the kit's libraries nor the
+  constraints set a fanout limit, so the fanout check has nothing to test.

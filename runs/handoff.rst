@@ -364,3 +364,33 @@ What failed or was not checked
   be carried by a model. The small top was placed but not routed, and no
   chip-level DRC, LVS or IR drop was run. The register-file macros have
   typical-only views, so every arc through them is an estimate.
+
+
+Figures on final-21
+-------------------
+
+The integration notes now take the express registers' clock arrivals, the
+``cfg_phase`` output times and the reset paths from ``make
+integration-figures``, which times the routed block flat, one corner a
+session, with the functional constraints and the layout's extraction. It
+replaces the queries above. On ``final-21``::
+
+    Express registers: 137, core_clk late arrival 306.6 to 318.2 ps
+    cfg_phase: latest arrival 536.5 ps after the core_clk edge at the pin
+    Reset path: core_rst_n   838.1 ps to u_core_line_reset_sync.u_second/SETN over 12 endpoints, worst slack 167.4 ps
+    Reset path: cli_rst_n    263.1 ps to u_cli_reset_sync.u_second/SETN over 4 endpoints, worst slack 749.7 ps
+    Reset path: line_rst_n   225.4 ps to u_core_line_reset_sync.u_second/SETN over 4 endpoints, worst slack 779.6 ps
+
+These are the SS lines. At FF the express registers see 168.1 to 176.5 ps
+(earliest), ``cfg_phase`` leaves at 258.8 ps at the earliest, and the reset
+paths take 420.9, 127.3 and 108.7 ps. A reset path is measured from the
+pin's own arrival, where the query on ``final-18`` subtracted the input's
+arrival from the endpoint's latest arrival, so the two differ by the
+driver's delay as well as by the layout.
+
+The read-in of ``final-21``'s views (own checks of ``signoff-11``) meets
+setup by 42.6 ps (``exp_data[91]`` at SS) and hold by 23.2 ps in functional
+mode and 1.5 ps in shift mode, both at ``cli_in_data[71]`` at FF. The
+shift-mode hold margin is thin, and the integration notes say so. The
+``final-18`` figures for core_clk's latest sink in the models' own timing
+were not taken again.
