@@ -92,7 +92,23 @@ $(FLOW_DIR)/final.sum: $(BUILD)/eco/$(TOP).odb $(SETUP) flow/final.tcl flow/merg
 $(BUILD)/final/$(TOP).odb: $(FLOW_DIR)/final.sum
 	$(call run_layout,final,$(BUILD)/eco/$(TOP).odb,$@)
 	$(PYTHON) flow/merge_gds.py $(PLATFORM_DIR) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
-final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/views.sum
+final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/views.sum $(BUILD)/final/timing.sum
+
+# Setup and hold of both modes, one corner a session, on sign-off's reading
+# of the wires
+$(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl flow/extract.tcl $(SDC_ALL)
+	@rm -f $@ $@.new
+	EXTRACT_DEF=$(BUILD)/final/$(TOP).def EXTRACT_SPEF=$(BUILD)/final/timing.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl > $(BUILD)/final/timing_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/timing_extract.log; exit 1; }
+	@for mode in func shift; do for corner in slow fast; do \
+	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/timing.spef CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \
+	  REPORT_DIR=$(BUILD)/final NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=constraints/oduxc_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/final_timing.tcl \
+	    > $(BUILD)/final/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^Timing:' $(BUILD)/final/timing_$${mode}_$$corner.log >> $@.new || { echo "no timing figures in mode $$mode at $$corner"; exit 1; }; \
+	done; done
+	@mv $@.new $@; cat $@
 
 # Timing views and constraints, one mode and corner per session
 # The views are written from copies of the constraints without the ports'

@@ -38,15 +38,7 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out.spef
 
 # Timing on extracted wires
-foreach clock {core_clk cfg_clk cli_clk line_clk} {
-    report_checks -corner slow -path_group $clock -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -digits 1 > $report_dir/timing_$clock.rpt
-    set worst [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1]
-    set hold [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1]
-    puts [format "Timing: %-9s setup %7.1f ps at slow, hold %7.1f ps at fast" $clock \
-        [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
-}
-report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report_dir/timing_hold.rpt
+# Setup and hold come from one corner a session (flow/final_timing.tcl).
 # scan_en and scan_mode change with the mode, so their trees' slew is
 # counted with them free, as sign-off judges it: final-18 counted none while
 # sign-off found a scan_en leaf at 445 ps.

@@ -105,3 +105,5 @@ final-20,repair (stopped),core_clk,,,,73,412,,,signoff_reading.rst
 final-21,final,core_clk,-18.3,,4.9,73,0,18347,,signoff_reading.rst
 signoff-11,sign-off,core_clk,12.3,,2.2,73,0,12171,89786,signoff_reading.rst
 mut-5,mutants,,,,,,,,,signoff_reading.rst
+timing-1,final,core_clk,-18.3,,-15.9,73,0,18347,,signoff_reading.rst
+timing-2,final,core_clk,12.3,,5.1,73,0,18347,,signoff_reading.rst

@@ -198,3 +198,27 @@ in control logic::
             note: survivors were not tried for differences that no output uses: the design is too large
 
 A whole sign-off should not share the machine with another sign-off run.
+
+
+The final stage's own timing
+----------------------------
+
+The final stage timed both modes on the layout tool's own extraction with
+both corners loaded, and on ``final-21`` read -18.3 ps of core_clk setup on
+a cfg_clk-to-core_clk path where the sign-off read +12.3 ps. Timing one mode
+and corner a session on the same extraction (``timing-1``) still read
+-18.3 ps, and -15.9 ps of shift hold at FF, so the corners were not the
+cause. On the parasitics of ``flow/extract.tcl``, which equal the sign-off's,
+the same sessions read the sign-off's figures (``timing-2``)::
+
+    Timing: func  slow core_clk  setup    12.3 ps, hold    33.4 ps
+    Timing: func  fast core_clk  setup   237.8 ps, hold     5.7 ps
+    Timing: shift fast scan_clk  setup  7511.3 ps, hold     5.1 ps
+
+The gap is the trunk's reading again: the layout tool's extractor puts
+core_clk's leaves earlier, which helps a path that cfg_clk launches late
+from the same trunk. The final stage now extracts with ``flow/extract.tcl``
+and writes ``build/final/timing.sum`` from one session a mode and corner.
+The least hold per clock group there, 5.1 ps, is above the sign-off's
++2.2 ps, which falls on a path outside the four clock groups that the
+summary lists; we did not trace which.
