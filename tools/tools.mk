@@ -51,3 +51,10 @@ endef
 define run_gate_sim
 $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 $(foreach item,$(5),+define+$(item)) $(4) > $(3) 2>&1
 endef
+
+# four-state simulation of the RTL under a probe that instantiates the slice
+# testbench: $(1) file list, $(2) top, $(3) log, $(4) plusargs, $(5) include
+# folders
+define run_probe_sim
+$(SIM_TOOL) sim -f $(1) --top $(2) -nospecify $(foreach folder,$(5),+incdir+$(folder)) --threads $(THREADS) --seed 1 $(4) > $(3) 2>&1
+endef
