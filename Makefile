@@ -27,7 +27,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final picture clock-report clock-report-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route eco final picture clock-report clock-report-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -207,6 +207,44 @@ xcheck-case: $(BUILD)/$(XCHECK_STAGE)/$(TOP).v
 	  test $$? -ne 0 && grep -E '^cli_cr_valid .* FAIL$$' $(GLS_DIR)/xcheck_case/xcheck.log && \
 	  echo "four-state check refuses tests/cases/xcheck_credit_valid_loop.txt"
 
+# Region clocks on the RTL
+# The probe wraps the slice testbench and watches clk_g1, clk_g2 and clk_g3
+# through the runs that stop regions and assert resets (a run's seed after
+# the colon, as in design.json). Each quiet or reset window that it can judge
+# is counted, and a region with none of either kind fails. The case under
+# tests/cases must make the probe fail on G3's quiet windows.
+GATE_PROBE_RUNS := gating resets:3 reset_sweep:5 provisioning express
+GATE_PROBE_BENCH := model/oduxc_model_pkg.sv tb/oduxc_tb.sv tb/gate/oduxc_gate_probe_tb.sv
+GATE_PROBE_DIR := $(GLS_DIR)/gate_probe
+GATE_PROBE_CASE_DIR := $(GLS_DIR)/gate_probe_case
+# $(1) folder with probe.f, where the logs go
+define gate_probe_runs
+	status=0; \
+	for run in $(GATE_PROBE_RUNS); do \
+	  name=$${run%%:*}; plusargs="+test=$$name"; \
+	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
+	  start=$$(date +%s); \
+	  $(call run_probe_sim,$(1)/probe.f,oduxc_gate_probe_tb,$(1)/$$name.log,$$plusargs,model tb) || status=1; \
+	  echo "run $$name: $$(( $$(date +%s) - start )) s, $$(tail -1 $(1)/$$name.log)"; \
+	done; \
+	$(GATE_SIM) probe-summary --logs $(foreach run,$(GATE_PROBE_RUNS),$(1)/$(firstword $(subst :, ,$(run))).log) \
+	  > $(1)/summary.txt || status=1
+endef
+gate-probe: $(RTL) $(MODELS) $(GATE_PROBE_BENCH)
+	@mkdir -p $(GATE_PROBE_DIR)
+	$(GATE_SIM) files --design $(RTL) --bench $(GATE_PROBE_BENCH) --out $(GATE_PROBE_DIR)/probe.f
+	@$(call gate_probe_runs,$(GATE_PROBE_DIR)); \
+	  cat $(GATE_PROBE_DIR)/summary.txt; exit $$status
+gate-probe-case: $(RTL) $(MODELS) $(GATE_PROBE_BENCH)
+	@mkdir -p $(GATE_PROBE_CASE_DIR)
+	$(GATE_SIM) rtl-case --design $(RTL) --case tests/cases/gate_probe_g3_test_enable.txt --out $(GATE_PROBE_CASE_DIR)/rtl
+	$(GATE_SIM) files --design $(addprefix $(GATE_PROBE_CASE_DIR)/rtl/,$(notdir $(RTL))) --bench $(GATE_PROBE_BENCH) \
+	  --out $(GATE_PROBE_CASE_DIR)/probe.f
+	@$(call gate_probe_runs,$(GATE_PROBE_CASE_DIR)); \
+	  test $$status -ne 0 && grep -q '^Gate probe FAIL' $(GATE_PROBE_CASE_DIR)/summary.txt && \
+	  grep -m 1 '^FAIL G3 quiet' $(GATE_PROBE_CASE_DIR)/*.log && \
+	  echo "gate probe refuses tests/cases/gate_probe_g3_test_enable.txt"
+
 # Checks on the placed design
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/oduxc.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
@@ -235,8 +273,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 # The hand-off folder is built between the clock report, which it carries,
 # and the checks of its views.
-OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures scan-shift xcheck
-OWN_CASES := clock-report-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case
+OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures scan-shift xcheck gate-probe
+OWN_CASES := clock-report-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
 # The run that the hand-off manifest names
 SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 signoff: final

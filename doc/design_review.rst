@@ -104,7 +104,8 @@ rates, no page lost").
      - A region's clock is forced on while any reset that clears logic in it
        is asserted, including the other side's reset of a crossing.
      - gating, with ``cli_rst_n`` while G1 is stopped and traffic after G1
-       starts
+       starts, and ``make gate-probe``, in which G1 and G2 must run through
+       every client-side reset
    * - R8
      - An ODU0 at +20 ppm fills its 96-byte ring. From then on arrivals equal
        what the mapper takes. The count then equals Cm, Cm does not move

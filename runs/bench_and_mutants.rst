@@ -293,3 +293,112 @@ specification named the cycle, that sweep would catch the mutant.
 
 The bar of 26 of 30 is therefore missed on this RTL and draw, and the
 pending list keeps its row.
+
+Region clocks seen from inside (``make gate-probe``)
+----------------------------------------------------
+
+The requirements ask that provisioning stop a region that carries no traffic.
+The bench checks what a stopped region holds at the ports, but the sign-off's
+bench may not reach inside the design, so a running clock in a stopped region
+goes unseen there (the G3 test-enable survivor above is such a case). The
+probe ``tb/gate/oduxc_gate_probe_tb.sv`` wraps the slice testbench, watches
+``clk_g1``, ``clk_g2`` and ``clk_g3`` inside the RTL, and follows the state
+of each region from the ports alone. It decodes the AXI writes to CTRL and
+CLI_CFG, the reads of STATUS and CLI_STAT, ``cli_cr_reset`` and the two reset
+pins. In a quiet window no edge of the region's clock may come. In a reset
+window the clock must pulse in every core cycle.
+
+A quiet window needs the region's run bit at 0 and every force-on cause in
+the specification's table of regional gates known to be over, with these
+margins:
+
+===================== ======================================================
+Cause                 Window opens
+===================== ======================================================
+CTRL write            three core cycles after the cfg_clk edge that raises
+                      its response, and for G2 200 cycles after, for the
+                      mapper's started page and the one it may start early
+Core reset            40 core cycles after the release for G3, 128 for G1
+                      and G2 (the credit walk added), and for G1 and G2 only
+                      once ``cli_cr_reset`` has fallen
+Client-side reset     as the core reset, for G1 and G2
+Client flush          three cycles after a STATUS read that shows bit 3 at 0
+                      and whose address came four or more cycles after the
+                      last CLI_CFG write's response (G1 and G2)
+CLI_STAT read         three cycles after its answer (G1)
+===================== ======================================================
+
+A reset window runs from the tenth core cycle after ``core_rst_n`` falls
+(G1, G2 and G3) or ``cli_rst_n`` falls (G1 and G2) until the pin rises. The
+ten cycles are the first three steps of the minimum reset length. Scan mode
+and a high ``scan_en`` close every window. The probe fails on an edge in a
+quiet window, on a missing edge in a reset window, and on any region that
+has no quiet or no reset window over its runs.
+
+Run ``probe-1`` is ``make gate-probe`` on the RTL of e3773bb, four-state,
+with the simulator's seed 1 and the bench seeds of the sign-off's list
+(``resets`` 3, ``reset_sweep`` 5), on four threads. It took 9.2 s of wall
+time for the five runs, and every run and the bench passed::
+
+    region  kind    windows    cycles  failures
+    G1      quiet       230     90116         0
+    G1      reset        30      1546         0
+    G2      quiet       165     87927         0
+    G2      reset        30      1546         0
+    G3      quiet        53     75270         0
+    G3      reset        13       749         0
+    Gate probe PASS: 5 runs
+
+============= ============== ============== ==============
+Run           G1 quiet/reset G2 quiet/reset G3 quiet/reset
+============= ============== ============== ==============
+gating        50 / 3         33 / 3         2 / 2
+resets        78 / 4         30 / 4         3 / 3
+reset_sweep   59 / 19        59 / 19        5 / 5
+provisioning  9 / 2          9 / 2          1 / 1
+express       34 / 2         34 / 2         42 / 2
+============= ============== ============== ==============
+
+Run ``probe-case-1`` is ``make gate-probe-case``. It runs the same probe on
+a copy of the RTL in which ``u_g3_gate`` takes ``!scan_en`` as its test
+enable, the survivor "test_enable inverted at pin SE of u_g3_gate.u_icg"
+(``tests/cases/gate_probe_g3_test_enable.txt``). The probe refused it in
+10.5 s, with G3's clock running in all 75,270 quiet cycles and no failure in
+G1 or G2, while the bench passed every run::
+
+    FAIL G3 quiet: 1 clock edges at 141.1 ns, clock 1, run bit 0 from core cycle 101
+    Gate probe FAIL: 6 problems over 5 runs
+
+The probe is one of the project's own checks, so the sign-off's draw still
+counts this mutant as a survivor and its score stays 25 of 30.
+
+The other checks of the probe were seen to fail on scratch copies of the
+RTL, which are not kept. A G1 enable without the client-side reset failed
+30 reset cycles in ``gating``, at the ``cli_rst_n`` pulse while G1 is
+stopped. It passed in ``resets``, where the regions run anyway. A G2
+enable that ignores its run bit failed 5,387 quiet cycles in ``gating``,
+and a G3 enable without the core reset failed 120 reset cycles. A G1 enable
+without the CLI_STAT hold passed the probe, which does not judge a region
+while a force-on cause holds. The bench's ``gating`` run failed on it.
+
+Two figures came from copies of the probe with smaller margins, run on
+``gating``. The last edge of a stopped region comes one core cycle after
+the response of the CTRL write (the probe passes with quiet from the
+second cycle and fails from the first). By the RTL the response comes one
+cfg_clk cycle after the address and data handshake, so the last edge is
+three core cycles after the handshake. The stop meets the interface
+specification's two core cycles only when the write is taken as done at
+its response, and the specification does not say which edge it means. G2
+ran on for up to 87 core cycles after its stop in the G2 stops, which is
+the mapper finishing its page, against the 200-cycle margin.
+
+What is not checked. Netlists are not probed, since the clock-gate cells
+there are clones per node with other names, and the synthesized and routed
+netlists' gates are covered only by the sign-off's gatesim and the
+equivalence checks. A region's start is not judged, nor that a region runs
+while a flush, the credit walk, a CLI_STAT read or the mapper's last page
+forces it on. The bench checks those by their effect at the ports. A gate
+that stays on longer than a margin allows after a reset or a G2 stop would
+pass. Each clone of a gate cell is not seen, only the RTL's one gate per
+region. The other seven bench runs are not probed, and the probe runs in
+the simulator only, from the four-state start with one seed.

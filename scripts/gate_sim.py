@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""File lists, scan chain traces and netlist cases for the gate-level checks."""
+"""File lists, scan chain traces, netlist and RTL cases for the gate-level checks, and the gate probe's totals."""
 
 import argparse
 import glob
@@ -271,6 +271,97 @@ def command_case(args):
         handle.write(text)
 
 
+def command_rtl_case(args):
+    """Copies of the RTL files with the edits of a case file."""
+    texts = {path: open(path).read() for path in args.design}
+    edits = 0
+    for line in open(args.case):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "invert" and len(words) == 3:
+            # The instance's port takes the inverse of what it was connected to.
+            instance, pin = words[1], words[2]
+            statement = re.compile(r"^\s*\w+\s+(?:#\s*\([^;]*?\)\s*)?%s\s*\(.*?\);" % re.escape(instance), re.M | re.S)
+            port = re.compile(r"(\.%s\s*\()\s*([^()]+?)\s*(\))" % re.escape(pin))
+            found = []
+            for path, text in texts.items():
+                for match in statement.finditer(text):
+                    found.append((path, match))
+            if len(found) != 1:
+                sys.exit(f"{args.case}: instance {instance} found {len(found)} times")
+            path, match = found[0]
+            changed, count = port.subn(lambda item: f"{item.group(1)}!({item.group(2)}){item.group(3)}", match.group(0))
+            if count != 1:
+                sys.exit(f"{args.case}: pin {pin} of {instance} not found as a plain connection")
+            texts[path] = texts[path][:match.start()] + changed + texts[path][match.end():]
+            print(f"{args.out}: {instance}.{pin} inverted in {os.path.basename(path)}")
+            edits += 1
+        else:
+            sys.exit(f"{args.case}: cannot read line: {line.rstrip()}")
+    if not edits:
+        sys.exit(f"{args.case}: no edit")
+    os.makedirs(args.out, exist_ok=True)
+    for path, text in texts.items():
+        with open(os.path.join(args.out, os.path.basename(path)), "w") as handle:
+            handle.write(text)
+
+
+PROBE_COUNT = re.compile(r"^Gate probe count (G[123]) (quiet|reset) windows (\d+) cycles (\d+) failures (\d+)$")
+PROBE_RUN = re.compile(r"^Gate probe run (\S+) (PASS|FAIL)")
+
+
+def command_probe_summary(args):
+    """Totals of the gate probe over its runs, and its verdict."""
+    regions = ("G1", "G2", "G3")
+    kinds = ("quiet", "reset")
+    totals = {(region, kind): [0, 0, 0] for region in regions for kind in kinds}
+    problems = []
+    print(f"{'run':<16} {'bench':<6} {'probe':<6}  " + "  ".join(f"{region} quiet/reset windows" for region in regions))
+    for path in args.logs:
+        name = os.path.splitext(os.path.basename(path))[0]
+        if not os.path.isfile(path):
+            problems.append(f"run {name}: no log")
+            continue
+        lines = open(path, errors="replace").read().splitlines()
+        bench = "PASS" if "BENCH PASS" in lines and "BENCH FAIL" not in lines else "FAIL"
+        verdicts = [match.group(2) for match in map(PROBE_RUN.match, lines) if match]
+        probe = verdicts[-1] if len(verdicts) == 1 else "none"
+        counts = {}
+        for match in map(PROBE_COUNT.match, lines):
+            if match:
+                counts[(match.group(1), match.group(2))] = [int(match.group(number)) for number in (3, 4, 5)]
+        if len(counts) != len(totals):
+            problems.append(f"run {name}: {len(counts)} of {len(totals)} count lines")
+        if bench != "PASS":
+            problems.append(f"run {name}: the bench did not pass")
+        if probe != "PASS":
+            problems.append(f"run {name}: probe {probe}")
+        for key, values in counts.items():
+            for index in range(3):
+                totals[key][index] += values[index]
+        print(f"{name:<16} {bench:<6} {probe:<6}  " + "  ".join(
+            f"{counts.get((region, 'quiet'), ['-'])[0]:>8} / {counts.get((region, 'reset'), ['-'])[0]:<12}"
+            for region in regions))
+    print()
+    print(f"{'region':<7} {'kind':<6} {'windows':>8} {'cycles':>9} {'failures':>9}")
+    for region in regions:
+        for kind in kinds:
+            windows, cycles, failures = totals[(region, kind)]
+            print(f"{region:<7} {kind:<6} {windows:>8} {cycles:>9} {failures:>9}")
+            if windows == 0:
+                problems.append(f"{region} has no {kind} window over the runs")
+            if failures:
+                problems.append(f"{region} failed in {failures} {kind} cycles")
+    for problem in problems:
+        print("FAIL " + problem)
+    if problems:
+        print(f"Gate probe FAIL: {len(problems)} problems over {len(args.logs)} runs")
+        return 1
+    print(f"Gate probe PASS: {len(args.logs)} runs")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
@@ -292,13 +383,22 @@ def main():
     case.add_argument("--case", required=True)
     case.add_argument("--out", required=True)
 
+    rtl_case = commands.add_parser("rtl-case", help="RTL copy with the edits of a case file")
+    rtl_case.add_argument("--design", nargs="+", required=True)
+    rtl_case.add_argument("--case", required=True)
+    rtl_case.add_argument("--out", required=True, help="folder of the copy")
+
+    probe_summary = commands.add_parser("probe-summary", help="totals and verdict of the gate probe's runs")
+    probe_summary.add_argument("--logs", nargs="+", required=True)
+
     args = parser.parse_args()
     paths = args.macro + getattr(args, "design", []) + getattr(args, "bench", [])
     paths += [getattr(args, name) for name in ("netlist", "report", "case") if hasattr(args, name)]
     for path in paths:
         if not os.path.isfile(path):
             sys.exit(f"missing file {path}")
-    return {"files": command_files, "chains": command_chains, "case": command_case}[args.command](args) or 0
+    return {"files": command_files, "chains": command_chains, "case": command_case, "rtl-case": command_rtl_case,
+            "probe-summary": command_probe_summary}[args.command](args) or 0
 
 
 if __name__ == "__main__":
