@@ -58,3 +58,10 @@ endef
 define run_probe_sim
 $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify $(foreach folder,$(5),+incdir+$(folder)) --threads $(THREADS) --seed 1 $(4) > $(3) 2>&1
 endef
+
+# equivalence of one mutant with the RTL: $(1) case, $(2) work folder
+define run_mutant_proof
+	TOP=$(TOP) RTL="$(RTL)" MACROS="$(MACROS)" MODEL_DIR=rtl PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLIENT_COUNT=$(CLIENT_COUNT) THREADS=$(THREADS) MUTANT_BUDGET=$(MUTANT_BUDGET) \
+	sh tools/mutant_proof.sh $(1) $(2)
+endef
