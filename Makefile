@@ -27,7 +27,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final picture clock-report clock-report-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route eco final picture clock-report clock-report-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -251,6 +251,33 @@ early: $(BUILD)/place/$(TOP).odb
 
 equiv: $(BUILD)/place/$(TOP).odb
 	$(call run_equivalence,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
+
+# Proofs of the surviving mutants
+# Each case under tests/cases/mutants states one survivor of the sign-off's
+# draw. The equivalence checker proves it from a reset of all three domains,
+# and where the whole design is undecided, on its module alone. The sign-off
+# proves from a start of zeros, so a verdict here can differ from what its
+# proof would give. Only "equivalent" counts. The caught case must come out
+# "differs".
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_BUDGET ?= 900
+MUTANT_JOBS ?= 2
+MUTANT_NUMBERS := $(sort $(basename $(notdir $(wildcard tests/cases/mutants/*.txt))))
+MUTANT_SOURCES := $(RTL) $(MODELS) scripts/mutant_copy.py tools/mutant_proof.sh
+$(MUTANT_DIR)/%.verdict: tests/cases/mutants/%.txt $(MUTANT_SOURCES)
+	@mkdir -p $(@D)
+	@$(call run_mutant_proof,$<,$(MUTANT_DIR)/$*) > $(MUTANT_DIR)/$*.log 2>&1; tail -1 $(MUTANT_DIR)/$*.log > $@
+mutant-proofs:
+	@$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(MUTANT_NUMBERS:%=$(MUTANT_DIR)/%.verdict)
+	@cat $(MUTANT_NUMBERS:%=$(MUTANT_DIR)/%.verdict) | sort -k2n; \
+	  proved=$$(cat $(MUTANT_NUMBERS:%=$(MUTANT_DIR)/%.verdict) | grep -c '^mutant [0-9]*: equivalent'); \
+	  echo "$$proved of $(words $(MUTANT_NUMBERS)) survivors proved equivalent"; \
+	  test $$proved -eq $(words $(MUTANT_NUMBERS))
+mutant-proofs-case: $(MUTANT_SOURCES)
+	@mkdir -p $(MUTANT_DIR)
+	@$(call run_mutant_proof,tests/cases/mutant_caught_103.txt,$(MUTANT_DIR)/case) > $(MUTANT_DIR)/case.log 2>&1; \
+	  test $$? -eq 1 && tail -1 $(MUTANT_DIR)/case.log | grep ': differs' && \
+	  echo "mutant proof refuses tests/cases/mutant_caught_103.txt"
 
 # The case under tests/cases must make the check fail on routing_layers.
 CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD)/place/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

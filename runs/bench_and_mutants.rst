@@ -402,3 +402,107 @@ that stays on longer than a margin allows after a reset or a G2 stop would
 pass. Each clone of a gate cell is not seen, only the RTL's one gate per
 region. The other seven bench runs are not probed, and the probe runs in
 the simulator only, from the four-state start with one seed.
+
+Proofs of the survivors from a reset
+------------------------------------
+
+The sign-off's proof takes the whole design as one miter and gives each
+mutant about 20 s of CPU, from a start of zeros. In ``mut-5`` it decided
+none of the ten survivors, and its search for changes that no output uses
+did not run ("the design is too large"). We wrote a proof of our own,
+``make mutant-proofs``, with the equivalence checker.
+
+Each survivor is a case under ``tests/cases/mutants``, named by its number
+in the draw. The case gives the line of the RTL and the text that changes
+there, made as narrow as the sign-off's mutated netlist makes it: one
+operand, one pin or one bit. Where the module has several instances (the
+G3 clock gate, the strobe synchronizer, the map macro), the case names the
+instance, and only that instance gets a changed copy of its module.
+Mutant 96 changes one write in the priority chain of client 40's owed
+counter, where the core reset no longer holds off the decrement; the case
+writes this as an extra term in the clear's condition, which gives the
+same function. The check copies the RTL twice into the build folder,
+changes one copy, writes the reference of each, and proves the changed
+design against the unchanged one from a reset of all three domains (8
+cycles), with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` left
+out. Where the whole design gets no answer, the module that the case names
+is proved alone, with its inputs free and its own reset held for 8 cycles.
+A module that differs alone is no verdict for the design, which may never
+drive its inputs that way.
+
+Three things keep these verdicts from being the sign-off's:
+
+* The checker proves from a reset, and the sign-off from a start of zeros.
+  Here a register that no reset sets may start at any value, so a mutant
+  that only a zero start hides can differ here.
+* The register-file macros are black boxes compared at their pins, so a
+  change at a macro pin counts as a difference even where the macro ignores
+  it, such as write data while the write enable is low. For mutants 8 and
+  106 both designs carry the map macro's model as logic.
+* Reads past the 48-entry client arrays are x in the reference, and the
+  proof lets them take any value.
+
+Run ``mutproof-1`` was ``make mutant-proofs MUTANT_BUDGET=600`` on the RTL
+of 5d2be93 at 48 clients, two proofs at a time with four threads each. The
+times are the checker's own, for the whole design and then for the module
+alone. The largest proof took 7.3 GB.
+
+====== ======= ============================================ ================================ ==============
+Mutant Draw    Change                                       Verdict                          Time
+====== ======= ============================================ ================================ ==============
+2      all     mapper's ``cli_enable[m0_client]`` stuck at  undecided, ``u_mapper`` alone    468 s, 123 s
+               1 in ``m0_enable``                           differs (frame 76)
+8      all     ``map_ren`` stuck at 1                       undecided, ``u_switch`` alone    481 s, 50 s
+                                                            differs (frame 270)
+21     all     ``test_enable`` inverted at pin SE of G3's   differs at an express page       87 s
+               clock gate                                   macro's ``wdata_in[57]``, frame
+                                                            38
+25     all     ``write_address[3]`` stuck at 0 in the bound equivalent                       21 s
+               of the read-only rows at 0xE00
+29     all     core reset stuck at 0 in the clear of the    undecided, ``u_elastic_buffer``  483 s, 7 s
+               fill counts                                  alone differs (frame 17)
+91     control ``map_start`` stuck at 0 in                  undecided, ``u_switch`` alone    475 s, 14 s
+               ``early_start``                              differs (frame 172)
+96     control core reset lost for client 40's decrement    equivalent                       28 s
+               of its owed counter
+99     control ``in_slot < 80`` stuck at 1 in the express   undecided, ``u_express_in``      587 s, 2 s
+               input's write                                alone differs (frame 22)
+102    control stage index bit 0 inverted at the strobe     differs at the measurement       101 s
+               synchronizer's output                        state macro's ``raddr_in[0]``,
+                                                            frame 42
+106    control write enable inverted for bit 43 of the map  undecided                        485 s
+               macro's model
+====== ======= ============================================ ================================ ==============
+
+Two survivors are equivalent on the whole design: 25, as we had read it
+(no index crosses 80 when bit 1 is cleared), and 96, because the core
+reset lasts more than one cycle and the next reset cycle clears the
+decremented count. The sign-off's score does not change, since only its
+own proof replaces a mutant, and its bar of 26 of 30 stays missed.
+
+Mutants 21 and 102 differ at a macro's pins. For 21 that is the running G3
+clock, which loads the express input's data while G3 is stopped. Whether
+either difference reaches a port was not decided, because the macros in
+those paths sit in generate loops, which a case cannot single out for a
+model.
+
+Six stay undecided. In each, the whole-design search for a relation
+between the two designs' registers used up its share of the budget (468 to
+587 s of 600) with none found, and the module alone differs with its inputs
+free. For 99 the checker added that the designs differ if the clocks do not
+tick in step at first; one more proof of 99 by hand, with the reset counted
+in rounds of every clock, stopped the same way after 511 s. The whole-design proofs were not tried with a larger
+budget, with hints, or with models of the macros in the witnesses' paths.
+
+The check's own case, ``make mutant-proofs-case``, fails. It takes mutant
+103 of the control draw, which the testbench catches (``in_mfs`` stuck at 1
+in the express input's page number), and passes only if the proof says
+"differs". The whole design got no answer within 600 s (the relation search
+stopped at 516 s), and ``u_express_in`` alone differs in 6 s::
+
+    mutant mutant_caught_103: undecided (whole design: no answer within 600 s; u_express_in alone differs with its inputs free, which the design may never drive, 6 s)
+
+So the proof does not call a caught mutant equivalent, but it has not been
+seen to find a difference at the ports for a mutant whose effect is as deep
+as a page of express traffic. Its "equivalent" for 25 and 96 stands on the
+checker's certificate alone, and its "undecided" says nothing either way.
