@@ -107,3 +107,6 @@ signoff-11,sign-off,core_clk,12.3,,2.2,73,0,12171,89786,signoff_reading.rst
 mut-5,mutants,,,,,,,,,signoff_reading.rst
 timing-1,final,core_clk,-18.3,,-15.9,73,0,18347,,signoff_reading.rst
 timing-2,final,core_clk,12.3,,5.1,73,0,18347,,signoff_reading.rst
+probe-1,gate probe,,,,,,,,,bench_and_mutants.rst
+mutproof-1,mutant proofs,,,,,,,,,bench_and_mutants.rst
+signoff-12,sign-off,core_clk,12.3,,2.2,73,0,12171,89786,signoff_reading.rst
