@@ -250,3 +250,6 @@ shared the machine: its synthesis step, which took about 31 GB alone in
 The pending row of the mutant score is therefore marked as a fault of the
 sign-off command, with our own proof and the gate probe standing in
 (``runs/bench_and_mutants.rst``).
+
+The CI part (``.ci/run``) passed on a clean clone of commit 4733dbc with an
+empty HOME: 5 passed, 0 failed, in 840 s.
