@@ -136,6 +136,58 @@ proc place_macro_row {names edge centre} {
     dict set edge_free $edge $x
 }
 
+# Pairs by shared nets
+# The two macros of a pair face one channel, so the macros that share the
+# most nets, such as the two banks that take the same half of a write word,
+# form the pairs. In name order the switch's south row paired the two halves
+# of one bank, and each write data bit ran from one channel to the next over
+# a macro on M6, the only east-west layer there, which left about 950
+# router violations over those macros (trial route-25). The groups so
+# paired are named in the settings; the elastic buffer's rows, paired so,
+# crowded their read side (trial route-26).
+proc macro_nets {name} {
+    set nets {}
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] 1
+        }
+    }
+    return $nets
+}
+
+proc pair_by_nets {names} {
+    if {[llength $names] < 4} {
+        return $names
+    }
+    set scores {}
+    foreach first $names {
+        set first_nets [macro_nets $first]
+        foreach second $names {
+            if {[lsearch -exact $names $second] <= [lsearch -exact $names $first]} continue
+            set shared 0
+            dict for {net -} [macro_nets $second] {
+                incr shared [dict exists $first_nets $net]
+            }
+            lappend scores [list $first $second $shared]
+        }
+    }
+    set left $names
+    set pairs {}
+    foreach score [lsort -integer -decreasing -index 2 $scores] {
+        lassign $score first second
+        if {[lsearch -exact $left $first] < 0 || [lsearch -exact $left $second] < 0} continue
+        lappend pairs [list [lsearch -exact $names $first] $first $second]
+        set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $left $first] $second]
+        if {[llength $left] < 2} break
+    }
+    set ordered {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lappend ordered [lindex $pair 1] [lindex $pair 2]
+    }
+    return [concat $ordered $left]
+}
+
 foreach {group master pattern edge share} $macro_groups {
     set names [lsort -dictionary [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} continue
@@ -149,9 +201,19 @@ foreach {group master pattern edge share} $macro_groups {
     if {$edge eq "both"} {
         # Whole pairs go north, so that the two halves of a word stay together.
         set half [expr {2 * ([llength $names] / 4)}]
-        place_macro_row [lrange $names 0 $half-1] north [lindex $centres 0]
-        place_macro_row [lrange $names $half end] south [lindex $centres end]
+        set north [lrange $names 0 $half-1]
+        set south [lrange $names $half end]
+        if {[lsearch -exact $macro_pairing $group] >= 0} {
+            set north [pair_by_nets $north]
+            set south [pair_by_nets $south]
+        }
+        place_macro_row $north north [lindex $centres 0]
+        place_macro_row $south south [lindex $centres end]
+        puts "Floorplan: $group rows, north [lmap name $north { regsub -all {^u_\w+\.|\.u_sram\.u_macro$|\.u_macro$} $name "" }], south [lmap name $south { regsub -all {^u_\w+\.|\.u_sram\.u_macro$|\.u_macro$} $name "" }]"
     } else {
+        if {[lsearch -exact $macro_pairing $group] >= 0} {
+            set names [pair_by_nets $names]
+        }
         place_macro_row $names $edge $centre
     }
     puts "Floorplan: $group [llength $names] macros, $edge, centre [format %.1f $centre] um"

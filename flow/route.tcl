@@ -7,25 +7,59 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Routing resources
 # M2 and M3 carry the cells' pins and the macros' channel wiring, so they
-# give up some of their tracks. M4 to M7 carry no pin, and their 5% held
+# give up some of their tracks where cells stand. M4 to M7 carry no pin, and their 5% held
 # back made the neck between the north and south macros at 260 to 280 um
 # overflow on 182 edges, each with free tracks (final-18's first route).
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
-# Global route
-# An overflow stops the stage here, before detailed routing. A few edges
-# one track over at the mouths of macro channels are left to the detailed
-# router, up to the limit in the settings.
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose -allow_congestion
-set report [open $::env(REPORT_DIR)/congestion.rpt]
-set overflow [regexp -all {violation type:} [read $report]]
-close $report
-puts "Route: global routing overflows on $overflow gcell edges"
-if {$overflow > $route_overflow_limit} {
-    error "Route: global routing overflows on $overflow gcell edges; see congestion.rpt"
+# The die's margin outside the core carries no M2 or M3 wire: along the
+# south edge the router ran nets on M2 between the die's edge and the
+# switch's macros, and overflowed there (trial route-27). The ports enter
+# on M4 and M5.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach layer {M2 M3} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    foreach box [list \
+        [list [$die xMin] [$die yMin] [$die xMax] [$core yMin]] \
+        [list [$die xMin] [$core yMax] [$die xMax] [$die yMax]] \
+        [list [$die xMin] [$core yMin] [$core xMin] [$core yMax]] \
+        [list [$core xMax] [$core yMin] [$die xMax] [$core yMax]]] {
+        odb::dbObstruction_create $block $tech_layer {*}$box
+    }
 }
+
+# Global route
+# An overflow stops the stage here, before detailed routing; the
+# congestion report names each overflowing edge (make congestion-map draws
+# them).
+# The router writes its congestion report again on each incremental call,
+# so each call's report is kept under a name of its own.
+proc check_congestion {copy} {
+    global route_overflow_limit
+    set path $::env(REPORT_DIR)/congestion.rpt
+    # The router writes the report only where an edge overflows; its own
+    # table of the call then shows none, which the make rule checks in the
+    # log (Makefile, Routing).
+    if {![file exists $path]} {
+        set report [open $path w]
+        close $report
+    }
+    file copy -force $path $::env(REPORT_DIR)/$copy
+    set report [open $path]
+    set overflow [regexp -all {violation type:} [read $report]]
+    close $report
+    puts "Route: global routing overflows on $overflow gcell edges ($copy)"
+    if {$overflow > $route_overflow_limit} {
+        error "Route: global routing overflows on $overflow gcell edges; see $copy"
+    }
+}
+file delete -force $::env(REPORT_DIR)/congestion.rpt
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose -allow_congestion
+check_congestion congestion_global.rpt
 
 # Repair on global routes
 # Setup repair here keeps every buffer, since it would take out the shift
@@ -35,8 +69,10 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 repair_design -case_ports -slew_margin 10
 detailed_placement
+file delete -force $::env(REPORT_DIR)/congestion.rpt
 global_route -start_incremental
 global_route -end_incremental
+check_congestion congestion_incremental.rpt
 
 # Antennas
 repair_antennas
