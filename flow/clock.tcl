@@ -250,12 +250,15 @@ foreach half {west east} share {0.25 0.75} {
     lappend node_nets $quarter_net $quarter_net
 }
 
-# The trunk's nets, and the functional clocks' feeders below, take the wide
-# rule; like every clock net that reaches no register, they route on M6 and
-# M7. The rule covers M4 and M5 too, where the router reaches the cells'
-# pins: at 0.024 um, 10 um of M4 beside the centre inverter cost about
-# 270 ohm (final-11).
-create_ndr -name trunk -width "M4:M5 $trunk_lower_width M6:M7 $trunk_width" -spacing "M4:M7 $trunk_spacing"
+# The trunk's nets, and the functional clocks' feeders below, take a rule
+# of the layers' own minimum width with twice their spacing, as the tree
+# builder's nets do; like every clock net that reaches no register, they
+# route on M6 and M7. The extraction rules model one width per layer, so a
+# wider wire was read at one resistance by the layout's extraction and at
+# another by sign-off's (Extraction of record, in the plan); at the minimum
+# width both read the same wire. The doubled spacing keeps the neighbours'
+# coupling off the trunk's long runs.
+create_ndr -name trunk -spacing "M4:M5 $trunk_lower_spacing M6:M7 $trunk_spacing"
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
 }
@@ -336,6 +339,26 @@ proc place_gate {gate node} {
     place_cell $gate [expr {[lindex $node_x $node] + $offset}] [expr {$trunk_y + 1.5}]
 }
 
+# A branch is cut into parts that stand close together: each cut halves
+# the sinks, in proportion to the parts on either side, across the longer
+# side of their bounding box. Strips the width of a node's quarter took
+# three buffer levels below each gate cell (final-21); a compact part of
+# about 500 sinks takes two.
+proc split_sinks {located count} {
+    if {$count <= 1 || [llength $located] < 2} {
+        return [list $located]
+    }
+    set xs [lmap item $located { lindex $item 1 }]
+    set ys [lmap item $located { lindex $item 2 }]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$x_span >= $y_span ? 1 : 2}] $located]
+    set first_count [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $first_count / $count}]
+    return [concat [split_sinks [lrange $sorted 0 $cut-1] $first_count] \
+        [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
 set largest {}
 dict for {key sinks} $branches {
     lassign $key region node
@@ -347,13 +370,8 @@ dict for {key sinks} $branches {
 dict for {key sinks} [lsort -stride 2 -index 0 $branches] {
     lassign $key region node
     set count [expr {int(ceil([llength $sinks] / double($clock_branch_limit)))}]
-    set sorted [lsort -real -index 1 [lmap iterm $sinks { list $iterm [lindex [pin_location $iterm] 0] }]]
-    set parts {}
-    for {set part 0} {$part < $count} {incr part} {
-        set first [expr {$part * [llength $sorted] / $count}]
-        set last [expr {($part + 1) * [llength $sorted] / $count - 1}]
-        lappend parts [lmap item [lrange $sorted $first $last] { lindex $item 0 }]
-    }
+    set located [lmap iterm $sinks { concat [list $iterm] [pin_location $iterm] }]
+    set parts [lmap part [split_sinks $located $count] { lmap item $part { lindex $item 0 } }]
     set part_index 0
     foreach part $parts {
         incr part_index
@@ -437,7 +455,97 @@ proc feed_tree {name net} {
     return $net
 }
 
-set tree_nets [lmap net $taps { $net getName }]
+# Local trees
+# Below each gate cell stand two buffer levels: a root buffer in the middle
+# of the part's sinks, and leaf buffers, each in the middle of a compact
+# group of about $clock_leaf_sinks sinks. The tree builder took three levels
+# and more below each gate cell (125.2 ps on final-21, where the plan's row
+# is 85 ps), since it grows a tree of its own over the clusters.
+proc build_local_tree {net name} {
+    global clock_leaf_sinks clock_local_root clock_leaf_buffer clock_root_reach
+    set sinks [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {![llength $sinks]} {
+        error "Clock tree: [$net getName] has no sinks"
+    }
+    # A macro's second clock pin, which is no register clock to the timer,
+    # is still a sink here; it loads a leaf as much as a whole group, so it
+    # takes a leaf buffer of its own beside it.
+    set located {}
+    set macro_pins {}
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins [concat [list $iterm] [pin_location $iterm]]
+        } else {
+            lappend located [concat [list $iterm] [pin_location $iterm]]
+        }
+        $iterm disconnect
+    }
+    # The root stands beside its gate cell, a step towards the middle of its
+    # sinks: the gate cell then drives a short wire, and the root's larger
+    # drive takes the way to the leaves. With the root in the middle of the
+    # sinks the gate cells took up to 36 ps into 40 to 80 um of wire
+    # (trial cts-23).
+    lassign [group_centre [expr {[llength $located] ? $located : $macro_pins}]] centre_x centre_y
+    lassign [pin_location [$net getFirstOutput]] gate_x gate_y
+    set distance [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
+    set share [expr {$distance > $clock_root_reach ? $clock_root_reach / $distance : 1.0}]
+    set root_net [add_buffer ${name}_root $clock_local_root [expr {$gate_x + $share * ($centre_x - $gate_x)}] \
+        [expr {$gate_y + $share * ($centre_y - $gate_y)}] $net]
+    set index 0
+    foreach item $macro_pins {
+        lassign $item iterm x y
+        $iterm connect [add_buffer ${name}_leaf_[incr index] $clock_leaf_buffer $x $y $root_net]
+    }
+    set count [expr {max(1, int(round([llength $located] / double($clock_leaf_sinks))))}]
+    set groups {}
+    foreach group [expr {[llength $located] ? [split_sinks $located $count] : {}}] {
+        lappend groups {*}[split_span $group]
+    }
+    foreach group $groups {
+        set leaf_net [add_buffer ${name}_leaf_[incr index] $clock_leaf_buffer {*}[group_centre $group] $root_net]
+        foreach item $group {
+            [lindex $item 0] connect $leaf_net
+        }
+    }
+    assign_ndr -ndr trunk -net [$root_net getName]
+    return $index
+}
+
+# A group that spreads wider than the leaf span is halved until it fits: in
+# a branch of few sinks, a third of them spread over 40 um left its leaf at
+# 51 ps of slew and 393 ps of arrival (trial cts-23).
+proc split_span {located} {
+    global clock_leaf_span
+    set xs [lmap item $located { lindex $item 1 }]
+    set ys [lmap item $located { lindex $item 2 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $clock_leaf_span || [llength $located] < 2} {
+        return [list $located]
+    }
+    set halves [split_sinks $located 2]
+    return [concat [split_span [lindex $halves 0]] [split_span [lindex $halves 1]]]
+}
+
+proc group_centre {located} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $located {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    return [list [expr {$sum_x / [llength $located]}] [expr {$sum_y / [llength $located]}]]
+}
+
+set leaf_count 0
+foreach net $taps {
+    incr leaf_count [build_local_tree $net clock_local_[regsub {_gclk$} [[[$net getFirstOutput] getInst] getName] ""]]
+}
+puts "Clock tree: [llength $taps] local trees of two levels, $leaf_count leaf buffers"
+
+set tree_nets {}
 set clock_roots {}
 foreach clock {cfg_clk cli_clk line_clk} {
     set source [lindex [get_property [get_clocks $clock] sources] 0]
@@ -457,9 +565,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Local trees
-# The tree builder works on the branches below the nodes and on the other
-# clocks' roots, and leaves the trunk as built.
+# The other clocks' trees
+# The tree builder works on the other clocks' roots, and leaves the trunk
+# and the local trees below the gate cells as built.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_slew $clock_max_slew -max_skew $clock_tree_skew -no_inverters -no_gate_clones
 set_propagated_clock [all_clocks]

@@ -25,14 +25,23 @@ set tap_distance 25
 
 # Macro groups, west to east: name, master, instance pattern, edge, centre as a share of the core width
 # The switch's north and south rows are set apart along the core, so that
-# east-west routes can pass each of them on its open side.
+# east-west routes can pass each of them on its open side. A row repeats
+# every 33.72 um (two macros, the pair gap and a channel), so the north row
+# moves as a whole: 15 um east of its centre at 0.79 it clears the map macro
+# of the south row by about 4.9 um and the first egress macro by about
+# 1.5 um, where the neck between them at 260 to 280 um overflowed in
+# global routing on final-21 (73 edges).
 set macro_groups {
     ingress  fakeregfile_64x64  *ingress*  north 0.09
     elastic  fakeregfile_128x64 *elastic*  both  0.22
     measure  fakeregfile_128x64 *measure*  south 0.38
-    switch   fakeregfile_128x64 *switch*   both  {0.79 0.63}
+    switch   fakeregfile_128x64 *switch*   both  {0.8297 0.63}
     egress   fakeregfile_64x64  *egress*   south 0.91
 }
+
+# Groups whose rows pair the macros that share the most nets (the
+# switch's banks take the same write word), where the others pair by name
+set macro_pairing {switch}
 
 # Pins: interface, port patterns, edge, span as shares of the edge
 # The express and line pins stay clear of the switch's south row, whose
@@ -89,26 +98,35 @@ set place_density 0.50
 # quarter points, and each quarter inverter those to its two nodes. An
 # inverter of the clock family takes about 25 ps into these loads at SS,
 # where a buffer takes 35 to 40, and the two inverters keep the polarity.
-# The trunk is routed on M6 and M7 at 0.16 um with 0.072 um spacing
-# (2.4 ohm per um).
+# The trunk is routed on M6 and M7 at the layers' minimum width (0.032 um)
+# with twice their spacing, and reaches the cells' pins on M4 and M5 at
+# 0.024 um with twice their spacing.
 set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_inverter CKINVDCx20_ASAP7_75t_SL
-set trunk_width 0.160
-set trunk_lower_width 0.120
-set trunk_spacing 0.072
+set trunk_spacing 0.064
+set trunk_lower_spacing 0.048
 # Per um of the routed trunk with its vias, as sign-off's extraction reads
-# the root net (189.3 um, 2,519 ohm, 30.3 fF in final-18), so that the
-# clock stage repairs hold as sign-off will judge it. The layout's own
-# extraction reads the same 0.16 um wires at 688 ohm and 47.9 fF, since the
-# extraction rules give M6 and M7 one width only and sign-off's extractor
-# takes that width's resistance for every wire (flow/extract.tcl).
+# the root net (189.3 um, 2,519 ohm, 30.3 fF in final-18). That extraction
+# read the earlier 0.16 um wires at the minimum width's resistance already,
+# so these figures hold for the minimum-width trunk.
 set trunk_resistance 0.0133
 set trunk_capacitance 0.160
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
 # A branch below a node with more sinks than this is split into gate cells
-# side by side, each within the limit.
-set clock_branch_limit 1800
+# side by side, each within the limit, over parts that stand close together.
+# Two buffer levels below a gate cell serve about 500 sinks (the plan's
+# local-tree row of 85 ps).
+set clock_branch_limit 500
+# Local trees below the gate cells: a root buffer and leaf buffers of about
+# this many sinks each
+set clock_local_root BUFx24_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12_ASAP7_75t_SL
+set clock_leaf_sinks 32
+# Widest half-perimeter of a leaf's group, and the root buffer's step from its
+# gate cell towards its sinks, in um
+set clock_leaf_span 24.0
+set clock_root_reach 8.0
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_slew 60
@@ -136,10 +154,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M6
 set route_thread_count 8
-# Global routing ends one track over the derated capacity on up to 182
-# gcell edges, each with free tracks (final-18); the detailed router and the
-# repair stage's router calls have cleared what such runs left.
-set route_overflow_limit 200
+# Detailed routing starts only from a global route with no overflow. The
+# limit stood at 200 edges up to final-21, whose global route overflowed on
+# 73 edges at the neck between the north and south switch macros and over
+# the south macros, and the router then left 1,369 violations for the
+# repair stage (about 100 minutes of it).
+set route_overflow_limit 0
 
 # ECO on the routed database
 # The repair stage times on sign-off's own reading of the wires

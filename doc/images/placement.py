@@ -94,7 +94,7 @@ with open(def_file) as text:
             elif master.startswith("ICG"):
                 target = gate_layer
                 box = box.enlarged(1500, 1500)
-            elif name.startswith("clock_trunk") or name.startswith("clkbuf") or name.startswith("clkload"):
+            elif name.startswith(("clock_trunk", "clock_local", "clkbuf", "clkload")):
                 target = clock_layer
             else:
                 target = other_layer
