@@ -1,4 +1,4 @@
-# Extraction, reports, the netlist and the LEF abstract
+# Checks, the netlist and the LEF abstract of the routed database
 
 # The constraints propagate the clocks only once the tree is built.
 set clock_tree_built 1
@@ -32,22 +32,10 @@ set channel [open $out.lef w]
 puts -nonewline $channel "# Abstract of $design, written by flow/final.tcl (make final) from the routed database; regenerate, do not edit.\n$text"
 close $channel
 
-# Parasitics
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out.spef
-
-# Timing on extracted wires
-# Setup and hold come from one corner a session (flow/final_timing.tcl).
-# scan_en and scan_mode change with the mode, so their trees' slew is
-# counted with them free, as sign-off judges it: final-18 counted none while
-# sign-off found a scan_en leaf at 445 ps.
-set mode_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $mode_ports
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/timing_limits.rpt
-set_case_analysis 0 $mode_ports
-set file [open $report_dir/timing_limits.rpt]
-puts "Timing: [regexp -all {VIOLATED} [read $file]] slew, capacitance or fanout violations"
-close $file
-report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
+# Parasitics and timing
+# The parasitics of record are sign-off's reading of the wires
+# (flow/extract.tcl), written next to this database by the make rule; the
+# layout tool's own extraction is quoted nowhere. Timing, the limits and the
+# skew come from flow/final_timing.tcl on that SPEF, one mode and corner a
+# session.
 report_design_area
