@@ -27,7 +27,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final picture clock-report clock-report-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route eco final picture congestion-map congestion-map-case clock-report clock-report-case clock-report-enable-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -68,10 +68,17 @@ $(BUILD)/cts/$(TOP).odb: $(FLOW_DIR)/cts.sum
 cts: $(BUILD)/cts/$(TOP).odb
 
 # Routing
+# Detailed routing starts only from a global route without overflow: the
+# stage stops on an overflowing edge in the router's report, and the table
+# of every global routing call in its log must show none.
 $(FLOW_DIR)/route.sum: $(BUILD)/cts/$(TOP).odb $(SETUP) flow/route.tcl FORCE
 	$(content_stamp)
 $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 	$(call run_layout,route,$(BUILD)/cts/$(TOP).odb,$@)
+	@awk '/^Total .*%/ { tables++; if ($$NF != 0) over++ } /GRT-9010/ { over++ } END { \
+	  if (!tables) { print "route: no congestion table of the global router in the log"; exit 1 } \
+	  if (over) { print "route: global routing overflowed in " over " of " tables " calls"; exit 1 } \
+	  print "Route: " tables " global routing calls, none overflowing" }' $(BUILD)/route/route.log || { rm -f $@; exit 1; }
 route: $(BUILD)/route/$(TOP).odb
 
 # Repair on the routed database: scan_clk's balance in shift mode, slew at
@@ -87,22 +94,22 @@ $(BUILD)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sum
 eco: $(BUILD)/eco/$(TOP).odb
 
 # Fill, extraction, reports and views
-$(FLOW_DIR)/final.sum: $(BUILD)/eco/$(TOP).odb $(SETUP) flow/final.tcl flow/merge_gds.py FORCE
+$(FLOW_DIR)/final.sum: $(BUILD)/eco/$(TOP).odb $(SETUP) flow/final.tcl flow/extract.tcl flow/merge_gds.py FORCE
 	$(content_stamp)
 $(BUILD)/final/$(TOP).odb: $(FLOW_DIR)/final.sum
 	$(call run_layout,final,$(BUILD)/eco/$(TOP).odb,$@)
 	$(PYTHON) flow/merge_gds.py $(PLATFORM_DIR) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	EXTRACT_DEF=$(BUILD)/final/$(TOP).def EXTRACT_SPEF=$(BUILD)/final/$(TOP).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl > $(BUILD)/final/extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/extract.log; exit 1; }
 final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/views.sum $(BUILD)/final/timing.sum
 
-# Setup and hold of both modes, one corner a session, on sign-off's reading
-# of the wires
-$(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl flow/extract.tcl $(SDC_ALL)
+# Setup and hold of both modes, one corner a session, on the parasitics of
+# record (sign-off's reading of the wires, written with the database)
+$(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl $(SDC_ALL)
 	@rm -f $@ $@.new
-	EXTRACT_DEF=$(BUILD)/final/$(TOP).def EXTRACT_SPEF=$(BUILD)/final/timing.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl > $(BUILD)/final/timing_extract.log 2>&1 \
-	  || { tail -20 $(BUILD)/final/timing_extract.log; exit 1; }
 	@for mode in func shift; do for corner in slow fast; do \
-	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/timing.spef CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \
+	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \
 	  REPORT_DIR=$(BUILD)/final NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=constraints/oduxc_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/final_timing.tcl \
 	    > $(BUILD)/final/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -130,8 +137,26 @@ PICTURE_STAGE ?= place
 picture: $(BUILD)/$(PICTURE_STAGE)/$(TOP).odb
 	$(PYTHON) doc/images/placement.py $(PLATFORM_DIR) $(BUILD)/$(PICTURE_STAGE)/$(TOP).def doc/images/placement.png
 
+# Congestion map of a routed stage: the first global route's overflowing
+# edges and the detailed router's violations over the macros. Set
+# CONGESTION_TITLE to the run's name for a figure that goes into the documents.
+# The case under tests/cases must make the map fail on its cut-short box.
+CONGESTION_STAGE ?= route
+CONGESTION_PNG ?= doc/images/congestion_$(CONGESTION_STAGE).png
+CONGESTION_TITLE ?= $(TOP) $(CONGESTION_STAGE)
+CONGESTION_MAP = $(PYTHON) doc/images/congestion.py $(PLATFORM_DIR) $(BUILD)/$(CONGESTION_STAGE)/$(TOP).def
+congestion-map: $(BUILD)/$(CONGESTION_STAGE)/$(TOP).odb
+	$(CONGESTION_MAP) $(BUILD)/$(CONGESTION_STAGE)/congestion_global.rpt $(BUILD)/$(CONGESTION_STAGE)/drc.rpt \
+	  $(CONGESTION_PNG) "$(CONGESTION_TITLE)"
+congestion-map-case: $(BUILD)/$(CONGESTION_STAGE)/$(TOP).odb
+	$(CONGESTION_MAP) tests/cases/congestion_bbox_unparsed.rpt $(BUILD)/$(CONGESTION_STAGE)/drc.rpt \
+	  $(BUILD)/$(CONGESTION_STAGE)/congestion_case.png > $(BUILD)/$(CONGESTION_STAGE)/congestion_case.txt 2>&1; \
+	  test $$? -ne 0 && grep -q 'cannot parse the box' $(BUILD)/$(CONGESTION_STAGE)/congestion_case.txt && \
+	  echo "congestion map refuses tests/cases/congestion_bbox_unparsed.rpt"
+
 # Trunk report, insertion delay and skew in each mode and corner
-# The case under tests/cases must make the report fail on core_clk's insertion.
+# The cases under tests/cases must make the report fail on core_clk's
+# insertion, and on a region whose enable flops have different D nets.
 CLOCK_STAGE ?= cts
 CLOCK_REPORT = LAYOUT_IN=$(BUILD)/$(CLOCK_STAGE)/$(TOP).odb CLOCK_TREE_BUILT=1 NETLIST=$(SYNTH_DIR)/$(TOP).v \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter final,$(CLOCK_STAGE)),SPEF=$(BUILD)/final/$(TOP).spef) \
@@ -140,13 +165,19 @@ clock-report: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  CLOCK_TARGETS=scripts/clock_targets.tcl SDC=constraints/oduxc_$$mode.sdc CORNER=$$corner $(CLOCK_REPORT) \
 	    > $(BUILD)/$(CLOCK_STAGE)/clock_report_$${mode}_$$corner.txt 2>&1 || status=1; \
-	  grep -E '^(Clock report|  .* (meets|MISSES)|PASS|FAIL)' $(BUILD)/$(CLOCK_STAGE)/clock_report_$${mode}_$$corner.txt; \
+	  grep -E '^(Clock report|  .* (meets|MISSES|within|OVER|kept|SHORT)|PASS|FAIL)' $(BUILD)/$(CLOCK_STAGE)/clock_report_$${mode}_$$corner.txt; \
 	done; done; exit $$status
 clock-report-case: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 	CLOCK_TARGETS=tests/cases/clock_targets_100ps.tcl SDC=constraints/oduxc_func.sdc CORNER=slow $(CLOCK_REPORT) \
 	  > $(BUILD)/$(CLOCK_STAGE)/clock_report_case.txt 2>&1; \
 	  test $$? -ne 0 && grep '^FAIL core_clk insertion' $(BUILD)/$(CLOCK_STAGE)/clock_report_case.txt && \
 	  echo "clock report refuses tests/cases/clock_targets_100ps.tcl"
+clock-report-enable-case: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
+	CLOCK_CASE=tests/cases/clock_enable_second_flop.tcl CLOCK_TARGETS=scripts/clock_targets.tcl SDC=constraints/oduxc_func.sdc \
+	  CORNER=slow $(CLOCK_REPORT) > $(BUILD)/$(CLOCK_STAGE)/clock_enable_case.txt 2>&1; \
+	  test $$? -ne 0 && grep '^FAIL region g[0-9]* takes its enable from flops with different D nets' \
+	    $(BUILD)/$(CLOCK_STAGE)/clock_enable_case.txt && \
+	  echo "clock report refuses tests/cases/clock_enable_second_flop.tcl"
 
 # Utilization and SLVT share of the final layout
 # The case under tests/cases must make the figures fail on the SLVT share.
@@ -210,8 +241,8 @@ xcheck-case: $(BUILD)/$(XCHECK_STAGE)/$(TOP).v
 # Region clocks on the RTL
 # The probe wraps the slice testbench and watches clk_g1, clk_g2 and clk_g3
 # through the runs that stop regions and assert resets (a run's seed after
-# the colon, as in design.json). Each quiet or reset window that it can judge
-# is counted, and a region with none of either kind fails. The case under
+# the colon, as in design.json). Each quiet, reset or run window that it can
+# judge is counted, and a region with none of any kind fails. The case under
 # tests/cases must make the probe fail on G3's quiet windows.
 GATE_PROBE_RUNS := gating resets:3 reset_sweep:5 provisioning express
 GATE_PROBE_BENCH := model/oduxc_model_pkg.sv tb/oduxc_tb.sv tb/gate/oduxc_gate_probe_tb.sv
@@ -301,7 +332,7 @@ SIGNOFF_ARGS ?=
 # The hand-off folder is built between the clock report, which it carries,
 # and the checks of its views.
 OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures scan-shift xcheck gate-probe
-OWN_CASES := clock-report-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
+OWN_CASES := clock-report-case clock-report-enable-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
 # The run that the hand-off manifest names
 SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 signoff: final

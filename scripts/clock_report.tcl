@@ -3,9 +3,16 @@
 source flow/setup.tcl
 source $::env(CLOCK_TARGETS)
 
+# A bad case under tests/cases edits the loaded design before it is timed.
+if {[info exists ::env(CLOCK_CASE)]} {
+    source $::env(CLOCK_CASE)
+}
+
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
+    set parasitics "parasitics from $::env(SPEF)"
 } else {
+    set parasitics "parasitics estimated from the placement"
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     source flow/trunk_wires.tcl
@@ -16,7 +23,7 @@ set block [ord::get_db_block]
 set mode [file rootname [lindex [split [file tail $::env(SDC)] _] end]]
 set corner [lindex [dict keys $corners] 0]
 set failures {}
-puts "Clock report: mode $mode, corner $corner, [expr {[info exists ::env(SPEF)] ? "parasitics from $::env(SPEF)" : "parasitics estimated from the placement"}]"
+puts "Clock report: mode $mode, corner $corner, $parasitics"
 
 # Arrivals are looked up by net, since a search by pin name scans the design.
 set net_arrivals {}
@@ -122,27 +129,66 @@ foreach name {clock_trunk_root clock_trunk_centre clock_trunk_west clock_trunk_e
 }
 
 # Gate cells
-# A cell's region follows from the flop behind its enable; a tied enable
-# marks an ungated branch.
+# A cell's region follows from its name. Its enable is traced back through
+# buffers and inverters to the register behind it, or to the tie cell of an
+# ungated branch.
+proc gate_region {gate} {
+    global clock_gates
+    set name [$gate getName]
+    if {[regexp {^clock_gate_([a-z0-9]+)_node} $name -> region]} {
+        return [expr {$region eq "free" ? "ungated" : $region}]
+    }
+    foreach {region pattern} $clock_gates {
+        if {[string match $pattern $name]} {
+            return $region
+        }
+    }
+    return ""
+}
+
 proc enable_source {gate} {
     set term [$gate findITerm ENA]
+    set inverted 0
     for {set depth 0} {$depth < 12} {incr depth} {
+        if {[$term getNet] eq "NULL"} {
+            return ""
+        }
         set driver [[$term getNet] getFirstOutput]
         if {$driver eq "NULL"} {
             return ""
         }
         set source [$driver getInst]
         set master [[$source getMaster] getName]
-        if {[string match TIEHI* $master]} {
-            return ungated
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            if {[string match *N [[$driver getMTerm] getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            return [list $source $inverted]
         }
-        if {![regexp {^(BUF|INV|HB)} $master]} {
-            return [$source getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
         }
         set term [$source findITerm A]
     }
     return ""
 }
+
+# Repair may buffer a flop's D net, so copies are compared by the net ahead
+# of those buffers.
+proc data_net {flop} {
+    set term [$flop findITerm D]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$term getNet]
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
 proc nearest_node {x} {
     global node_x
     set best 0
@@ -152,6 +198,69 @@ proc nearest_node {x} {
         }
     }
     return [expr {$best + 1}]
+}
+
+proc pin_name {iterm} {
+    string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc ps {seconds} {
+    expr {$seconds * 1e12}
+}
+
+# Enable path of one gate cell: launch at its flop, capture at the cell's
+# own CLK pin one period later, with no exception between them
+proc enable_path {gate flop} {
+    global failures
+    set name [$gate getName]
+    set ends [find_timing_paths -to [get_pins [pin_name [$gate findITerm ENA]]] -path_delay max]
+    if {![llength $ends]} {
+        lappend failures "the enable of $name is not timed"
+        return ""
+    }
+    set end [lindex $ends 0]
+    if {![$end is_check] || [$end check_role] ne "setup"} {
+        lappend failures "the enable of $name ends at no setup check of its cell"
+    }
+    set capture_pin [string map {\\ ""} [get_full_name [get_property $end endpoint_clock_pin]]]
+    if {$capture_pin ne "$name/CLK"} {
+        lappend failures "the enable of $name is captured at $capture_pin, not at its own CLK"
+    }
+    set clock [get_property $end endpoint_clock]
+    set launch_clock [get_full_name [get_property $end startpoint_clock]]
+    set period [get_property $clock period]
+    set edge [ps [$end target_clk_time]]
+    if {$launch_clock ne [get_full_name $clock] || abs($edge - $period) > 0.05} {
+        lappend failures [format "the enable of %s is launched by %s and captured at %.1f ps, not one period of %s" \
+            $name $launch_clock $edge [get_full_name $clock]]
+    }
+    if {![get_property $clock is_propagated]} {
+        lappend failures "the enable of $name is captured on an ideal clock"
+    }
+
+    set points [get_property $end points]
+    set start [string map {\\ ""} [get_full_name [get_property [get_property [lindex $points 0] pin] instance]]]
+    if {$start ne [string map {\\ ""} [$flop getName]]} {
+        lappend failures "the enable of $name is launched at $start, not at its flop [$flop getName]"
+    }
+    set flop_edge [expr {[regexp {^(DFFL|SDFL)} [[$flop getMaster] getName]] ? "fall" : "rise"}]
+    set flop_clock [arrival [$flop findITerm CLK] $flop_edge]
+    set q_arrival [get_property [lindex $points 0] arrival]
+    set enable_arrival [get_property [lindex $points end] arrival]
+    set gate_clock [ps [expr {[$end target_clk_arrival] - [$end target_clk_time]}]]
+    set setup [ps [$end margin]]
+    set crpr [ps [$end check_crpr]]
+    set uncertainty [ps [expr {[$end target_clk_arrival] + [$end check_crpr] - [$end margin] - [$end data_required_time]}]]
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+        lappend failures [format "the enable of %s misses by %.1f ps" $name $slack]
+    }
+    if {$flop_clock eq ""} {
+        lappend failures "the enable flop [$flop getName] of $name has no clock arrival"
+        return [list $edge "" "" [expr {$enable_arrival - $q_arrival}] $gate_clock $setup $uncertainty $crpr $slack]
+    }
+    return [list $edge $flop_clock [expr {$q_arrival - $flop_clock}] [expr {$enable_arrival - $q_arrival}] \
+        $gate_clock $setup $uncertainty $crpr $slack]
 }
 
 set gates {}
@@ -181,20 +290,40 @@ set tree_delays {}
 set leaf_high 0.0
 set latest_value -1.0
 set latest_load ""
-set regions {}
+set enable_flops {}
+set enable_rows {}
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set region [gate_region $gate]
+    set node [nearest_node [expr {[lindex [[$gate findITerm CLK] getAvgXY] 1] / double($dbu)}]]
     set source [enable_source $gate]
+    set flop ""
     if {$source eq ""} {
         lappend failures "the enable of [$gate getName] has no source"
-        set region "?"
-    } elseif {$source eq "ungated"} {
-        set region ungated
-    } elseif {[regexp {^(g[0-9])_enable} $source -> region]} {
-        dict lappend regions $region $source
     } else {
-        lappend failures "the enable of [$gate getName] comes from $source, not a region's enable flop"
+        lassign $source source inverted
+        set master [[$source getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            if {$region eq ""} {
+                set region ungated
+            } elseif {$region ne "ungated"} {
+                lappend failures "[$gate getName] of region $region has its enable tied high"
+            }
+        } elseif {![regexp {^(DFF|SDF)} $master]} {
+            lappend failures "the enable of [$gate getName] comes from [$source getName] ($master), not a register"
+        } elseif {$region eq "ungated"} {
+            lappend failures "ungated [$gate getName] takes an enable from [$source getName]"
+        } else {
+            set flop $source
+            if {$region eq "" && ![regexp {^(g[0-9]+)_enable} [$flop getName] -> region]} {
+                lappend failures "the region of [$gate getName] is not known"
+            }
+            dict lappend enable_flops $region [list [$flop getName] [data_net $flop] $inverted [$gate getName]]
+        }
+    }
+    if {$region eq ""} {
         set region "?"
     }
+
     set clock_in [arrival [$gate findITerm CLK]]
     set clock_out [arrival [$gate findITerm GCLK]]
     set values {}
@@ -211,30 +340,69 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         }
     }
     lassign [summary $values] count low high mean
+
     set slack ""
-    if {$region ni {ungated ?}} {
-        set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
-        if {![llength $path]} {
-            lappend failures "the enable of [$gate getName] is not timed"
-            set slack "untimed"
-        } else {
-            set slack [format %.1f [get_property [lindex $path 0] slack]]
-            if {$slack < 0} {
-                lappend failures "the enable of [$gate getName] misses by $slack ps"
-            }
-        }
+    if {$flop ne ""} {
+        set parts [enable_path $gate $flop]
+        set slack [expr {[llength $parts] ? [format %.1f [lindex $parts end]] : "untimed"}]
+        lappend enable_rows [list [$gate getName] $region $node $parts [$flop getName]]
+    } elseif {$region eq "ungated"} {
+        lappend enable_rows [list [$gate getName] $region $node tied ""]
     }
     puts [format "  %-30s %-8s %4d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %9s" [$gate getName] $region \
-        [nearest_node [expr {[lindex [[$gate findITerm CLK] getAvgXY] 1] / double($dbu)}]] $count $clock_in $clock_out $low $high \
-        [expr {$high - $clock_out}] $slack]
+        $node $count $clock_in $clock_out $low $high [expr {$high - $clock_out}] $slack]
     lappend trunk_values $clock_in
     lappend gate_delays [expr {$clock_out - $clock_in}]
     lappend tree_delays [expr {$high - $clock_out}]
     set leaf_high [expr {max($leaf_high, $high)}]
 }
-dict for {region sources} $regions {
-    if {[llength [lsort -unique $sources]] != 1} {
-        lappend failures "region $region takes its enable from [llength [lsort -unique $sources]] flops"
+
+# Enable paths
+# Slack is the capture edge plus the cell's clock, less uncertainty and
+# setup, plus CRPR, less the enable's arrival at ENA.
+set capture_edges [lsort -unique -real [lmap row $enable_rows {
+    if {[llength [lindex $row 3]] < 2} continue
+    lindex $row 3 0
+}]]
+puts [format "\nEnable paths, captured at %s ps, arrivals from the clock edge" [join [lmap edge $capture_edges { format %.1f $edge }] ", "]]
+puts [format "  %-30s %-8s %4s %8s %8s %8s %8s %8s %8s %8s %8s  %s" cell region node "flop CLK" "CLK-Q" "Q-ENA" \
+    "gate CLK" setup uncert CRPR slack "enable flop"]
+foreach row $enable_rows {
+    lassign $row name region node parts flop
+    if {$parts eq "tied"} {
+        puts [format "  %-30s %-8s %4d  enable tied high" $name $region $node]
+    } elseif {![llength $parts]} {
+        puts [format "  %-30s %-8s %4d  untimed, enable flop %s" $name $region $node $flop]
+    } else {
+        lassign $parts edge flop_clock clock_to_q logic gate_clock setup uncertainty crpr slack
+        puts [format "  %-30s %-8s %4d %8s %8s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $name $region $node \
+            [expr {$flop_clock eq "" ? "-" : [format %.1f $flop_clock]}] [expr {$clock_to_q eq "" ? "-" : [format %.1f $clock_to_q]}] \
+            $logic $gate_clock $setup $uncertainty $crpr $slack $flop]
+    }
+}
+
+# Enable flops by region
+# Copies of a region's flop are accepted when they share one D net and
+# drive the clones in one polarity.
+puts "\nEnable flops"
+dict for {region entries} $enable_flops {
+    set flops {}
+    foreach entry $entries {
+        lassign $entry flop data inverted gate
+        dict lappend flops [list $flop $data $inverted] $gate
+    }
+    dict for {key cells} $flops {
+        lassign $key flop data inverted
+        puts [format "  %-8s %-32s D net %-24s %-8s %s" $region $flop $data \
+            [expr {$inverted ? "inverted" : "true"}] [expr {[llength $cells] == 1 ? "1 cell" : "[llength $cells] cells"}]]
+    }
+    set data_nets [lsort -unique [lmap key [dict keys $flops] { lindex $key 1 }]]
+    set polarities [lsort -unique [lmap key [dict keys $flops] { lindex $key 2 }]]
+    if {[llength $data_nets] > 1} {
+        lappend failures "region $region takes its enable from flops with different D nets:\
+            [join [lmap key [dict keys $flops] { format "%s (D net %s)" [lindex $key 0] [lindex $key 1] }] ", "]"
+    } elseif {[llength $polarities] > 1} {
+        lappend failures "region $region takes its enable from flops in both polarities"
     }
 }
 
@@ -258,19 +426,41 @@ if {$latest_load ne ""} {
     }
 }
 
-# Budget at this mode and corner
+# Budget of core_clk
+# The rows hold at SS in the functional mode; other sessions show their
+# parts without a verdict.
 if {[llength $gates]} {
+    set judged [expr {$mode eq "func" && $corner eq "slow"}]
     set trunk_low [tcl::mathfunc::min {*}$trunk_values]
     set trunk_high [tcl::mathfunc::max {*}$trunk_values]
-    puts "\nBudget"
-    puts [format "  %-32s %7.1f ps  budget 50 ps" "port buffer and scan mux" $mux_arrival]
-    puts [format "  %-32s %7.1f ps  budget 95 ps" "trunk, three stages" [expr {$trunk_high - $mux_arrival}]]
-    puts [format "  %-32s %7.1f ps  budget 25 ps" "gate cell, largest" [tcl::mathfunc::max {*}$gate_delays]]
-    puts [format "  %-32s %7.1f ps  budget 160 ps" "local tree, largest" [tcl::mathfunc::max {*}$tree_delays]]
-    puts [format "  %-32s %7.1f ps  budget 330 ps, 20 ps margin" "latest leaf" $leaf_high]
-    puts [format "  %-32s %7.1f ps  target 20 ps" "spread of the gate cells' arrivals" [expr {$trunk_high - $trunk_low}]]
+    set total [dict get $insertion_limit core_clk]
+    if {$judged} {
+        puts "\nBudget at SS from the core_clk port, $parasitics"
+    } else {
+        puts "\nParts of the budget at SS, here in mode $mode at corner $corner, $parasitics"
+    }
+    set margin_left [expr {$total - $leaf_high}]
+    foreach {name value budget} [list \
+        "port buffer and scan mux" $mux_arrival [dict get $trunk_budget port] \
+        "trunk, three stages, largest" [expr {$trunk_high - $mux_arrival}] [dict get $trunk_budget trunk] \
+        "gate cell, largest" [tcl::mathfunc::max {*}$gate_delays] [dict get $trunk_budget gate] \
+        "local tree, largest" [tcl::mathfunc::max {*}$tree_delays] [dict get $trunk_budget tree] \
+        "margin, left under the total" $margin_left [dict get $trunk_budget margin] \
+        "total, latest leaf" $leaf_high $total] {
+        if {!$judged} {
+            set verdict ""
+        } elseif {[string match margin* $name]} {
+            set verdict [expr {$value >= $budget ? "kept" : "SHORT"}]
+        } else {
+            set verdict [expr {$value <= $budget ? "within" : "OVER"}]
+        }
+        puts [string trimright [format "  %-34s %7.1f ps  budget %4.0f ps  %s" $name $value $budget $verdict]]
+    }
     if {$mode eq "func"} {
         check "gate cells' arrivals on the trunk" [expr {$trunk_high - $trunk_low}] $gate_spread_limit
+    } else {
+        puts [format "  %-34s %7.1f ps  target %2.0f ps in the functional mode" "gate cells' arrivals on the trunk" \
+            [expr {$trunk_high - $trunk_low}] $gate_spread_limit]
     }
 } else {
     lappend failures "no gate cell on the trunk"
