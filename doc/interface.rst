@@ -886,10 +886,12 @@ allowed here.
        repeat, at the next, and the order is free. No express page is read
        after a newer one.
    * - A CTRL write and traffic
-     - The region starts or stops within two core cycles of the write. The
-       reader decides at the start of each of its pages whether a source is
-       stopped. Each page thus has one state per source. Slot-words in a
-       stopped region's pipeline wait there until it runs again.
+     - The region starts or stops at a fixed core_clk edge after the
+       write's address and data handshake, given in the specification,
+       section Starting and stopping a region. The reader decides at the
+       start of each of its pages whether a source is stopped. Each page
+       thus has one state per source. Slot-words in a stopped region's
+       pipeline wait there until it runs again.
    * - A reset of one side during a transfer through a two-clock FIFO
      - A word in the FIFO or being written when either reset asserts is
        either delivered whole, before the reset reaches the other side, or

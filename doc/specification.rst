@@ -893,6 +893,47 @@ interface specification, section Software rules) G1 and G2 run anyway while a
 client is enabled, and the force-on matters when software stops a region
 early.
 
+Starting and stopping a region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CTRL write acts on a region's clock at a fixed core_clk edge, the same for
+a stop and for a start. Edges are counted from H, the core_clk rising edge
+(always a cfg_clk edge) at which the later of the write's AW and W handshakes
+completes. The new run bit acts from edge H + 4. A region that is stopped has
+its last clock edge at H + 3 and none from H + 4 on, and a region that is
+started has its first edge at H + 4.
+
+.. list-table:: A CTRL write, counted in core_clk edges
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - H
+     - The later of the AW and W handshakes
+   * - H + 2
+     - The next cfg_clk edge. CTRL takes the new value and ``axi_bvalid``
+       rises.
+   * - H + 3
+     - The enable flip-flop registers the new run bit. This is the last edge
+       of a region that is stopped.
+   * - H + 4
+     - The first edge of a region that is started, and the first edge that a
+       stopped region misses. It is also the earliest B handshake.
+
+The rule counts from the address and data handshake and not from the
+response, because the master may hold the response off with
+``axi_bready``. By the B handshake the new run bit is therefore already
+acting on the region's clock.
+
+A force-on cause can keep a region running after the write. The enable
+flip-flop samples the causes at every core_clk edge and the gate passes or
+holds the next one, so the region stops at the second edge after the last
+edge at which a cause was sampled, or at H + 4 if that is later. A start
+during a force-on changes nothing at the clock. The gate probe
+(``make gate-probe``) checks these edges exactly, for every region and every
+CTRL write of its runs.
+
 
 Resets
 ------

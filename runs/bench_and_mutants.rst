@@ -403,6 +403,50 @@ pass. Each clone of a gate cell is not seen, only the RTL's one gate per
 region. The other seven bench runs are not probed, and the probe runs in
 the simulator only, from the four-state start with one seed.
 
+Run ``probe-2`` fixes the edge of a CTRL write, on the RTL of e55304a. A
+scratch probe (not kept) printed, for every CTRL write of the five runs that changed a run bit,
+the region's clock from one edge before the handshake H to H + 12, with H
+the later of the AW and W handshakes. Every start (38 of G1, 29 of G2, 52
+of G3) had its first edge at H + 4. Every stop of G1 (28) and G3 (40) had
+its last edge at H + 3, and so did 5 of the 19 stops of G2. The other 14
+ran on while the mapper finished its page, three to H + 4, H + 5 and H + 7
+and eleven past H + 12. The response rose at H + 2 and its handshake, with
+the bench's ``axi_bready`` high, came at H + 4 every time. So the new run
+bit acts at the edge of the B handshake, one edge later than the response's
+rise suggested to ``probe-1``.
+
+The specification now gives the rule in section Starting and stopping a
+region, and the interface specification cites it. The probe counts from H:
+a region is quiet from H + 4 after a stop, runs in every cycle from H + 4
+after a start (a new "run" window), and is judged on both sides of the
+edge. G2's 200-cycle margin is replaced by the switch's own
+``mapper_writing``, after which G2 must be quiet from the second edge on.
+``make gate-probe`` passed every run::
+
+    region  kind    windows    cycles  failures
+    G1      quiet       230     90182         0
+    G1      reset        30      1546         0
+    G1      run          38    174591         0
+    G2      quiet       166     91936         0
+    G2      reset        30      1546         0
+    G2      run          29    172763         0
+    G3      quiet        53     75362         0
+    G3      reset        13       749         0
+    G3      run          52    191761         0
+    Gate probe PASS: 5 runs
+
+Scratch copies of the probe were run on ``gating`` and ``express``. With the
+rule at H + 3 the probe failed 35 and 20 cycles, with H + 5 36 and 20, and
+with G2 quiet from the first edge after ``mapper_writing`` it failed 10
+cycles of ``gating``. ``make gate-probe-case`` still refuses the G3
+test-enable survivor, with all 75,362 G3 quiet cycles failed.
+
+What this leaves unchecked: AW and W always come in one cfg_clk cycle in
+the bench, so a write whose data trails its address is not seen, and the
+bench never holds ``axi_bready`` low. The flush and CLI_STAT force-on
+windows keep their margins from the ports, and G2's stop now rests on an
+internal signal of the RTL.
+
 Proofs of the survivors from a reset
 ------------------------------------
 

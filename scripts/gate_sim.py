@@ -307,17 +307,17 @@ def command_rtl_case(args):
             handle.write(text)
 
 
-PROBE_COUNT = re.compile(r"^Gate probe count (G[123]) (quiet|reset) windows (\d+) cycles (\d+) failures (\d+)$")
+PROBE_COUNT = re.compile(r"^Gate probe count (G[123]) (quiet|reset|run) windows (\d+) cycles (\d+) failures (\d+)$")
 PROBE_RUN = re.compile(r"^Gate probe run (\S+) (PASS|FAIL)")
 
 
 def command_probe_summary(args):
     """Totals of the gate probe over its runs, and its verdict."""
     regions = ("G1", "G2", "G3")
-    kinds = ("quiet", "reset")
+    kinds = ("quiet", "reset", "run")
     totals = {(region, kind): [0, 0, 0] for region in regions for kind in kinds}
     problems = []
-    print(f"{'run':<16} {'bench':<6} {'probe':<6}  " + "  ".join(f"{region} quiet/reset windows" for region in regions))
+    print(f"{'run':<16} {'bench':<6} {'probe':<6}  " + "  ".join(f"{region} quiet/reset/run windows" for region in regions))
     for path in args.logs:
         name = os.path.splitext(os.path.basename(path))[0]
         if not os.path.isfile(path):
@@ -341,8 +341,8 @@ def command_probe_summary(args):
             for index in range(3):
                 totals[key][index] += values[index]
         print(f"{name:<16} {bench:<6} {probe:<6}  " + "  ".join(
-            f"{counts.get((region, 'quiet'), ['-'])[0]:>8} / {counts.get((region, 'reset'), ['-'])[0]:<12}"
-            for region in regions))
+            f"{counts.get((region, 'quiet'), ['-'])[0]:>8} / {counts.get((region, 'reset'), ['-'])[0]:>3} / "
+            f"{counts.get((region, 'run'), ['-'])[0]:<8}" for region in regions))
     print()
     print(f"{'region':<7} {'kind':<6} {'windows':>8} {'cycles':>9} {'failures':>9}")
     for region in regions:

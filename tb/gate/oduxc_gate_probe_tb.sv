@@ -13,11 +13,11 @@ module oduxc_gate_probe_tb;
   // which adds the credit walk over the 48 clients at one a cycle, and also wait for cli_cr_reset to fall.
   localparam int RESET_OFF_G3 = 40;
   localparam int RESET_OFF_G1_G2 = 128;
-  // We take a CTRL write as done at the cfg_clk edge that raises its response, and the region may still
-  // take the next two edges. G2 also finishes the mapper's started page and the one it may have started
-  // early, 2 x 80 slot-words through the nine mapper stages plus the enable flip-flop and the gate (171).
-  localparam int STOP = 3;
-  localparam int STOP_G2 = 200;
+  // The run bits of a CTRL write act on the region's clock from the fourth core_clk edge after the later of
+  // its AW and W handshakes, for a stop as for a start. A force-on cause that the enable flip-flop samples
+  // at one edge passes the gate's next edge, so the region may be quiet from the second edge after it.
+  localparam int RUN_BIT_LATENCY = 4;
+  localparam int FORCE_LATENCY = 2;
   // A flush is over once a STATUS read returns bit 3 at 0, if its address came 4 cycles or more after the
   // response of the last CLI_CFG write. A CLI_STAT read forces G1 on from its request to its answer. Either
   // force-on ends at the third edge after, through the enable flip-flop and the gate.
@@ -48,6 +48,7 @@ module oduxc_gate_probe_tb;
   logic arready;
   logic rvalid;
   logic [31:0] rdata;
+  logic mapper_writing;
 
   always @(negedge bench.core_clk) begin
     cfg_edge = bench.cfg_phase === 1'b1;
@@ -59,6 +60,7 @@ module oduxc_gate_probe_tb;
     arready = bench.axi_arready === 1'b1;
     rvalid = bench.axi_rvalid === 1'b1;
     rdata = bench.axi_rdata;
+    mapper_writing = bench.dut.mapper_writing !== 1'b0;
   end
 
   // Gated clock edges, counted between samples
@@ -79,9 +81,16 @@ module oduxc_gate_probe_tb;
   longint cycle;
   bit started;
   logic [2:0] run;
+  logic [2:0] run_next;
+  bit run_pending;
+  longint run_change_at;
   longint stopped_at[3];
+  longint run_from[3];
   logic [11:0] write_address;
   logic [31:0] write_data;
+  longint address_at;
+  longint data_at;
+  longint mapper_over_at;
   bit cli_cfg_open;
   longint cli_cfg_done_at;
   bit flush_possible;
@@ -99,14 +108,19 @@ module oduxc_gate_probe_tb;
   // Windows and results per region
   bit quiet[3];
   bit in_reset[3];
+  bit running[3];
   bit quiet_before[3];
   bit in_reset_before[3];
+  bit running_before[3];
   int quiet_windows[3];
   longint quiet_cycles[3];
   int reset_windows[3];
   longint reset_cycles[3];
+  int run_windows[3];
+  longint run_cycles[3];
   int quiet_failures[3];
   int reset_failures[3];
+  int run_failures[3];
 
   task automatic judge(int region, int edge_count, logic level);
     if (quiet[region]) begin
@@ -131,8 +145,20 @@ module oduxc_gate_probe_tb;
                    $realtime, level, bench.core_rst_n, bench.cli_rst_n);
       end
     end
+    if (running[region]) begin
+      if (!running_before[region])
+        run_windows[region]++;
+      run_cycles[region]++;
+      if (edge_count == 0 || level !== 1'b1) begin
+        run_failures[region]++;
+        if (run_failures[region] <= REPORTED)
+          $display("FAIL G%0d run: no clock edge at %.1f ns, clock %b, run bit 1 from core cycle %0d", region + 1,
+                   $realtime, level, run_from[region]);
+      end
+    end
     quiet_before[region] = quiet[region];
     in_reset_before[region] = in_reset[region];
+    running_before[region] = running[region];
   endtask
 
   always @(posedge bench.core_clk) begin
@@ -146,6 +172,7 @@ module oduxc_gate_probe_tb;
       core_reset_age++;
       core_release_at = cycle;
       run = 3'b000;
+      run_pending = 0;
       for (int region = 0; region < 3; region++)
         stopped_at[region] = cycle;
       cli_cfg_open = 0;
@@ -162,20 +189,23 @@ module oduxc_gate_probe_tb;
       cli_release_at = cycle;
     any_reset_age = bench.core_rst_n !== 1'b1 || bench.cli_rst_n !== 1'b1 ? any_reset_age + 1 : 0;
 
-    // AXI writes, carried out at the cfg_clk edge that raises the response
+    // AXI writes, counted from the later of the address and data handshakes
     if (bench.core_rst_n === 1'b1 && cfg_edge) begin
-      if (bench.axi_awvalid && awready)
+      if (bench.axi_awvalid && awready) begin
         write_address = bench.axi_awaddr;
-      if (bench.axi_wvalid && wready)
+        address_at = cycle;
+      end
+      if (bench.axi_wvalid && wready) begin
         write_data = bench.axi_wdata;
+        data_at = cycle;
+      end
     end
-    // The response rose at the edge before this one
+    // The response rose at the edge before this one, one core cycle before the new run bit acts
     if (bench.core_rst_n === 1'b1 && bvalid && !bvalid_before) begin
       if (write_address == CTRL && bresp == 2'b00) begin
-        for (int region = 0; region < 3; region++)
-          if (run[region] && !write_data[region])
-            stopped_at[region] = cycle - 1;
-        run = write_data[2:0];
+        run_next = write_data[2:0];
+        run_pending = 1;
+        run_change_at = (address_at > data_at ? address_at : data_at) + RUN_BIT_LATENCY;
       end
       if (cli_cfg_address(write_address)) begin
         cli_cfg_open = 0;
@@ -211,20 +241,36 @@ module oduxc_gate_probe_tb;
       end
     end
 
+    if (run_pending && cycle >= run_change_at) begin
+      for (int region = 0; region < 3; region++)
+        if (run[region] && !run_next[region])
+          stopped_at[region] = run_change_at;
+        else if (!run[region] && run_next[region])
+          run_from[region] = run_change_at;
+      run = run_next;
+      run_pending = 0;
+    end
+
+    // The mapper's last page write is not seen at the ports, so G2 follows the switch's own force-on term
+    if (mapper_writing)
+      mapper_over_at = cycle + FORCE_LATENCY;
+
     // Windows at this edge
     quiet[2] = functional && started && bench.core_rst_n === 1'b1 && cycle >= core_release_at + RESET_OFF_G3
-               && !run[2] && cycle >= stopped_at[2] + STOP;
+               && !run[2];
     quiet[0] = functional && started && bench.core_rst_n === 1'b1 && bench.cli_rst_n === 1'b1
                && cycle >= core_release_at + RESET_OFF_G1_G2 && cycle >= cli_release_at + RESET_OFF_G1_G2
                && bench.cli_cr_reset === 1'b0 && !flush_possible && cycle >= flush_over_at + FORCE_OFF
-               && !run[0] && cycle >= stopped_at[0] + STOP && !stat_read_open && cycle >= stat_over_at + FORCE_OFF;
+               && !run[0] && !stat_read_open && cycle >= stat_over_at + FORCE_OFF;
     quiet[1] = functional && started && bench.core_rst_n === 1'b1 && bench.cli_rst_n === 1'b1
                && cycle >= core_release_at + RESET_OFF_G1_G2 && cycle >= cli_release_at + RESET_OFF_G1_G2
                && bench.cli_cr_reset === 1'b0 && !flush_possible && cycle >= flush_over_at + FORCE_OFF
-               && !run[1] && cycle >= stopped_at[1] + STOP_G2;
+               && !run[1] && cycle >= mapper_over_at;
     in_reset[2] = functional && core_reset_age > RESET_ON;
     in_reset[0] = functional && any_reset_age > RESET_ON;
     in_reset[1] = in_reset[0];
+    for (int region = 0; region < 3; region++)
+      running[region] = functional && started && bench.core_rst_n === 1'b1 && run[region];
 
     // Judged a quarter cycle after the edge, where a running region's clock is high. The edges counted are
     // those since the last judgement, which takes in the low phase before this edge.
@@ -244,7 +290,9 @@ module oduxc_gate_probe_tb;
                quiet_cycles[region], quiet_failures[region]);
       $display("Gate probe count G%0d reset windows %0d cycles %0d failures %0d", region + 1, reset_windows[region],
                reset_cycles[region], reset_failures[region]);
-      failures += quiet_failures[region] + reset_failures[region];
+      $display("Gate probe count G%0d run windows %0d cycles %0d failures %0d", region + 1, run_windows[region],
+               run_cycles[region], run_failures[region]);
+      failures += quiet_failures[region] + reset_failures[region] + run_failures[region];
     end
     if (failures != 0) begin
       $error("gate probe: %0d cycles failed", failures);
