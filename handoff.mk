@@ -57,7 +57,7 @@ lef-check-case:
 	  echo "LEF check refuses tests/cases/lef_core_clk_on_m3.sed"
 
 # Each timing model against flat timing of the routed block on extracted
-# wires, in its mode and corner. The case under tests/cases must make the
+# wires, in its mode and corner. Each case under tests/cases must make the
 # check fail on the arc that it changes.
 MODEL_CHECK = LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 \
 	NETLIST=$(SYNTH_DIR)/$(TOP).v PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -69,7 +69,7 @@ model-check:
 	  MODE=$$mode CORNER=$$corner SDC=$(BUILD)/final/view_$$mode.sdc MODEL=$(HANDOFF_DIR)/$(TOP).$${mode}_$$corner.lib \
 	  BOUNDARY_SDC=$(HANDOFF_DIR)/$(TOP).$${mode}_$$corner.sdc REPORT=$(HANDOFF_CHECKS)/model_arcs_$${mode}_$$corner.txt \
 	    $(MODEL_CHECK) > $$log 2>&1 || status=1; \
-	  grep -E '^(  [0-9]+ arcs compared|PASS|FAIL)' $$log || { echo "model check of $$mode at $$corner ended without a verdict"; status=1; }; \
+	  grep -E '^(  [0-9]+ arcs compared|  [a-z_]+ late insertion in the model|PASS|FAIL)' $$log || { echo "model check of $$mode at $$corner ended without a verdict"; status=1; }; \
 	done; done; exit $$status
 model-check-case:
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -78,6 +78,12 @@ model-check-case:
 	  BOUNDARY_SDC=$(HANDOFF_DIR)/$(TOP).func_slow.sdc $(MODEL_CHECK) > $(HANDOFF_CHECKS)/model_check_case.txt 2>&1; \
 	  test $$? -ne 0 && grep '^FAIL exp_valid setup rise core_clk rise' $(HANDOFF_CHECKS)/model_check_case.txt && \
 	  echo "model check refuses tests/cases/model_exp_valid_setup_20ps.tcl"
+	tclsh tests/cases/model_core_clk_insertion_16ps.tcl $(HANDOFF_DIR)/$(TOP).func_slow.lib $(HANDOFF_CHECKS)/case_insertion.lib
+	@MODE=func CORNER=slow SDC=$(BUILD)/final/view_func.sdc MODEL=$(HANDOFF_CHECKS)/case_insertion.lib \
+	  BOUNDARY_SDC=$(HANDOFF_DIR)/$(TOP).func_slow.sdc $(MODEL_CHECK) > $(HANDOFF_CHECKS)/model_check_case_insertion.txt 2>&1; \
+	  test $$? -ne 0 && grep "^FAIL core_clk late insertion in the model is .* not cfg_clk's latest sink" \
+	    $(HANDOFF_CHECKS)/model_check_case_insertion.txt && \
+	  echo "model check refuses tests/cases/model_core_clk_insertion_16ps.tcl"
 
 # The top level's first steps with build/handoff alone, in every mode and
 # corner. The case under tests/cases must make the read-in fail on the

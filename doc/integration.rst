@@ -197,14 +197,24 @@ mode too. cli_clk and line_clk are asynchronous to core_clk and to each
 other, and the block synchronizes every crossing, so the chip has no phase
 to keep between them.
 
-The timing models count insertion from an ideal edge at the clock pin. With
-the 5% derate that the boundary constraints apply, the functional model of
-``final-18`` gives core_clk's pin a latest arrival of 368.5 ps at SS. That is
-cfg_clk's latest sink, which the model counts on core_clk's pin because
-cfg_clk is divided inside the block, and it lies 9.2 ps below the clock
-report's cfg_clk insertion. core_clk's own sinks reach 352.2 ps in the same
-timing, 9.2 ps below the report's. For cli_clk and line_clk the models lie
-4.2 and 4.5 ps below the report.
+The timing models count insertion from an ideal edge at the clock pin. A
+model has one clock pin for core_clk and none for cfg_clk, because cfg_clk
+is divided from core_clk inside the block. cfg_clk's registers, the AXI
+registers among them, are therefore sinks of the core_clk pin, and the
+model gives that pin the latest arrival at any of its sinks. In the
+functional models that is cfg_clk's latest sink and not core_clk's own,
+which arrive earlier. We leave the figure as the
+model writes it, because it is the true latest arrival behind the pin. A
+top that needs core_clk's own insertion takes it from the table above.
+
+With the 5% derate that the boundary constraints apply, the functional
+model of ``final-18`` gives core_clk's pin a late insertion of 368.5 ps at
+SS, which is cfg_clk's latest sink and 9.2 ps below that run's clock report
+for cfg_clk. core_clk's own sinks reach 352.2 ps in the same timing, 9.2 ps
+below the report's figure. For cli_clk and line_clk the models of
+``final-18`` lie 4.2 and 4.5 ps below the report. ``make model-check``
+prints the model's figure next to flat timing's latest sink of core_clk and
+of cfg_clk, and fails when the figure is not cfg_clk's.
 
 core_clk runs from its pin through the port buffer and scan mux to a trunk
 along the block's length. A buffer at the root drives the wire to the

@@ -394,3 +394,35 @@ mode and 1.5 ps in shift mode, both at ``cli_in_data[71]`` at FF. The
 shift-mode hold margin is thin, and the integration notes say so. The
 ``final-18`` figures for core_clk's latest sink in the models' own timing
 were not taken again.
+
+
+core_clk's pin insertion in the model
+-------------------------------------
+
+The functional model gives core_clk's pin cfg_clk's latest sink, and the
+model check used to take the latest sink of either clock without saying
+which one it was. It now prints the model's figure with flat timing's
+latest sink of core_clk and of cfg_clk, and fails unless the figure is
+cfg_clk's, as the integration notes give it. There was no routed database
+or SPEF in the checkout when this was written, so the check was tried
+(run ``model-trial-1``) on the clock-tree database ``build/cts/oduxc.odb``
+with estimated parasitics, from a functional model at SS that a copy of the
+view script wrote from the same database and estimate. Copies of the two
+scripts with ``estimate_parasitics -placement`` in place of ``read_spef``
+ran outside the checkout and are not kept::
+
+    core_clk late insertion in the model 363.2 ps, latest sink of core_clk 349.8 ps, of cfg_clk 363.2 ps
+    2061 arcs compared, largest difference 0.9 ps (cli_cr_clear clock_to_output fall cli_clk late)
+    PASS model check, mode func, corner slow
+
+On the same model with 16 ps taken off core_clk's
+``max_clock_tree_path`` (``tests/cases/model_core_clk_insertion_16ps.tcl``)
+it failed::
+
+    FAIL core_clk late insertion in the model is 346.4 ps, not cfg_clk's latest sink of 363.2 ps as the integration notes give it (core_clk's own sinks 349.8 ps, allowed 7.3)
+    FAIL core_clk insertion rise core_clk late                model 346.4 ps, flat 363.2 ps, off by -16.8 ps (allowed 7.3)
+
+The shift model at SS passed as before, with no divided clock to hold.
+These are estimates on a database before routing, not figures of record.
+``make model-check`` and ``make model-check-case`` on a routed hand-off
+were not run.

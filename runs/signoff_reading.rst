@@ -223,6 +223,43 @@ The least hold per clock group there, 5.1 ps, is above the sign-off's
 +2.2 ps, which falls on a path outside the four clock groups that the
 summary lists; we did not trace which.
 
+The summary now lists every path group that the timer holds, the clock
+groups and its own groups for recovery and removal checks (asynchronous),
+for set_max_delay and set_min_delay (path delay), for clock gating checks
+(gated clock) and for unconstrained paths, each with its worst setup and
+hold path and their start and end points. It closes with the least setup
+and hold of the design, and stops with an error when a group cannot be read
+or when a search over all groups at once finds a lower figure than the
+groups. Without a SPEF it estimates the wires from the placement. Run
+``timing-3`` tried it on the clock-tree database ``build/cts/oduxc.odb``
+with estimated wires in both modes at both corners, four threads. These are
+estimates before routing, not figures of record. In shift mode at FF::
+
+    Timing: shift fast parasitics estimated from placement, no SPEF
+    Timing: shift fast scan_clk      setup  7502.0 ps (output setup) from u_axi_regs.cli_base[166]$_SDFFE_PP0P_/QN to scan_out[0]
+    Timing: shift fast scan_clk      hold      4.2 ps from u_mapper.u_constants.cm_cur[45][4]$_DFFE_PP_/QN to u_mapper.u_constants.cm_meas[42][4]$_DFFE_PP_/SI
+    Timing: shift fast asynchronous  setup   608.7 ps (recovery) from core_rst_n to u_line_reset_sync.u_second/SETN
+    Timing: shift fast asynchronous  hold     none
+    Timing: shift fast path delay    setup    none
+    Timing: shift fast path delay    hold     none
+    Timing: shift fast gated clock   setup    none
+    Timing: shift fast gated clock   hold     none
+    Timing: shift fast unconstrained setup no check, from scan_clk to u_switch.g_express[0].g_half[1].u_sram.u_macro/wclk
+    Timing: shift fast unconstrained hold  no check, from line_clk to u_clock_root.u_line_mux.u_select/A1
+    Timing: shift fast least setup   608.7 ps in asynchronous from core_rst_n to u_line_reset_sync.u_second/SETN
+    Timing: shift fast least hold      4.2 ps in scan_clk from u_mapper.u_constants.cm_cur[45][4]$_DFFE_PP_/QN to u_mapper.u_constants.cm_meas[42][4]$_DFFE_PP_/SI
+
+In functional mode the path delay group holds the scan inputs' setup
+(278.3 ps at SS), and the least hold is cfg_clk's 5.9 ps at SS and
+core_clk's -32.0 ps at FF, from the cfg_clk divider to ``cfg_phase``'s
+register, before any hold repair. No group gave a hold path for a removal,
+a path delay or a clock gating check on this database. Scratch copies of
+the script, one with a group name that the timer does not know and one
+without the asynchronous group, both stopped with an error, the second on
+"least setup over all groups 608.7 ps (asynchronous) differs from the
+groups' 7502.0 ps". The routed layout was not timed, so where sign-off's
++2.2 ps lies is still not known.
+
 
 Sign-off of commit 42506dd (signoff-12)
 ---------------------------------------

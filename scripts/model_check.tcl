@@ -245,6 +245,7 @@ foreach name $outputs {
 
 # Clocks: earliest and latest arrival at any sink of the port's tree,
 # generated clocks included
+set latest {}
 dict for {port clock_name} $clock_ports {
     set clocks [list [get_clocks $clock_name]]
     foreach clock [all_clocks] {
@@ -270,10 +271,60 @@ dict for {port clock_name} $clock_ports {
             }
             flat [list $port insertion rise $port late] $late max
             flat [list $port insertion rise $port early] $early min
+            if {![dict exists $latest $port [get_name $clock]] || $late > [dict get $latest $port [get_name $clock]]} {
+                dict set latest $port [get_name $clock] $late
+            }
             incr sinks
         }
     }
     puts [format "  %s reaches %d sinks through the clocks %s" $port $sinks [lmap clock [lsort -unique $clocks] { get_name $clock }]]
+}
+foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    set found 0
+    dict for {port figures} $latest {
+        if {[dict exists $figures [get_name $clock]]} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        fail "generated clock [get_name $clock] has no sink under any clock port"
+    }
+}
+
+# Pin insertion of a port that also carries a divided clock
+# The model has no pin for the divided clock, so its sinks count on the
+# master's pin. The integration notes give that pin's late insertion as the
+# divided clock's latest sink, and the check holds the model to it.
+dict for {port figures} $latest {
+    set own_clock [dict get $clock_ports $port]
+    set divided [lsearch -all -inline -not -exact [dict keys $figures] $own_clock]
+    if {![llength $divided] || ![dict exists $figures $own_clock]} continue
+    set key [list $port insertion rise $port late]
+    if {![dict exists $model_arcs $key]} {
+        fail "$port late insertion is not in the model"
+        continue
+    }
+    set model_value [dict get $model_arcs $key]
+    set own [dict get $figures $own_clock]
+    set line [format "  %s late insertion in the model %.1f ps, latest sink of %s %.1f ps" $port $model_value $own_clock $own]
+    set expected ""
+    foreach name $divided {
+        set figure [dict get $figures $name]
+        append line [format ", of %s %.1f ps" $name $figure]
+        if {$expected eq "" || $figure > [dict get $figures $expected]} {
+            set expected $name
+        }
+    }
+    puts $line
+    set figure [dict get $figures $expected]
+    set allowed [expr {max($tolerance_share * abs($figure), $tolerance_floor)}]
+    if {abs($model_value - $figure) > $allowed} {
+        fail [format "%s late insertion in the model is %.1f ps, not %s's latest sink of %.1f ps as the integration notes give it (%s's own sinks %.1f ps, allowed %.1f)" \
+            $port $model_value $expected $figure $own_clock $own $allowed]
+    } elseif {abs($model_value - $own) <= $allowed} {
+        puts [format "  %s's own latest sink lies within %.1f ps of %s's, so the model's figure fits both" $own_clock $allowed $expected]
+    }
 }
 
 # Comparison
