@@ -81,7 +81,7 @@ model-check-case:
 	tclsh tests/cases/model_core_clk_insertion_16ps.tcl $(HANDOFF_DIR)/$(TOP).func_slow.lib $(HANDOFF_CHECKS)/case_insertion.lib
 	@MODE=func CORNER=slow SDC=$(BUILD)/final/view_func.sdc MODEL=$(HANDOFF_CHECKS)/case_insertion.lib \
 	  BOUNDARY_SDC=$(HANDOFF_DIR)/$(TOP).func_slow.sdc $(MODEL_CHECK) > $(HANDOFF_CHECKS)/model_check_case_insertion.txt 2>&1; \
-	  test $$? -ne 0 && grep "^FAIL core_clk late insertion in the model is .* not cfg_clk's latest sink" \
+	  test $$? -ne 0 && grep "^FAIL core_clk late insertion in the model is .* not the latest sink behind the pin" \
 	    $(HANDOFF_CHECKS)/model_check_case_insertion.txt && \
 	  echo "model check refuses tests/cases/model_core_clk_insertion_16ps.tcl"
 

@@ -295,7 +295,8 @@ foreach clock [all_clocks] {
 # Pin insertion of a port that also carries a divided clock
 # The model has no pin for the divided clock, so its sinks count on the
 # master's pin. The integration notes give that pin's late insertion as the
-# divided clock's latest sink, and the check holds the model to it.
+# latest sink behind the pin, of either clock, and the check holds the model
+# to it and says whose sink sets it.
 dict for {port figures} $latest {
     set own_clock [dict get $clock_ports $port]
     set divided [lsearch -all -inline -not -exact [dict keys $figures] $own_clock]
@@ -308,11 +309,11 @@ dict for {port figures} $latest {
     set model_value [dict get $model_arcs $key]
     set own [dict get $figures $own_clock]
     set line [format "  %s late insertion in the model %.1f ps, latest sink of %s %.1f ps" $port $model_value $own_clock $own]
-    set expected ""
+    set expected $own_clock
     foreach name $divided {
         set figure [dict get $figures $name]
         append line [format ", of %s %.1f ps" $name $figure]
-        if {$expected eq "" || $figure > [dict get $figures $expected]} {
+        if {$figure > [dict get $figures $expected]} {
             set expected $name
         }
     }
@@ -320,10 +321,10 @@ dict for {port figures} $latest {
     set figure [dict get $figures $expected]
     set allowed [expr {max($tolerance_share * abs($figure), $tolerance_floor)}]
     if {abs($model_value - $figure) > $allowed} {
-        fail [format "%s late insertion in the model is %.1f ps, not %s's latest sink of %.1f ps as the integration notes give it (%s's own sinks %.1f ps, allowed %.1f)" \
-            $port $model_value $expected $figure $own_clock $own $allowed]
-    } elseif {abs($model_value - $own) <= $allowed} {
-        puts [format "  %s's own latest sink lies within %.1f ps of %s's, so the model's figure fits both" $own_clock $allowed $expected]
+        fail [format "%s late insertion in the model is %.1f ps, not the latest sink behind the pin, %s's at %.1f ps, as the integration notes give it (allowed %.1f)" \
+            $port $model_value $expected $figure $allowed]
+    } else {
+        puts [format "  %s late insertion is the latest sink behind the pin, %s's" $port $expected]
     }
 }
 

@@ -1,6 +1,6 @@
-# Timing model whose core_clk pin has a late insertion 16 ps lower, about
-# core_clk's own latest sink in place of cfg_clk's (16.3 ps apart on
-# final-18), which the model check must refuse
+# Timing model whose core_clk pin has a late insertion 16 ps below the latest
+# sink behind the pin (about the gap between core_clk's and cfg_clk's latest
+# sinks on final-18), which the model check must refuse
 # Usage: tclsh tests/cases/model_core_clk_insertion_16ps.tcl MODEL COPY
 
 lassign $argv model copy
