@@ -267,3 +267,107 @@ clock trunk, section Cloned gates.
        ``gating`` stops G2 sixteen times round the reader's swap and the
        mapper's page start and end, the equivalence checks, and the trunk
        report's enable column
+
+Review of the extraction revision
+---------------------------------
+
+Release 1.1 quoted core_clk's insertion from the layout tool's extraction
+and its slack from sign-off's, which read the trunk's 0.16 um wires at the
+resistance of the 0.032 um width. The plan was revised so that every figure
+of record comes from sign-off's extraction, clock nets use widths that the
+extraction rules model, and the routing neck between the macro rows is
+opened. One review of the revision found the five faults E1 to E5 below.
+Each row gives the fix that went into the plan, and its last column the
+check and the runs that cover it, with what they measured.
+
+.. list-table:: Findings on the extraction revision
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - On sign-off's extraction a minimum-width M6 wire has 11.88 ohm and
+       about 0.15 fF per um, and sign-off already reads the 0.16 um trunk
+       that way. The root buffer takes 33 ps and its 189 um wire 44 ps, the
+       centre inverter 29 ps and its wires 16 to 18 ps, and a quarter
+       inverter 28 to 30 ps and its wires 6 to 7 ps. With the 5% late derate
+       that is 164 to 171 ps, and ``final-21`` leaves about 172 ps for the
+       trunk, against a trunk row of 95 ps.
+     - high
+     - The trunk row is 170 ps. Clock nets are routed at the layer's
+       minimum width, which costs nothing on sign-off's reading and makes
+       both extractions and the rules agree.
+     - The trunk report's per-part figures on sign-off's parasitics, and
+       the root net's R and C on both extractions of one layout: on
+       ``route-28`` 2,424 and 2,416 ohm, 27.3 and 26.3 fF, core_clk 380.5
+       and 373.2 ps (``final-18``, 0.16 um wires: 2,519 and 688 ohm). The trunk reads
+       186.5 ps on ``final-22``, 16.5 ps over its row (open, pending row
+       ``clock_report``).
+   * - E2
+     - An ICGx4 takes 23 to 34 ps at SS into 2.5 to 11.5 fF, and the routed
+       layouts read 29.2 to 32.7 ps, against a gate row of 25 ps. The local
+       tree is three BUFx12 levels of 33 to 42 ps each (125.2 ps on
+       ``final-21``), and going from 2,680 to 1,800 sinks per branch gained
+       about 6 ps. The measured parts add up to 47 + 166 + 31 + 125 =
+       369 ps against 350 ps.
+     - high
+     - The gate row is 31 ps and the local-tree row 85 ps. That needs two
+       buffer levels, branches of about 500 sinks that stand close
+       together, and about 28 gate cells. The rows hold only once a
+       clock-stage trial on sign-off's parasitics shows that they fit.
+     - The clock-stage trials and the trunk report on sign-off's
+       parasitics: the gate row fits (29.5 ps on ``final-22``), the
+       local-tree row does not (122.1 ps with a 25 ps balance pad on
+       ``final-22``; 147.3 and 137.2 ps in the other two attempts,
+       ``route-29`` and ``route-30``), so core_clk's insertion stays open at
+       380.5 ps (pending row ``clock_report``).
+   * - E3
+     - The integration notes give the block 2.0% of the IR-drop limit and
+       the chip 1.0%. VSS already drops 1.83% (``signoff-11``), so about
+       0.17 points are left. Over a macro, M6 is the only east-west path
+       from its M5 straps to M7, and the macros draw 181.9 of the block's
+       214.2 mW. Thinning these straps to 0.16 um, as sized against the
+       full 3%, adds about 0.1 to 0.3 points.
+     - medium
+     - The M6 straps over the macros stay. A strap is thinned only where an
+       IR-drop run held against 2.0% allows it.
+     - The sign-off's IR-drop figure of each rail against 2.0%; no strap
+       was thinned (``signoff-13``: 1.58% on VDD, 1.83% on VSS, within 2.0%).
+   * - E4
+     - Macro rows repeat every 33.72 um (two 8.36 um macros, a 2 um pair
+       gap and a 15 um channel). The north switch macro N0 (266.98 to
+       275.34 um) faces the south macro S4 (268.76 to 277.12 um). Moving S4
+       15 um east puts it under N1, and moving N0 closes its own pin
+       channel, so the neck only moves.
+     - medium
+     - The whole north switch row moves about 15 um east, which clears S4
+       by 4.9 um and the egress macro S0 by 1.5 um. Detailed routing starts
+       only from a global route with no overflow.
+     - The route stage's overflow stop, and the congestion maps before
+       (``route-24``, 73 edges, 1,369 router violations) and after
+       (``route-28``, no overflow, 150 router violations). Moving the row
+       alone left 1,210 violations over the switch's south macros
+       (``route-25``); pairing that row's macros by their shared write nets
+       and closing the die's margin to M2 and M3 took the rest.
+   * - E5
+     - The plan gave the gate enables about 600 ps of slack. The trunk
+       report read 28.1 ps on ``final-21`` (60.4 and 70.9 ps on
+       ``final-14`` and ``final-18``), and about 570 ps of the path was not
+       accounted for. The report also fails a region with more than one
+       enable flop, where the plan allows copies.
+     - low
+     - The trunk report breaks each enable path into its parts (the flop's
+       clock arrival, the flop, the logic and wire to each clone, and the
+       clone's own arrival), and accepts copies of the enable flop that
+       share one D net.
+     - The trunk report, and its enable bad case with a second enable flop
+       on a different D net (``make clock-report-enable-case``). On
+       ``final-22`` the least enable slack is 254.9 ps; the parts show
+       about 170 ps of clock skew by construction (the flop on a leaf, the
+       capture at the gate cell's trunk arrival), 94 to 118 ps of
+       clock-to-Q and up to 318 ps of wire and buffers to the farthest
+       clones.

@@ -7,15 +7,19 @@ north and its line framer to the south. These notes give what the chip must
 provide to each slice and what it gets from it. The ports, their meaning and
 their budgets are in the interface specification.
 
-The clock figures below come from the layout run ``final-21``, the layout
-of release 1.1 (commit 1444570, rebuilt by the sign-off run ``signoff-11``).
-Its pins, outline, macros and gate cells are placed as in ``final-18``; its
-clock stage balances each branch by its latest leaf, and its repair stage
-times on sign-off's reading of the wires (``runs/signoff_reading.rst``). The
-express and ``cfg_phase`` timing and the reset paths come from ``make
-integration-figures`` on ``final-21``, and the read-in figures from the own
-checks of ``signoff-11``. The power and IR-drop
-figures are those of the sign-off run ``signoff-11`` on ``final-21``.
+The layout figures below come from the layout run ``final-22``, the layout
+of commit a36b525's flow. Its timing and clock figures are all read on
+sign-off's extraction, which is also the SPEF of the hand-off. The clock
+figures come from its trunk report (``make clock-report CLOCK_STAGE=final``),
+the express and ``cfg_phase`` timing and the reset paths from ``make
+integration-figures``, and the model and read-in figures from ``make
+model-check`` and ``make read-in``, all on ``final-22``. The sign-off run of
+this release on ``final-22`` had not finished when these figures were taken,
+so the power and IR-drop figures are still those of the sign-off run
+``signoff-11`` on ``final-21``, the layout before it. The pin map is read
+from the LEF abstract of ``final-22``; the scan chains were last listed on
+``final-18``, and ``final-22``'s placement stage gives the same chain
+lengths.
 
 The timing models count the clock gates' registers in shift mode since
 ``final-21``: the kit's clock-gate cells carry a condition that the timer
@@ -70,7 +74,7 @@ edges. Each pin is 0.024 um wide. The positions below are pin centres,
 measured from the south-west corner of the die, along the edge (``make
 lef-check``).
 
-.. list-table:: Pin map (final-18)
+.. list-table:: Pin map (final-22)
    :header-rows: 1
    :widths: 28 10 8 8 23 23
 
@@ -96,8 +100,8 @@ lef-check``).
      - North
      - M5
      - 148
-     - 25.740 um
-     - 170.124 um
+     - 25.644 um
+     - 182.412 um
    * - Express stream
      - South
      - M5
@@ -111,12 +115,15 @@ lef-check``).
      - 281.388 um
      - 372.492 um
 
-The clock pins are ``core_clk`` at 54.636 um and ``scan_clk`` at 8.556 um on
-the west edge, ``cli_clk`` at 65.004 um on the north edge, and ``line_clk``
-at 281.388 um on the south edge. The client pins and the ``core_clk``,
-``scan_clk`` and ``cli_clk`` pins moved with ``final-14`` and keep those
-places in ``final-17`` and ``final-18``, so a pin map taken from a layout
-before ``final-14`` does not hold. Each interface keeps to the span
+The clock pins are ``core_clk`` at 60.972 um and ``scan_clk`` at 9.324 um on
+the west edge, ``cli_clk`` at 79.596 um on the north edge, and ``line_clk``
+at 281.388 um on the south edge (the LEF abstract of ``final-22``). The
+floorplan places each interface's pins within its span, and the client
+pins and the ``core_clk``, ``scan_clk`` and ``cli_clk`` pins moved again
+with ``final-22``'s floorplan (``final-18`` had the
+client pins from 25.740 to 170.124 um, ``core_clk`` at 54.636 um,
+``scan_clk`` at 8.556 um and ``cli_clk`` at 65.004 um), so a pin map
+taken from an earlier layout does not hold. Each interface keeps to the span
 of its edge that the floorplan gives it, from 0.10 to 0.90 of the west edge
 for configuration, 0.05 to 0.10 for scan, 0.02 to 0.48 of the north edge for
 the client side, 0.33 to 0.52 of the south edge for express and 0.74 to 0.98
@@ -129,177 +136,481 @@ Clocks
 The chip drives four clocks into each slice, and the block makes cfg_clk
 itself. Insertion is the latest arrival at any register or macro clock pin,
 and skew the spread of arrivals in one tree. Both come from the clock
-report, which drives each clock pin with ``BUFx2_ASAP7_75t_R``, on extracted
-wires. The port budgets count from the mean arrival at the block's registers,
-taken midway between early and late, without the driver.
+report, which drives each clock pin with ``BUFx2_ASAP7_75t_R``, on sign-off's
+extraction. The port budgets count from the mean arrival at the block's
+registers, taken midway between early and late, without the driver. The
+header of each corner's boundary constraints gives these mean arrivals.
 
-.. list-table:: Clock arrivals (final-21)
+.. list-table:: Clock arrivals at SS (final-22)
    :header-rows: 1
-   :widths: 13 21 11 15 14 13 13
+   :widths: 13 25 12 13 11 13 13
 
    * - Clock
      - Source
      - Period
-     - Corner
      - Insertion
      - Skew
-     - Mean
+     - Insertion target
+     - Skew target
    * - ``core_clk``
      - Chip PLL
      - 1.000 ns
-     - SS / FF
-     - 341.0 / 227.3 ps
-     - 45.1 / 35.1 ps
-     - 281.1 / 186.1 ps
+     - 380.5 ps
+     - 49.9 ps
+     - 350 ps
+     - 80 ps
    * - ``cfg_clk``
      - core_clk / 2 in the block
      - 2.000 ns
-     - SS / FF
-     - 377.1 / 231.5 ps
-     - 17.5 / 12.0 ps
-     - 335.3 / 208.0 ps
+     - 342.2 ps
+     - 23.1 ps
+     - 420 ps
+     - 80 ps
    * - ``cli_clk``
      - Client framer cluster
      - 1.142857 ns
-     - SS / FF
-     - 212.3 / 137.5 ps
-     - 8.1 / 11.1 ps
-     - 190.6 / 119.5 ps
+     - 183.8 ps
+     - 7.3 ps
+     - 350 ps
+     - 80 ps
    * - ``line_clk``
      - Line transmit PLL
      - 1.176471 ns
-     - SS / FF
-     - 149.0 / 92.4 ps
-     - 9.5 / 5.1 ps
-     - 127.9 / 81.3 ps
-   * - ``scan_clk``
-     - Tester, shift mode only
-     - 10 ns
-     - SS / FF
-     - 395.5 / 266.5 ps
-     - 45.1 / 35.1 ps
-     - 329.0 / 217.2 ps
+     - 146.6 ps
+     - 5.9 ps
+     - 350 ps
+     - 80 ps
 
-The mean arrivals are those that the boundary constraints of ``final-21``
-give in their headers.
+At FF core_clk's insertion is 293.9 ps. The other clocks' figures at FF, and
+scan_clk's (10 ns, from the tester in shift mode only), are in the trunk
+reports of the hand-off and are not repeated here.
 
-On ``final-21`` every clock meets its insertion target at both corners on
-the layout's own extraction: core_clk's latest leaf, a register of the
-mapper's constants behind G2's gate cell at node 3, sees 341.0 ps at SS,
-9.0 ps inside the specification's 350 ps. A weaker driver or a slower edge
-at the pin than the stated ``BUFx2_ASAP7_75t_R`` adds to it. Sign-off's
-extraction reads the trunk's 0.16 um wires at the resistance that the
-extraction rules give for 0.032 um wires, and on its parasitics the same
-leaf sees 376.1 ps (``runs/signoff_reading.rst``); a chip that extracts as
-sign-off does must allow for that figure. cfg_clk has 42.9 ps to spare at
-SS. Every tree meets the skew target at both corners, and scan_clk in shift
-mode too. cli_clk and line_clk are asynchronous to core_clk and to each
-other, and the block synchronizes every crossing, so the chip has no phase
-to keep between them.
+On ``final-22`` core_clk misses its insertion target. Its latest leaf, a
+register of the mapper's constants (``u_mapper.u_constants.k_cur[17][11]``)
+below G2's first gate cell at node 3, sees 380.5 ps at SS, 30.5 ps over the
+specification's 350 ps. Three attempts on sign-off's extraction did not
+bring it within the target, so the miss stands on the block's pending list
+(run record core_clk trunk, section Release 1.2). A chip that balances its
+own trees to the block must allow for 380.5 ps, and a weaker driver or a
+slower edge at the pin than the stated ``BUFx2_ASAP7_75t_R`` adds to it.
+cfg_clk has 77.8 ps to spare at SS, and every tree meets the skew target.
+cli_clk and line_clk are asynchronous to core_clk and to each other, and the
+block synchronizes every crossing, so the chip has no phase to keep between
+them.
 
 The timing models count insertion from an ideal edge at the clock pin. A
 model has one clock pin for core_clk and none for cfg_clk, because cfg_clk
 is divided from core_clk inside the block. cfg_clk's registers, the AXI
 registers among them, are therefore sinks of the core_clk pin, and the
-model gives that pin the latest arrival at any of its sinks. In the
-functional models that is cfg_clk's latest sink and not core_clk's own,
-which arrive earlier. We leave the figure as the
-model writes it, because it is the true latest arrival behind the pin. A
-top that needs core_clk's own insertion takes it from the table above.
-
-With the 5% derate that the boundary constraints apply, the functional
-model of ``final-18`` gives core_clk's pin a late insertion of 368.5 ps at
-SS, which is cfg_clk's latest sink and 9.2 ps below that run's clock report
-for cfg_clk. core_clk's own sinks reach 352.2 ps in the same timing, 9.2 ps
-below the report's figure. For cli_clk and line_clk the models of
-``final-18`` lie 4.2 and 4.5 ps below the report. ``make model-check``
-prints the model's figure next to flat timing's latest sink of core_clk and
-of cfg_clk, and fails when the figure is not cfg_clk's.
+model gives that pin the latest arrival at any of its sinks, of either
+clock. On ``final-22`` that is core_clk's own latest sink. The functional
+model at SS gives the pin a late insertion of 371.1 ps, where cfg_clk's
+latest sink is at 332.7 ps, and at FF 289.5 ps against 224.8 ps. The SS
+figure lies 9.4 ps below the trunk report's 380.5 ps. On ``final-18``
+cfg_clk's sinks were the later ones, so a top that compares models of two
+layouts may see the pin's figure come from the other clock. We leave the
+figure as the model writes it, because it is the true latest arrival behind
+the pin, and a top that needs cfg_clk's own insertion takes it from the
+table above. ``make model-check`` prints the model's figure next to flat
+timing's latest sink of core_clk and of cfg_clk, and fails when the figure
+is not the later of the two.
 
 core_clk runs from its pin through the port buffer and scan mux to a trunk
 along the block's length. A buffer at the root drives the wire to the
 centre, a clock inverter there drives the quarter points, and an inverter at
 each quarter point drives two nodes at the eighth points of the core's
-width. Each node carries an ICGx4 gate cell for every region that has sinks
-in its quarter, split into cells side by side where a branch would pass
-1,800 sinks, and one with its enable tied high for the ungated sinks. All
-cells of a region take the same enable. ``final-21`` has 19 ICGx4 gate
-cells, as ``final-18`` had, and the trunk reaches them between 177.8 and
-184.7 ps at SS, within 6.8 ps of each other against the specification's
-20 ps. The five cells at node 3 are reached last, at 183.1 to 184.7 ps.
+width. At each node the sinks of a region in the node's quarter are cut into
+parts of about 500 sinks that stand close together, and each part has an
+ICGx4 gate cell of its own at the node. The ungated sinks hang on cells of
+the same kind with their enable tied high. All cells of a region take the
+same enable. Below each gate cell a root buffer beside the cell drives leaf
+buffers over groups of about 32 sinks. ``final-22`` has 37 ICGx4 gate cells
+(19 on ``final-21``), and the trunk reaches them between 227.2 and 235.2 ps
+at SS, within 8.0 ps of each other against the specification's 20 ps. The
+cells of node 4 are reached first.
 
-.. list-table:: Gate cells on the core_clk trunk (final-21)
+The table below is from the trunk report of ``final-22``'s routed tree on
+sign-off's extraction, run ``route-28``, which is the route stage of
+``final-22`` before its repair stage. All figures are in ps at SS from the
+core_clk pin. Trunk is the arrival at the cell's clock pin and gate the
+arrival at its output, and the leaf columns give the earliest and latest
+register or macro clock pin below it. ``final-22``'s own trunk report, which
+is in the hand-off, agrees with the table within 0.1 ps in every arrival and
+within 1.3 ps in the enable slacks.
+
+.. list-table:: Gate cells on the core_clk trunk (route-28)
    :header-rows: 1
-   :widths: 12 12 12 12 14 14 24
+   :widths: 28 9 7 8 9 9 10 10 10
 
-   * - Node
-     - G1
-     - G2
-     - G3
-     - Ungated
-     - Cells
+   * - Cell
+     - Region
+     - Node
      - Sinks
-   * - 1
+     - Trunk
+     - Gate
+     - Leaf min
+     - Leaf max
+     - Enable slack
+   * - ``clock_gate_g1_node1_1``
+     - G1
      - 1
+     - 469
+     - 230.2
+     - 258.3
+     - 333.5
+     - 367.9
+     - 339.9
+   * - ``clock_gate_g1_node1_2``
+     - G1
+     - 1
+     - 470
+     - 230.7
+     - 259.3
+     - 337.2
+     - 358.1
+     - 339.9
+   * - ``clock_gate_g2_node1_1``
+     - G2
+     - 1
+     - 458
+     - 229.9
+     - 254.4
+     - 358.5
+     - 367.4
+     - 255.5
+   * - ``clock_gate_g2_node1_2``
+     - G2
+     - 1
+     - 459
+     - 230.9
+     - 255.4
+     - 346.8
+     - 361.9
+     - 255.3
+   * - ``clock_gate_g2_node1_3``
+     - G2
+     - 1
+     - 459
+     - 229.7
+     - 254.0
+     - 362.3
+     - 368.7
+     - 255.5
+   * - ``clock_gate_g2_node1_4``
+     - G2
+     - 1
+     - 458
+     - 231.0
+     - 255.4
+     - 344.3
+     - 353.4
+     - 255.2
+   * - ``clock_gate_g2_node1_5``
+     - G2
+     - 1
+     - 459
+     - 229.4
+     - 253.7
+     - 358.9
+     - 367.2
+     - 255.5
+   * - ``clock_gate_g2_node1_6``
+     - G2
+     - 1
+     - 459
+     - 231.1
+     - 255.6
+     - 355.2
+     - 369.2
+     - 255.2
+   * - ``clock_gate_free_node1_1``
+     - Ungated
+     - 1
+     - 7
+     - 230.4
+     - 254.8
+     - 347.5
+     - 354.0
+     - tied high
+   * - ``clock_gate_g1_node2_2``
+     - G1
      - 2
-     - 0
-     - 1
-     - 4
-     - 3,604
-   * - 2
-     - 1
-     - 3
-     - 1
-     - 1
-     - 6
-     - 5,056
-   * - 3
-     - 1
+     - 431
+     - 233.4
+     - 262.9
+     - 340.6
+     - 349.0
+     - 382.9
+   * - ``clock_gate_g1_node2_3``
+     - G1
      - 2
-     - 1
-     - 1
-     - 5
-     - 2,514
-   * - 4
-     - 1
-     - 1
-     - 1
-     - 1
-     - 4
-     - 2,502
-   * - All
-     - 4
-     - 8
+     - 432
+     - 234.8
+     - 264.3
+     - 337.3
+     - 373.4
+     - 388.8
+   * - ``u_g1_gate.u_icg``
+     - G1
+     - 2
+     - 431
+     - 234.1
+     - 263.2
+     - 340.7
+     - 352.0
+     - 385.8
+   * - ``clock_gate_g2_node2_2``
+     - G2
+     - 2
+     - 492
+     - 234.9
+     - 259.6
+     - 352.3
+     - 362.9
+     - 393.5
+   * - ``clock_gate_g2_node2_3``
+     - G2
+     - 2
+     - 492
+     - 232.8
+     - 257.4
+     - 359.2
+     - 370.9
+     - 385.3
+   * - ``clock_gate_g2_node2_4``
+     - G2
+     - 2
+     - 491
+     - 235.0
+     - 259.8
+     - 362.1
+     - 367.9
+     - 394.2
+   * - ``clock_gate_g2_node2_5``
+     - G2
+     - 2
+     - 492
+     - 232.4
+     - 256.9
+     - 357.5
+     - 363.2
+     - 384.1
+   * - ``clock_gate_g2_node2_6``
+     - G2
+     - 2
+     - 492
+     - 235.2
+     - 259.9
+     - 358.3
+     - 365.8
+     - 395.3
+   * - ``clock_gate_g2_node2_7``
+     - G2
+     - 2
+     - 492
+     - 231.6
+     - 260.6
+     - 349.0
+     - 355.5
+     - 382.6
+   * - ``u_g2_gate.u_icg``
+     - G2
+     - 2
+     - 491
+     - 233.2
+     - 262.4
+     - 334.1
+     - 355.1
+     - 386.6
+   * - ``clock_gate_g3_node2_1``
+     - G3
+     - 2
+     - 46
+     - 235.2
+     - 260.0
+     - 366.5
+     - 367.7
+     - 317.6
+   * - ``clock_gate_free_node2_1``
+     - Ungated
+     - 2
+     - 9
+     - 233.7
+     - 258.4
+     - 365.6
+     - 366.6
+     - tied high
+   * - ``clock_gate_g1_node3_1``
+     - G1
      - 3
+     - 13
+     - 233.7
+     - 258.0
+     - 370.5
+     - 379.5
+     - 563.1
+   * - ``clock_gate_g2_node3_1``
+     - G2
+     - 3
+     - 448
+     - 234.1
+     - 258.4
+     - 365.9
+     - 380.5
+     - 451.6
+   * - ``clock_gate_g2_node3_2``
+     - G2
+     - 3
+     - 448
+     - 233.5
+     - 257.7
+     - 368.0
+     - 377.6
+     - 452.0
+   * - ``clock_gate_g2_node3_3``
+     - G2
+     - 3
+     - 448
+     - 234.3
+     - 258.6
+     - 366.8
+     - 373.4
+     - 451.6
+   * - ``clock_gate_g2_node3_4``
+     - G2
+     - 3
+     - 448
+     - 233.2
+     - 257.5
+     - 350.6
+     - 365.1
+     - 452.2
+   * - ``clock_gate_g2_node3_5``
+     - G2
+     - 3
+     - 448
+     - 234.5
+     - 258.8
+     - 370.0
+     - 378.7
+     - 451.6
+   * - ``clock_gate_g2_node3_6``
+     - G2
+     - 3
+     - 449
+     - 232.3
+     - 256.4
+     - 347.4
+     - 362.4
+     - 452.4
+   * - ``clock_gate_g3_node3_1``
+     - G3
+     - 3
+     - 97
+     - 234.6
+     - 259.0
+     - 357.1
+     - 369.1
+     - 481.1
+   * - ``clock_gate_free_node3_1``
+     - Ungated
+     - 3
+     - 108
+     - 233.9
+     - 258.3
+     - 353.3
+     - 376.6
+     - tied high
+   * - ``clock_gate_g1_node4_1``
+     - G1
      - 4
-     - 19
-     - 13,676
+     - 313
+     - 228.5
+     - 252.4
+     - 353.6
+     - 370.8
+     - 563.7
+   * - ``clock_gate_g1_node4_2``
+     - G1
+     - 4
+     - 314
+     - 227.7
+     - 251.6
+     - 361.4
+     - 365.4
+     - 563.6
+   * - ``clock_gate_g2_node4_1``
+     - G2
+     - 4
+     - 489
+     - 228.6
+     - 256.9
+     - 330.6
+     - 368.5
+     - 558.5
+   * - ``u_g3_gate.u_icg``
+     - G3
+     - 4
+     - 154
+     - 227.2
+     - 251.0
+     - 358.0
+     - 364.1
+     - 595.4
+   * - ``clock_gate_free_node4_1``
+     - Ungated
+     - 4
+     - 336
+     - 228.1
+     - 256.1
+     - 335.7
+     - 356.8
+     - tied high
+   * - ``clock_gate_free_node4_2``
+     - Ungated
+     - 4
+     - 337
+     - 228.4
+     - 252.2
+     - 361.4
+     - 364.8
+     - tied high
+   * - ``clock_gate_free_node4_3``
+     - Ungated
+     - 4
+     - 337
+     - 227.9
+     - 251.7
+     - 365.1
+     - 368.9
+     - tied high
 
-The trunk report in the hand-off lists every cell with its sinks, trunk
-arrival, leaf arrivals and enable slack.
+The nodes hold 3,698, 4,791, 2,907 and 2,280 sinks from west to east,
+13,676 in all. Every enable meets timing at its own gate cell's arrival with
+no timing exception. The least enable slack is 255.2 ps, at G2's cells of
+node 1 (254.9 ps on ``final-22``).
 
 The express stream is timed against the south neighbour's own core_clk tree.
-Its budget counts from core_clk's mean arrival (281.1 ps at SS, 186.1 ps at
-FF), but the 137 express input registers themselves sit on
-G3's cells at nodes 2 and 3, and get core_clk at 306.6 to 318.2 ps at SS
-(latest) and 168.1 to 176.5 ps at FF (earliest), in flat timing of
-``final-21`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The neighbour's
-tree must be balanced to this arrival. At SS it lies 31.8 to 43.4 ps inside
-the 350 ps that the specification assumed (326.5 to 342.1 ps on
-``final-18``). The timing models carry it in the express inputs' setup and
-hold arcs.
+Its budget counts from core_clk's mean arrival, but the 137 express input
+registers themselves sit on G3's cells at nodes 2 and 3, and get core_clk at
+357.2 to 369.2 ps at SS (latest) and 220.9 to 227.7 ps at FF (earliest), in
+flat timing of ``final-22`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The
+neighbour's tree must be balanced to this arrival. At SS it lies 7.2 to
+19.2 ps beyond the 350 ps that the specification assumed. The timing models
+carry it in the express inputs' setup and hold arcs.
 
 cfg_clk is not a pin. It rises on every second core_clk edge, and
 ``cfg_phase`` is high in the core_clk cycle that ends on such an edge. The
 AXI master runs on core_clk, aligns its transfers to ``cfg_phase``, and has
 two core_clk cycles for each AXI path. The models relate the AXI ports to
 core_clk, and the boundary constraints give those paths the two cycles.
-In flat timing of ``final-21`` ``cfg_phase`` leaves the block 536.5 ps after
-a core_clk edge at the pin at SS (late) and 258.8 ps after it at FF (early),
-into 4 fF (551.4 and 268.6 ps in the ``final-18`` models).
+In flat timing of ``final-22`` ``cfg_phase`` leaves the block 513.1 ps after
+a core_clk edge at the pin at SS (late) and 275.4 ps after it at FF (early),
+into 4 fF.
 
-In shift mode scan_clk passes the clock muxes at the roots of all four trees.
-Its skew above is across all four trees together.
+In shift mode scan_clk passes the clock muxes at the roots of all four
+trees, and its skew in the shift-mode trunk reports is taken across all four
+trees together.
 
 
 Interfaces
@@ -308,9 +619,10 @@ Interfaces
 Every input is driven by ``BUFx2_ASAP7_75t_R``, clocks too, and every output
 carries 4 fF. A budget is the external delay that the neighbour may use,
 counted from the mean arrival of the interface's clock at the block's
-registers (the table of clocks). An input budget of 515 ps on cli_clk at SS
-thus means that the data may arrive at the pin up to 190.6 + 515 = 705.6 ps
-after the cli_clk edge at the pin (``final-21``).
+registers. An input budget of 515 ps on cli_clk at SS thus means that the
+data may arrive at the pin up to cli_clk's mean arrival plus 515 ps after
+the cli_clk edge at the pin. The header of the SS boundary constraints gives
+that mean arrival.
 
 .. list-table:: Interface budgets
    :header-rows: 1
@@ -363,24 +675,23 @@ after the cli_clk edge at the pin (``final-21``).
      - (asynchronous)
 
 With these budgets as input and output delays, a small top that holds only
-the block's timing model meets setup by 42.6 ps (``exp_data[91]`` at SS) and
-hold by 23.2 ps (``cli_in_data[71]`` at FF) in functional mode, and hold by
-1.5 ps (``cli_in_data[71]`` at FF) in shift mode (``make read-in`` on the
-``final-21`` views, in the own checks of ``signoff-11``). The shift-mode
-hold margin at the client inputs is thin: a chip that times the block flat,
-or that adds skew on cli_clk's or scan_clk's way to the block, must check
-those inputs' hold in shift mode again.
+the block's timing model meets setup by 105.9 ps (``exp_data[81]`` at SS)
+and hold by 23.8 ps (``cli_in_data[115]`` at FF) in functional mode, and
+hold by 29.1 ps (``scan_in[2]`` at FF) in shift mode (``make read-in`` on
+the ``final-22`` views). A chip that adds skew on a clock's way to the block
+takes it from these margins. Flat timing of the block leaves less at one of
+these ports. Sign-off's slack check on ``final-22`` (run ``so-1``) finds the
+block's least hold, 5.0 ps in shift mode at FF, from ``scan_in[2]`` through
+two hold buffers to a scan flip-flop of the elastic buffers.
 
 The reset bound of 1.0 ns runs from the pin to the reset synchronizers, and
 the block uses part of it. The longest reset path inside the block is
-838.1 ps at SS (420.9 ps at FF), from ``core_rst_n`` on the west edge to the
-line_clk reset synchronizers at the east end. ``cli_rst_n`` takes 263.1 ps,
-to its own synchronizer, and ``line_rst_n`` 225.4 ps (``final-21``, flat
-timing from the pin at SS, ``make integration-figures``; 866.2, 264.0 and
-229.4 ps on ``final-18``). The chip's own reset paths must stay within the
-rest. For ``core_rst_n`` that is about 160 ps. The
-timing models cannot carry this bound, because a Liberty check counts from
-the clock arrival.
+674.1 ps at SS (348.8 ps at FF), from ``core_rst_n`` on the west edge to the
+line_clk reset synchronizers at the east end. ``cli_rst_n`` takes 72.3 ps
+and ``line_rst_n`` 141.3 ps (``final-22``, flat timing from the pin at SS,
+``make integration-figures``). The chip's own reset paths must stay within
+the rest. For ``core_rst_n`` that is about 325 ps. The timing models cannot
+carry this bound, because a Liberty check counts from the clock arrival.
 
 The block does not read ``axi_wstrb``, the two low address bits and
 ``axi_wdata[29:15]`` (interface specification, section Configuration
@@ -438,7 +749,7 @@ and VSS straps at 16.2, 37.8, 59.4 and 81.0 um. Each crossing of an M8 strap
 with an M7 strap of the same net needs a via stack, 175 for VDD and 140 for
 VSS in each slice. ``make lef-check`` checks that every crossing lies on a
 supply pin of its net and that every supply pin is crossed, and it passes on
-``final-21``'s abstract (own checks of ``signoff-11``).
+``final-22``'s abstract.
 
 The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
@@ -446,7 +757,7 @@ The sign-off's static IR drop is fed at exactly those crossings.
 at 3 mW and the cells at the activity of the workload run. The block drew
 214.2 mW, 181.9 mW of it in the macros, and dropped 1.58% of the supply on
 VDD and 1.83% on VSS (``signoff-11`` on ``final-21``). Four slices draw
-about 857 mW.
+about 857 mW. These figures were not yet taken again on ``final-22``.
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
@@ -550,7 +861,7 @@ with each new build.
    * - ``oduxc.v``
      - Netlist, without fill and tap cells
    * - ``oduxc.spef``
-     - Extracted parasitics, for both corners
+     - Sign-off's extraction of the final layout, for both corners
    * - ``oduxc.func_slow.lib`` and the three others
      - Timing models, one mode and corner each
    * - ``oduxc.func_slow.sdc`` and the three others
@@ -568,7 +879,11 @@ block's 5% derates. Their clock-to-output and insertion delays do not, and
 the boundary constraints apply 5% to them as to any cell, which gives the
 block's own figures. The kit's extraction rules hold one model, so one
 extraction serves the slow and the fast corner, and ``oduxc.spef`` is read
-for both.
+for both. It is the extraction that sign-off makes (the open extractor with
+the kit's rules and the platform's via resistances), and the final stage's
+timing, the trunk reports, the models and the timing figures of
+``final-22`` in these notes are read on it. No figure here comes from the
+layout tool's own extraction.
 
 The boundary constraints are those of the flat netlist, with two changes for
 a top that sees only the model. Each budget that counts from a register
@@ -603,5 +918,8 @@ Estimates and what was not checked
   register-file macros are empty in it.
 * The block has no capture-mode constraints.
 * The sign-off's electrical group found no slew, capacitance or fanout
-  miss on ``final-21`` (``signoff-11``). Neither the kit's libraries nor the
-  constraints set a fanout limit, so the fanout check has nothing to test.
+  miss on ``final-22`` (run ``so-1``, which ran the slack and electrical
+  groups alone). Neither the kit's libraries nor the constraints set a
+  fanout limit, so the fanout check has nothing to test.
+* core_clk's insertion at SS misses the specification's 350 ps by 30.5 ps
+  on ``final-22``, and the block is not signed off.

@@ -822,23 +822,46 @@ divider) one buffer drives the wire to the centre, an inverter there drives
 the wires to the quarter points, and an inverter at each quarter point drives
 the wires to its two nodes at the eighth points (L/8, 3L/8, 5L/8 and 7L/8).
 Every node lies ``L/2 + L/4 + L/8 = 7L/8`` of trunk from the root, and there
-is no repeater between the splits. The trunk is routed on M6 and M7 at
-0.16 um with 0.072 um spacing, about 2.4 ohm per um, so each of its three
-stages is mostly the delay of its cell.
+is no repeater between the splits.
+
+The kit's extraction rules model one wire width per layer, and a wider wire
+is read by the layout tool's extraction at its own width but by sign-off's at
+the modelled one. Every clock net is therefore drawn at its layer's minimum
+width (0.032 um on M6 and M7, 0.024 um on M4 and M5). The trunk runs on M6
+and M7. It and the nets from each local root buffer to its leaf buffers
+(below) take twice the layers' spacing, to keep coupling off their long
+runs. Sign-off's extraction (the open extractor with the kit's rules and the
+platform's via resistances) is the extraction of record and gives the SPEF
+of the hand-off. The clock budget below, the trunk report and the final
+timing are all read on it.
 
 Each node serves the quarter of the core around it. A sink takes the gate
 cell of its own region at its nearest node, so no gated tree crosses a
-quarter. The three regional gates are three enable domains: each is built as
-one ICGx4 cell in SLVT at every node whose quarter holds sinks of that
-region, and these cells are clones, with one enable from one flip-flop, so
-that the region stops and starts in the same cycle everywhere. The ungated
-leaves of each node (switch, egress FIFO's write side, gate enables and cfg
-logic) hang on the same cell with its enable tied high, so that gated and
-ungated branches track from SS to FF. A branch of more than 1,800 sinks is
-split by position into cells side by side, each within that count, which
-adds no stage above the gates. The mapper's per-client constants, about 5,400 flip-flops with their
-read multiplexers, are placed first inside a region centred on the boundary
-of the two middle quarters, so that the G2 cells of nodes 2 and 3 share them.
+quarter. The three regional gates are three enable domains. Each is built
+from ICGx4 cells in SLVT at every node whose quarter holds sinks of that
+region, and these cells are clones with one enable, so that the region stops
+and starts in the same cycle everywhere. The ungated leaves of each node
+(switch, egress FIFO's write side, gate enables and cfg logic) hang on the
+same cell with its enable tied high, so that gated and ungated branches track
+from SS to FF. The mapper's per-client constants, about 5,400 flip-flops with
+their read multiplexers, are placed first inside a region centred on the
+boundary of the two middle quarters, so that the G2 cells of nodes 2 and 3
+share them.
+
+The n sinks of one region at one node, or its n ungated sinks, are cut into
+``ceil(n / 500)`` parts of about 500 sinks that stand close together. Each
+cut divides the sinks across the longer side of their bounding box. Every
+part has a gate cell of its own, and the cells of a node stand side by side
+at the node, so the parts add no stage above the gates and the cells' trunk
+arrivals stay within the 20 ps target.
+
+Below each gate cell the local tree has two buffer levels. The root buffer
+stands beside its gate cell, at most 8 um from it towards the middle of the
+part, so that the gate cell drives a short wire and the root buffer drives
+the way to the leaves. Each leaf buffer serves a group of about 32 sinks
+whose half-perimeter is at most 24 um, and a wider group is halved until it
+fits. Every part is then padded below its gate cell to meet the latest one,
+so the largest or most spread part sets the insertion.
 
 .. list-table:: Regional gates
    :header-rows: 1
@@ -864,21 +887,61 @@ of the two middle quarters, so that the G2 cells of nodes 2 and 3 share them.
      - Express input
      - Core reset
 
-The core_clk insertion budget at SS, from the port, is 50 ps for the port
-buffer and scan mux, 95 ps for the three trunk stages, 25 ps for the gate
-cell, 160 ps for the local tree and 20 ps of margin, 350 ps in all. The
-largest branch sets the insertion, since every branch is padded at its gate
-to the latest, so each branch is sized from its own sink count. The trunk
-report (``make clock-report``) lists every gate cell with its region, node,
-sink count, trunk arrival and enable slack, the spread of the cells' trunk
-arrivals, and each part of the budget.
+The core_clk insertion budget is taken at SS from the port, on the extraction
+of record.
+
+.. list-table:: core_clk insertion budget at SS
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Part
+     - Budget
+     - Basis
+   * - Port buffer and scan mux
+     - 50 ps
+     - Two cells at the root, with the port buffer sized against the mux
+   * - Trunk, three stages
+     - 170 ps
+     - Root to the centre 189 um, centre to the quarter points 94.5 um,
+       quarter points to the nodes 47 um. A minimum-width M6 wire reads
+       about 12 ohm and 0.15 fF per um. The root buffer and its wire take
+       about 77 ps and each inverter with its wires 34 to 48 ps, about
+       165 ps with the 5% late derate, and the gate cells' pins at the nodes
+       add a few more. A repeater on the root wire would save about 18 ps of
+       wire but cost a cell of 25 to 30 ps, so there is none
+   * - Gate cell
+     - 31 ps
+     - An ICGx4 in SLVT takes 23 to 34 ps into 2.5 to 11.5 fF
+   * - Local tree
+     - 85 ps
+     - A root buffer and one level of leaf buffers. Three levels took 125 ps
+       (``final-21``), so a level must go, and two levels serve only about
+       500 sinks that stand close together
+   * - Margin
+     - 14 ps
+     -
+   * - Total
+     - 350 ps
+     - The insertion target of core_clk
+
+The rows hold only as far as a clock-stage trial on the extraction of record
+shows that they fit, and a layout that misses one records the miss with its
+parts. The trunk report (``make clock-report``) lists every gate cell with
+its region, node, sink count, trunk arrival, output, earliest and latest
+leaf and enable slack, each enable path in its parts, the spread of the
+cells' trunk arrivals, and each part of the budget.
 
 Each gate cell has its test enable on ``scan_en``. The enable of a region is
 the whole force-on expression of the RTL OR its CTRL run bit, registered in
 one flip-flop that is clocked from an ordinary balanced leaf of an ungated
-branch, and every clone of the region takes it. The path loses the region's
-downstream latency, about 150 ps, and up to about 150 ps of wire to the
-farthest clone, and closes with no timing exception.
+branch, and every clone of the region takes it. A copy of that flip-flop, if
+a later step makes one, must share its D net, so that every copy loads the
+same value at the same edge, and the trunk report checks this. Each enable
+is timed to its own gate cell's propagated clock arrival, with no timing
+exception. The path loses the region's downstream latency, because the
+flip-flop is clocked at a leaf while the gate cell captures at its trunk
+arrival, and it carries the wire and buffers from the flip-flop to the
+farthest clone, which can lie at the other end of the core.
 
 A region is forced on while any reset that clears logic in it is asserted or
 its clear is still in progress. G1 holds the core side of two crossings to
@@ -1219,8 +1282,8 @@ at the gate by the next edge.
      - about 700
 
 OCV on the uncommon clock path takes a few tens of picoseconds of this. The
-flip-flop sits beside its gate, and the path closes with a wide margin and
-needs no exception.
+rest must carry the enable from the flip-flop to the farthest clone of its
+region, across the core, and the path needs no exception.
 
 Credit round trip and the ring size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

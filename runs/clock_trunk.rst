@@ -265,3 +265,267 @@ least slack being 70.9 ps at G2's cells at node 1. FF and shift mode meet
 every clock target. The row stays in ``signoff/pending``; the next step is
 to hang each macro's leaf buffer on the leaf level of its tree and to give
 the root stage an inverter pair.
+
+Release 1.2: one extraction, minimum-width clock nets and two-level trees
+-------------------------------------------------------------------------
+
+Release 1.1 quoted core_clk's insertion from the layout tool's extraction,
+which read the 0.16 um trunk at its own width, and its slack from sign-off's
+extraction, which read the same wire at the resistance of the 0.032 um width
+that the rules model. From this release every clock figure of record comes
+from sign-off's extraction (``flow/extract.tcl``, the SPEF of record), as the
+plan's section Extraction of record sets out. The figures below are at SS in
+func mode unless a line says otherwise, from the trunk report on that extraction of the routed database
+before repair (``route-28`` to ``route-30``) or of the final layout
+(``final-22``, ``make clock-report CLOCK_STAGE=final``).
+
+What changed
+~~~~~~~~~~~~
+
+The clock stage changed in three ways, following the plan's section Trunk
+and clock gates:
+
+- The trunk's nets and the root nets of the local trees are routed at the
+  layers' minimum width (0.032 um on M6 and M7, 0.024 um on M4 and M5) with
+  twice their spacing. The extraction rules model one width per layer, so
+  both extractions now read the same wire.
+- A region's sinks at a node are cut into compact parts of about 500 sinks
+  (the sink count over 500, rounded up), each with a gate cell of its own.
+- Below each gate cell the tree has two levels, a root buffer (BUFx24) and
+  leaf buffers (BUFx12) of 32 sinks, where the tree builder made three
+  levels on ``final-21``.
+
+``final-22`` has 37 gate cells (ICGx4), against 19 on ``final-21`` and the
+plan's estimate of about 28. The RTL's own gate cell of each region
+(``u_g1_gate.u_icg`` and so on) serves one of that region's parts at node 2
+or node 4. Per node and region, from the trunk report of ``final-22``:
+
+=========== ======= ======= ======= =======
+Region      Node 1  Node 2  Node 3  Node 4
+=========== ======= ======= ======= =======
+Ungated     1       1       1       3
+G1          2       3       1       2
+G2          6       7       6       1
+G3          0       1       1       1
+Total       9       12      9       7
+=========== ======= ======= ======= =======
+
+Two extractions of one layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database of ``route-28`` (the route stage of ``final-22``) was
+extracted twice, by sign-off's extraction and by the layout tool's own, and
+the trunk report was run on each. The root trunk net
+``clock_trunk_root_out`` was read from each SPEF with ``scripts/spef_net.py``.
+The ``final-21`` columns come from that layout's record
+(``runs/signoff_reading.rst``). Its trunk part and its root net's
+capacitance are not quoted here.
+
+============================ ========== ========== ========== ========== ========== ==========
+Figure                       route-28,  route-28,  final-18,  final-18,  final-21,  final-21,
+                             sign-off   layout     sign-off   layout     sign-off   layout
+============================ ========== ========== ========== ========== ========== ==========
+Root net resistance          2,424 ohm  2,416 ohm  2,519 ohm  688 ohm
+Root net capacitance         27.3 fF    26.3 fF
+Trunk, three stages          186.5 ps   178.2 ps
+core_clk insertion           380.5 ps   373.2 ps                         376.1 ps   341.0 ps
+============================ ========== ========== ========== ========== ========== ==========
+
+The two readings of the root net now differ by 8 ohm, where the wide trunk
+of ``final-18`` read 2,519 ohm on one and 688 ohm on the other (run
+``ext-1``). The
+insertions are 1.9% apart (7.3 ps) against 35.1 ps on ``final-21``. The
+difference lies in the trunk, since the gate cell and the local tree read
+within 1 ps on both. The layout tool's extraction is quoted here only for
+this comparison.
+
+Budget rows on final-22
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's rows against the parts that the trunk report measures on
+``final-22``:
+
+============================ ======== ============ ========
+Part                         Budget   ``final-22`` Result
+============================ ======== ============ ========
+Port buffer and scan mux     50       48.7         within
+Trunk, three stages          170      186.5        over
+Gate cell, largest           31       29.5         within
+Local tree, largest          85       122.1        over
+Margin                       14       -30.5        short
+core_clk insertion           350      380.5        over
+============================ ======== ============ ========
+
+The port buffer and the gate cells fit their rows. The trunk is 16.5 ps over
+its row and the local tree 37.1 ps over, and the local tree's figure holds a
+balance pad of 25 ps. The trunk's cells and wires on ``final-22``::
+
+    Trunk: port buffer and scan mux reached at 48.7 ps
+      clock_trunk_root     BUFx12f_ASAP7_75t_SL     input   49.9 ps  output   70.8 ps  at x    1.9 um, 187.8 um routed
+      clock_trunk_centre   CKINVDCx20_ASAP7_75t_SL  input  127.5 ps  output  150.0 ps  at x  190.1 um, 191.6 um routed
+      clock_trunk_west     CKINVDCx20_ASAP7_75t_SL  input  176.9 ps  output  210.5 ps  at x   95.5 um, 119.7 um routed
+      clock_trunk_east     CKINVDCx20_ASAP7_75t_SL  input  179.6 ps  output  211.8 ps  at x  285.2 um, 117.4 um routed
+
+The root buffer's wire to the centre inverter takes 56.7 ps, where the plan
+counted 44 ps, and the centre inverter's wires to the quarter points take
+26.9 and 29.6 ps, where the plan counted 6 to 18 ps for each inverter's
+wire. The quarter inverters take 33.6 and 32.2 ps into 21 gate cells (nodes
+1 and 2) and 16 (nodes 3 and 4). The gate cells' trunk arrivals lie between
+227.2 and 235.2 ps.
+
+The latest leaf is a constants flop of the mapper below G2's first part at
+node 3::
+
+    Latest leaf u_mapper.u_constants.k_cur\[17\]\[11\]$_DFFE_PP_/CLK at 380.5 ps, by way of
+      clock_local_clock_gate_g2_node3_1_leaf_1     BUFx12_ASAP7_75t_SL        output   378.8 ps
+      clock_local_clock_gate_g2_node3_1_root       BUFx24_ASAP7_75t_SL        output   312.5 ps
+      clock_pad_4618659                            BUFx2_ASAP7_75t_SL         output   283.5 ps
+      clock_gate_g2_node3_1                        ICGx4_ASAP7_75t_SL         output   258.4 ps
+      clock_trunk_east                             CKINVDCx20_ASAP7_75t_SL    output   211.8 ps
+      clock_trunk_centre                           CKINVDCx20_ASAP7_75t_SL    output   150.0 ps
+      clock_trunk_root                             BUFx12f_ASAP7_75t_SL       output    70.8 ps
+      u_clock_root.u_core_mux.u_select             AO22x2_ASAP7_75t_SL        output    48.7 ps
+
+Below the gate cell, the pad takes 25 ps, the root buffer 29 ps and the leaf
+buffer with its wire from the root 66 ps.
+
+Three attempts on sign-off's reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first trial of the two-level trees, ``cts-23``, was run on estimated wires
+only and not routed. It put each local tree's root buffer in the middle of
+its part's sinks and set no limit on the span of a leaf group. The gate
+cells then took up to 36 ps into 40 to 80 um of wire to their root buffers,
+and in a branch of few sinks a leaf group spread over 40 um had 51 ps of
+slew and 393 ps of arrival (estimates). Three attempts followed, each routed
+and read on sign-off's extraction before repair:
+
+- A (the clock stage of ``final-22``, routed as ``route-28``) puts the root
+  buffer 8 um from its gate cell towards the part, so that the gate cell
+  drives a short wire. It makes leaf groups of 32 sinks and halves any group
+  that spreads over more than a 24 um half-perimeter.
+- B (``cts-29``, routed as ``route-29``) puts the root buffer back in the
+  middle of its part's sinks, which shortens the root's wires to the leaves
+  and lengthens the gate cell's own, and cuts the parts by the sink count
+  over 500 rounded to the nearest, which gives 34 gate cells.
+- C (``cts-30``, routed as ``route-30``) is A with leaves of 20 sinks within
+  16 um, to shorten the leaf stage that took 66 ps in A. It built 972 leaf
+  buffers in 37 local trees.
+
+============================ ============ ============ ============
+Figure                       A            B            C
+                             ``route-28`` ``route-29`` ``route-30``
+============================ ============ ============ ============
+Gate cells                   37           34           37
+Port buffer and scan mux     48.7         48.8         48.5
+Trunk, three stages          186.5        188.1        186.8
+Gate cell, largest           29.5         38.1         30.5
+Local tree, largest          122.1        147.3        137.2
+core_clk insertion           380.5        399.6        396.3
+core_clk skew                49.9         64.4         56.8
+Spread of the gate cells     8.1          12.5         8.8
+Least enable slack           255.2        239.8        317.5
+Router violations left       150          163          129
+============================ ============ ============ ============
+
+In B the gate cells drove the wire to the middle of their parts, as in
+``cts-23``, and took up to 38.1 ps. Its latest leaf, ``u_express_in.ew_data[46]`` below
+``clock_gate_g3_node3_1``, came at 399.6 ps through 44 ps of balance pads,
+which the clock stage had put in because the estimate read that branch
+early. Setup at routing was 31.3 ps short (``route-29``). In C the smaller
+leaves did not shorten the leaf stage: ``leaf_1`` of ``clock_gate_g2_node3_1``
+stands 50 to 80 um from its root and arrives 82 ps after it, against 66 ps
+in A. The setup figures at routing of ``route-28`` and ``route-30`` are not
+quoted here.
+
+A is the best of the three and is the routed layout of the release
+(``final-22``, 380.5 ps). What limits it:
+
+- The trunk, 186.5 ps against 170 ps. The minimum-width root wire of 188 um
+  into the centre inverter and the centre inverter's wires take longer than
+  the plan counted, and each quarter inverter drives 16 or 21 gate cells.
+- The local trees of G2 at node 3, where the latest leaf is a constants
+  flop of the mapper. The way from the root buffer to the leaf takes 66 ps,
+  and smaller leaves made it longer (C).
+- The balance pads, which the clock stage sizes on the estimate, and the
+  estimate reads node 3 up to 19 ps early (below). The latest branch carries
+  a pad of 25 ps.
+
+Three different attempts have missed the specification's 350 ps, so
+core_clk's insertion stays on the pending list (``signoff/pending``, row
+``clock_report``) with the figure of ``final-22``, its parts and these
+causes.
+
+Other clock targets
+~~~~~~~~~~~~~~~~~~~
+
+Every other target of the trunk report is met on ``final-22``:
+
+=================================== ============ ======
+Figure                              ``final-22`` Target
+=================================== ============ ======
+Spread of the gates' trunk arrivals 8.0          20
+core_clk skew                       49.9         80
+cfg_clk insertion                   342.2        420
+cfg_clk skew                        23.1         80
+cli_clk insertion                   183.8        350
+cli_clk skew                        7.3          80
+line_clk insertion                  146.6        350
+line_clk skew                       5.9          80
+core_clk insertion at FF            293.9        350
+=================================== ============ ======
+
+cfg_clk's leaves arrive at 319.1 to 342.2 ps (mean 324.8 ps) and
+core_clk's at 330.6 to 380.5 ps (mean 360.2 ps), so cfg_clk's mean stands
+35.4 ps ahead of core_clk's. This record quotes the func SS report and
+core_clk's insertion at FF. The shift-mode reports of the same run are not
+quoted here.
+
+Enable paths in parts
+~~~~~~~~~~~~~~~~~~~~~
+
+The trunk report breaks each gate cell's enable path into its parts. The
+path is captured at 1,000 ps plus the gate cell's own clock arrival. On
+``final-22``, for G1's first cell at node 1, the least of G2 and the least of
+G3 (ps):
+
+======================= ===== ===== ===== ===== ===== =========== ===== =====
+Gate cell               Flop  Clock Q to  Gate  Setup Uncertainty CRPR  Slack
+                        clock to Q  ENA   clock
+======================= ===== ===== ===== ===== ===== =========== ===== =====
+clock_gate_g1_node1_1   355.9 118.2 317.7 182.6 48.0  30.0        27.1  339.9
+clock_gate_g2_node1_4   354.3 89.0  431.9 183.2 50.1  30.0        27.1  254.9
+clock_gate_g3_node2_1   353.4 93.9  367.9 185.9 51.4  30.0        27.1  316.3
+======================= ===== ===== ===== ===== ===== =========== ===== =====
+
+The regions' slacks on ``final-22`` are 339.9 to 563.7 ps for G1, 254.9 to
+557.6 ps for G2 (least at ``clock_gate_g2_node1_4`` and
+``clock_gate_g2_node1_6``) and 316.3 to 594.8 ps for G3.
+
+The plan first estimated about 600 ps of slack. That estimate did not count
+three parts. The enable flop is clocked from a leaf (about 355 ps), while the
+gate cell captures at its trunk arrival (about 183 ps), so about 170 ps of
+the cycle goes to clock skew that the structure builds in, of which CRPR
+gives back 27.1 ps (42.0 ps at nodes 3 and 4). The flop's clock-to-Q takes
+89.0 to 118.2 ps. One flop serves every clone of its region (8 cells in G1,
+20 in G2, 3 in G3), and the wire and buffers from it to the clones take
+101.8 to 431.9 ps across the core. For the least path, 1,000 + 183.2 +
+27.1 - 354.3 - 89.0 - 431.9 - 50.1 - 30.0 gives the 254.9 ps to rounding.
+
+``final-21``'s least enable slack of 28.1 ps cannot be split into these
+parts, since that layout is not rebuilt and its report had no part columns.
+What made the difference between 28.1 and 254.9 ps is not traced.
+
+Estimate against sign-off's reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock stage balances its branches on estimated wires. On ``route-28``
+the trunk report was run without a SPEF (estimate) and on sign-off's
+extraction. Most branches agree within 7 ps either way. The branches of
+node 3 read 8 to 19 ps later on sign-off's extraction, of which 5.6 ps is
+already in the trunk's arrival at node 3. A branch that the estimate reads
+early gets a balance pad, and at node 3 that pad adds to a branch that
+sign-off reads late. The latest leaf of ``final-22`` is on such a branch
+(``clock_gate_g2_node3_1``, 25 ps of pad), as was that of ``route-29``
+(``clock_gate_g3_node3_1``, 44 ps). We did not trace which nets make node
+3's difference.

@@ -148,3 +148,140 @@ south macros set apart by the width of a channel.
 Not checked here: shift-mode hold after the hold step, which has no shift
 constraints loaded. The buffers that it takes out had 139 ps of shift-mode
 hold in ``final-11``; sign-off times both modes.
+
+Release 1.2: routing without overflow
+-------------------------------------
+
+Up to ``final-21`` the route stage let detailed routing start from a
+global route with up to 200 overflowing edges. ``route-24`` rebuilt the flow of
+``final-21`` (commit e55304a, with the old floorplan and clock stage) on
+this machine up to routing. Its first global route overflowed on 73 gcell
+edges, over the switch's south macros and at the neck between the north and
+south switch macros at 260 to 280 um, and the router left 1,369 violations,
+as on ``final-21``. The repair stage of ``final-21`` took about 100 minutes
+to clear them.
+
+The macro rows repeat at a fixed pitch, so moving one macro only moves the
+neck. The whole north switch row now stands 15 um further east (the plan,
+section Floorplan), and the neck no longer overflows: the first global route
+of ``route-25`` had no overflowing edge. Three more runs took the router's
+violations down, each fixing the cause that the one before it showed.
+
+============ ================================== ============= ========= =========
+Run          Change                             First global  Router    Setup at
+                                                route         left      routing
+============ ================================== ============= ========= =========
+``route-24`` flow of ``final-21``               73 edges      1,369
+``route-25`` north switch row 15 um east, new   0             1,210
+             clock stage
+``route-26`` macros of every row paired by      5 edges (M2)  697       -82.6 ps
+             common nets
+``route-27`` pairing by common nets in the      2 edges (M2)  65        +3.7 ps
+             switch's rows only
+``route-28`` die's margin outside the core      0             150
+             closed to M2 and M3
+============ ================================== ============= ========= =========
+
+- ``route-25``: about 950 of the 1,210 violations stood on M6 over the
+  switch's south macros. In name order the south row paired the two halves
+  of one bank, so the write data bits of the two banks ran from one channel
+  to the next over a macro, on M6, the only east-west layer there. The
+  floorplan now pairs the macros that share the most nets, so that the two
+  banks that take the same half of a write word face one channel.
+- ``route-26`` paired every row so, the elastic buffer's as well as the
+  switch's. It was run with the overflow limit at 10 edges to see the
+  router's result. Of its 697 violations, 211 stood in the middle band at
+  120 to 140 um beside the elastic buffer's read side, and core_clk's setup
+  at routing was 82.6 ps short. The pairing by common nets now covers the
+  switch's rows only.
+- ``route-27`` left the router 65 violations with setup at +3.7 ps, but its
+  first global route overflowed by one track on two M2 edges. One lay in
+  the die's margin below the map macro (x 276.5 um, y 0 to 0.6 um), the
+  other in the macro's halo above it (y 35.3 um). Two trials on it did not
+  help and were dropped: the M2 and M3 derate applied only over cell
+  regions overflowed on 178 edges, and a longer congestion schedule of 150
+  rounds still ended at 2.
+- ``route-28``, the route stage of ``final-22``, closes the die's margin
+  outside the core to M2 and M3 (``flow/route.tcl``), since the ports enter
+  on M4 and M5. Its first global route and the incremental one after the
+  repair on global routes have no overflow. The router leaves 150
+  violations, mostly on M6 over the switch's south macros, for the repair
+  stage. The route stage took about 3 minutes.
+
+The route stage now stops on any overflowing edge (``route_overflow_limit``
+is 0 in ``flow/settings.tcl``), where the limit stood at 200 edges up to
+``final-21``. It checks the router's congestion report after the first
+global route and after the incremental one, and the make rule checks the
+table of every global routing call in the log.
+
+Congestion maps
+~~~~~~~~~~~~~~~
+
+``make congestion-map`` draws the first global route's overflowing edges
+(red) and the router's violations (orange) over the macros (grey), from the
+route stage's reports. ``CONGESTION_TITLE`` names the run.
+
+.. figure:: ../doc/images/congestion_before.png
+   :alt: Congestion map of route-24, with overflowing edges at the neck
+         between the switch macros and over the south macros
+
+   Run ``route-24``, the route of ``final-21``'s flow: 73 overflowing edges
+   and 1,369 router violations.
+
+.. figure:: ../doc/images/congestion_after.png
+   :alt: Congestion map of route-28, with no overflowing edge and the
+         router's violations over the south switch macros
+
+   Run ``route-28``, the route stage of ``final-22``: no overflowing edge
+   and 150 router violations.
+
+Power grid
+~~~~~~~~~~
+
+The M6 straps over the macros stay as they were, and no strap was thinned.
+They carry the macros' current from M5 to M7, and the plan thins a strap
+only where an IR-drop run against the block's share of 2.0% allows it. The release's sign-off run
+``signoff-13`` reads 1.58% on VDD and 1.83% on VSS on ``final-22``, within
+the 2.0% share, so no strap was thinned.
+
+The repair stage on final-22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 150 violations to clear in place of 1,369, the repair stage of
+``final-22`` took 9 minutes 48 seconds, where that of ``final-21`` took
+about 100 minutes. The router left no violation after any repair step. The
+first step's four router calls read 158, 156, 13 and 0 violations.
+
+========================================= ======================== ========================
+Figure                                    Before                   After
+========================================= ======================== ========================
+Overflowing edges, first global route     73 (``route-24``)        0 (``route-28``)
+Router violations after the route stage   1,369 (``route-24``)     150 (``route-28``)
+Repair stage's time                       about 100 min            9 min 48 s
+                                          (``final-21``)           (``final-22``)
+========================================= ======================== ========================
+
+The final stage's timing summary of ``final-22`` (``build/final/timing.sum``,
+sign-off's extraction) reads no slew, capacitance or fanout violation in any
+of the four modes and corners, and these least slacks::
+
+    Timing: func  slow least setup    17.2 ps in core_clk from u_mapper.m0_client[4]$_DFF_P_/QN to u_mapper.u_constants.cm_sent[21][10]$_DFFE_PP_/D
+    Timing: func  fast least hold      5.3 ps in core_clk from u_mapper.u_constants.next_k[10][12]$_DFFE_PP_/QN to u_mapper.u_constants.k_cur[10][3]$_DFFE_PP_/SI
+    Timing: shift fast least hold      5.3 ps in scan_clk from u_mapper.u_constants.next_k[10][12]$_DFFE_PP_/QN to u_mapper.u_constants.k_cur[10][3]$_DFFE_PP_/SI
+
+Sign-off's timing and electrical groups on ``final-22`` in the development
+build (``so-1``, ``signoff run --only slack,electrical``) both pass::
+
+    PASS  electrical   13 of 13 items passed, 510 s
+    PASS  slack        42 of 42 items passed, 511 s
+    figures: period_ns=1 setup_slack_ns=0.018481 hold_slack_ns=0.005033
+
+Its least hold, +5.0 ps, is in shift mode at FF (func FF 5.1 ps, func SS
+32.0 ps, shift SS 9.9 ps). The path runs from the input port ``scan_in[2]``
+through the hold buffers ``hold23182`` and ``hold23183`` to
+``u_elastic_buffer.read_data_odd[8]$_DFF_P_/SI``, in path group scan_clk.
+The final stage's summary reads that group's least as +5.3 ps on a register
+path, 0.3 ps apart. Sign-off marks the paths through the register-file
+macros as estimates, since their timing views are typical only. The +2.2 ps
+hold path of ``final-21`` was not traced, since that layout is not rebuilt.
+The other sign-off checks were not run in ``so-1``.

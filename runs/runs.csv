@@ -110,3 +110,16 @@ timing-2,final,core_clk,12.3,,5.1,73,0,18347,,signoff_reading.rst
 probe-1,gate probe,,,,,,,,,bench_and_mutants.rst
 mutproof-1,mutant proofs,,,,,,,,,bench_and_mutants.rst
 signoff-12,sign-off,core_clk,12.3,,2.2,73,0,12171,89786,signoff_reading.rst
+timing-3,clock tree,,,,,,,,,signoff_reading.rst
+probe-2,gate probe,,,,,,,,,bench_and_mutants.rst
+model-trial-1,model check,,,,,,,,,handoff.rst
+route-24,route,core_clk,,,,73,1369,,,repair_stage.rst
+cts-23,clock tree,core_clk,,,,,,,,clock_trunk.rst
+route-25,route,core_clk,,,,0,1210,,,repair_stage.rst
+route-26,route,core_clk,-82.6,,,5,697,,,repair_stage.rst
+route-27,route,,3.7,,,2,65,,,repair_stage.rst
+route-28,route,core_clk,,,,0,150,,,repair_stage.rst
+route-29,route,,-31.3,,,,163,,,clock_trunk.rst
+route-30,route,core_clk,,,,,129,,,clock_trunk.rst
+final-22,final,core_clk,17.2,,5.3,0,0,,,repair_stage.rst
+so-1,sign-off,,18.5,,5.0,,,,,repair_stage.rst
