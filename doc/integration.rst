@@ -13,10 +13,9 @@ sign-off's extraction, which is also the SPEF of the hand-off. The clock
 figures come from its trunk report (``make clock-report CLOCK_STAGE=final``),
 the express and ``cfg_phase`` timing and the reset paths from ``make
 integration-figures``, and the model and read-in figures from ``make
-model-check`` and ``make read-in``, all on ``final-22``. The sign-off run of
-this release on ``final-22`` had not finished when these figures were taken,
-so the power and IR-drop figures are still those of the sign-off run
-``signoff-11`` on ``final-21``, the layout before it. The pin map is read
+model-check`` and ``make read-in``, all on ``final-22``, and the power and
+IR-drop figures from the release's sign-off run ``signoff-13``, which
+rebuilt ``final-22`` from a clean clone. The pin map is read
 from the LEF abstract of ``final-22``; the scan chains were last listed on
 ``final-18``, and ``final-22``'s placement stage gives the same chain
 lengths.
@@ -755,15 +754,15 @@ The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
 ``signoff/oduxc.sources.toml``. Each of the 22 register-file macros is taken
 at 3 mW and the cells at the activity of the workload run. The block drew
-214.2 mW, 181.9 mW of it in the macros, and dropped 1.58% of the supply on
-VDD and 1.83% on VSS (``signoff-11`` on ``final-21``). Four slices draw
-about 857 mW. These figures were not yet taken again on ``final-22``.
+218.2 mW, 181.9 mW of it in the macros and 13.2 mW in the clock network,
+and dropped 1.58% of the supply on VDD and 1.83% on VSS (``signoff-13`` on
+``final-22``). Four slices draw about 873 mW.
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
 block's grid, from the M8 crossings down, and 1.0% for the chip's grid, from
 the bumps to the crossings, at the block's currents above. The block's 1.83%
-(``signoff-11``) is within its share. The sign-off holds the block to the full
+(``signoff-13``) is within its share. The sign-off holds the block to the full
 3% from ideal sources at the crossings, so the 2.0% share is kept by this
 note and the run records, not by the sign-off.
 

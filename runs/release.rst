@@ -1,3 +1,80 @@
+Release 1.2
+===========
+
+Release 1.2 of the slice is the commit tagged ``v1.2``. Its flow, RTL,
+constraints and views are those of commit a36b525, on which run
+``signoff-13`` rebuilt the layout ``final-22`` from a clean clone with an
+empty build folder and signed it off (``runs/signoff_13.rst``). The later
+commits add only records, documents, the README and the text of the pending
+rows: ``runs/signoff.csv`` renewed by ``--record``, the sign-off's excerpts,
+this record and the integration notes' power figures.
+
+Verdict
+-------
+
+``signoff-13`` ended in SIGNOFF OPEN: 27 groups passed, the mutant score
+over all modules (25 of 30 against 26) is open on its pending row, marked as
+a fault of the sign-off command, whose proof of the survivors cannot run at
+this size; lock, frozen, antenna, levels, faults and record had nothing to
+judge. The project's own checks passed but the trunk report, which is open
+on its pending row (core_clk 380.5 ps at SS on sign-off's extraction against
+350 ps, after three attempts), and each refused its bad case. The block is
+not signed off. Release 1.2 is handed off with what stays open (the
+README).
+
+::
+
+    SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+Closed in this release: one extraction of record (sign-off's) for the
+timing summary, the trunk report, the hand-off SPEF, the timing models and
+the integration notes; clock nets at the layers' minimum width, on which
+both extractions agree (root net 2,424 and 2,416 ohm); global routing with
+no overflow before detailed routing; the enable paths in parts; the stop
+and start edge of a gated region in the specification and the gate probe;
+the model's core_clk pin held by the model check; the shift-mode read-in
+hold (29.1 ps at ``scan_in[2]`` where ``final-21`` left 1.5 ps at
+``cli_in_data[71]``).
+
+Open: core_clk's insertion (380.5 ps against 350 ps, ``runs/clock_trunk.rst``,
+"Release 1.2"), and the mutant score (pending row, with our own proof and
+the gate probe standing in).
+
+Hand-off folder
+---------------
+
+``make handoff RUN=final-22`` in the clone of ``signoff-13`` wrote
+``build/handoff`` with this manifest. The run name in it is the make
+rule's default, ``signoff-`` and the commit; the clone held the renewed
+``runs/signoff.csv`` uncommitted, hence ``-dirty``, and no source of the
+flow differed from a36b525::
+
+    Hand-off views of oduxc
+    
+    Commit: a36b525-dirty (git describe)
+    Run: signoff-a36b525, the layout in build/final that every file below comes from
+    Made by: make handoff
+    
+    File                         Mode   Corner     Commit         Run        SHA-256           Content
+    oduxc.gds                    -      -          a36b525-dirty  signoff-a36b525 00b28dd89a8b4d8d  layout with the kit's cells, filler and decap cells; the register-file macros are empty black boxes
+    oduxc.lef                    -      -          a36b525-dirty  signoff-a36b525 d08a40638b0e82f2  abstract: signal pins on M4 (west) and M5 (north, south), outline blocked on M1 to M7, VDD and VSS on M7
+    oduxc.v                      -      -          a36b525-dirty  signoff-a36b525 144a6e107d7b44c7  netlist without fill and tap cells
+    oduxc.spef                   -      slow,fast  a36b525-dirty  signoff-a36b525 a0c5178244f716c1  extracted parasitics; the kit's extraction rules hold one model, so both corners read this file
+    oduxc.func_fast.lib          func   fast       a36b525-dirty  signoff-a36b525 5ca67d7d4ae7551a  timing model, one session for its mode and corner
+    oduxc.func_slow.lib          func   slow       a36b525-dirty  signoff-a36b525 e3dc0075a59f93e9  timing model, one session for its mode and corner
+    oduxc.shift_fast.lib         shift  fast       a36b525-dirty  signoff-a36b525 384072f3b086c78b  timing model, one session for its mode and corner
+    oduxc.shift_slow.lib         shift  slow       a36b525-dirty  signoff-a36b525 0a4c0b2f0c855e83  timing model, one session for its mode and corner
+    oduxc.func_fast.sdc          func   fast       a36b525-dirty  signoff-a36b525 046ca6dcf7dd4ee0  boundary constraints, read with the timing model of the same mode and corner
+    oduxc.func_slow.sdc          func   slow       a36b525-dirty  signoff-a36b525 fa7ab25393c0477a  boundary constraints, read with the timing model of the same mode and corner
+    oduxc.shift_fast.sdc         shift  fast       a36b525-dirty  signoff-a36b525 5e892f71bb2ed694  boundary constraints, read with the timing model of the same mode and corner
+    oduxc.shift_slow.sdc         shift  slow       a36b525-dirty  signoff-a36b525 5af22c65b4fc5090  boundary constraints, read with the timing model of the same mode and corner
+    oduxc.func.sdc               func   -          a36b525-dirty  signoff-a36b525 01f1477d18a13e27  constraints of the flat netlist, read with the netlist and the SPEF
+    oduxc.shift.sdc              shift  -          a36b525-dirty  signoff-a36b525 5e7aee7496588e97  constraints of the flat netlist, read with the netlist and the SPEF
+    clock_report_func_fast.txt   func   fast       a36b525-dirty  signoff-a36b525 0c2face579dc2dcb  trunk report: arrivals at every gate and leaf, insertion and skew
+    clock_report_func_slow.txt   func   slow       a36b525-dirty  signoff-a36b525 8cd369e1336e2dcb  trunk report: arrivals at every gate and leaf, insertion and skew
+    clock_report_shift_fast.txt  shift  fast       a36b525-dirty  signoff-a36b525 b3cced3751207bce  trunk report: arrivals at every gate and leaf, insertion and skew
+    clock_report_shift_slow.txt  shift  slow       a36b525-dirty  signoff-a36b525 83b6215e0852750a  trunk report: arrivals at every gate and leaf, insertion and skew
+
 Release 1.0
 ===========
 
