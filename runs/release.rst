@@ -4,7 +4,9 @@ Release 1.2
 Release 1.2 of the slice is the commit tagged ``v1.2``. Its flow, RTL,
 constraints and views are those of commit a36b525, on which run
 ``signoff-13`` rebuilt the layout ``final-22`` from a clean clone with an
-empty build folder and signed it off (``runs/signoff_13.rst``). The later
+empty build folder and signed it off (``runs/signoff_13.rst``); run
+``signoff-14`` repeated it from a clean clone of commit 1f74772 with the
+same DEF, verdict and figures. The later
 commits add only records, documents, the README and the text of the pending
 rows: ``runs/signoff.csv`` renewed by ``--record``, the sign-off's excerpts,
 this record and the integration notes' power figures.

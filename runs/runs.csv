@@ -124,3 +124,4 @@ route-30,route,core_clk,,,,,129,,,clock_trunk.rst
 final-22,final,core_clk,17.2,,5.3,0,0,,,repair_stage.rst
 so-1,sign-off,,18.5,,5.0,,,,,repair_stage.rst
 signoff-13,sign-off,core_clk,18.5,,5.0,0,0,12300,91513,signoff_13.rst
+signoff-14,sign-off,core_clk,18.5,,5.0,0,0,12300,91513,signoff_13.rst

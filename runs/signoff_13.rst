@@ -118,3 +118,18 @@ at FF is +5.3 ps, in the same ``scan_clk`` group, on a register path; it
 reads the input path above 0.3 ps higher than sign-off. The +2.2 ps of
 ``signoff-11`` and ``signoff-12`` lay on a layout (``final-21``) that is
 not rebuilt, and was not traced.
+
+Repeat on the release commit
+----------------------------
+
+``signoff-14`` is the same command in a clean clone of commit 1f74772, the
+commit that carries ``signoff-13``'s records, with an empty build folder
+(62 minutes). It rebuilt the same DEF, by SHA-256, and gave the same
+verdict and figures: SIGNOFF OPEN, 27 groups passed, the mutant score open
+on its pending row, setup +18.5 ps, hold +5.0 ps, power 218.2 mW; its
+``--record`` left ``runs/signoff.csv`` unchanged. Of the own checks the
+trunk report stayed open on its pending row (core_clk 380.5 ps), every
+other passed and every bad case was refused.
+
+The landing checks (``.ci/run``, ``make ci``) passed on a clean clone of
+1f74772 with an empty HOME: 5 passed, 0 failed, in 910 s.
