@@ -454,7 +454,10 @@ no protection or cache ports. The two low address bits are ignored.
 
 * The write and read channels are independent. The block takes one write at a
   time, with its address and data in either order or together, and answers on
-  B after both. Writes complete in order. It takes one read at a time.
+  B after both. It takes the next write's address and data only after the B
+  handshake, so a master that holds ``bready`` low holds back the next write.
+  Writes complete in order. It takes one read at a time, and the next read's
+  address only after the R handshake.
 * A read of MAP or MAP_ACTIVE waits for the map's read port, at most one
   reader page (80 core cycles, 40 cfg_clk cycles) beyond the latency of other
   registers.
@@ -465,7 +468,9 @@ no protection or cache ports. The two low address bits are ignored.
   with OKAY.
 * Bits not named below read as 0 and are ignored on write.
 * The 16-bit event counters saturate at 0xFFFF. A read that clears a register
-  clears it once, whatever the ``rready`` handshake.
+  clears it once, whatever the ``rready`` handshake. The value is taken and
+  the register cleared before ``rvalid`` rises, so an event that arrives while
+  ``rvalid`` waits for ``rready`` is counted for the next read.
 
 
 Register map
@@ -843,6 +848,11 @@ allowed here.
        client. Slot-words of the client already past M0 when its drop begins
        finish before the clear. The first slot-word of a newly enabled client
        sees the cleared entry.
+   * - An AXI read and an AXI write in flight together
+     - On different registers each completes as it would alone. On one
+       register the read returns the value before the write or after it, and
+       the order is free. A read whose address handshake comes after the
+       write's B handshake returns the written value.
    * - A status read (CLI_CM, CLI_STAT) and an update in the same cycle
      - The read returns the value before or after the update. The order is
        free.
