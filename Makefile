@@ -27,7 +27,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final picture congestion-map congestion-map-case clock-report clock-report-case clock-report-enable-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route clock-eco eco final picture congestion-map congestion-map-case clock-report clock-report-case clock-report-enable-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -81,12 +81,21 @@ $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 	  print "Route: " tables " global routing calls, none overflowing" }' $(BUILD)/route/route.log || { rm -f $@; exit 1; }
 route: $(BUILD)/route/$(TOP).odb
 
+# Balance pads of core_clk and cfg_clk set again on the routed clock, read
+# on sign-off's extraction
+$(FLOW_DIR)/clock_eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl flow/extract.tcl flow/clock_branches.tcl flow/trunk_wires.tcl FORCE
+	$(content_stamp)
+$(BUILD)/clock_eco/$(TOP).odb: $(FLOW_DIR)/clock_eco.sum
+	$(call run_eco,clock,slow,$(BUILD)/route/$(TOP).odb,$@)
+	@cat $(BUILD)/clock_eco/clock_pads.rpt
+clock-eco: $(BUILD)/clock_eco/$(TOP).odb
+
 # Repair on the routed database: scan_clk's balance in shift mode, slew at
 # the slow corner, hold at the fast one, then the last rounds in each mode
-$(FLOW_DIR)/eco.sum: $(BUILD)/route/$(TOP).odb $(SETUP) flow/eco.tcl flow/extract.tcl flow/scan_balance.tcl FORCE
+$(FLOW_DIR)/eco.sum: $(BUILD)/clock_eco/$(TOP).odb $(SETUP) flow/eco.tcl flow/extract.tcl flow/scan_balance.tcl FORCE
 	$(content_stamp)
 $(BUILD)/eco/$(TOP).odb: $(FLOW_DIR)/eco.sum
-	$(call run_eco,scan,,$(BUILD)/route/$(TOP).odb,$(BUILD)/eco/scan.odb,$(SDC_SHIFT))
+	$(call run_eco,scan,,$(BUILD)/clock_eco/$(TOP).odb,$(BUILD)/eco/scan.odb,$(SDC_SHIFT))
 	$(call run_eco,slew,slow,$(BUILD)/eco/scan.odb,$(BUILD)/eco/slew.odb)
 	$(call run_eco,hold,,$(BUILD)/eco/slew.odb,$(BUILD)/eco/hold.odb)
 	$(call run_eco,route,,$(BUILD)/eco/hold.odb,$(BUILD)/eco/route.odb,$(SDC_SHIFT))
@@ -157,11 +166,20 @@ congestion-map-case: $(BUILD)/$(CONGESTION_STAGE)/$(TOP).odb
 # Trunk report, insertion delay and skew in each mode and corner
 # The cases under tests/cases must make the report fail on core_clk's
 # insertion, and on a region whose enable flops have different D nets.
+# A routed stage is read on sign-off's extraction, and from the clock ECO on
+# the report carries its table of pads.
 CLOCK_STAGE ?= cts
+ROUTED_STAGES := route clock_eco final
 CLOCK_REPORT = LAYOUT_IN=$(BUILD)/$(CLOCK_STAGE)/$(TOP).odb CLOCK_TREE_BUILT=1 NETLIST=$(SYNTH_DIR)/$(TOP).v \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter final,$(CLOCK_STAGE)),SPEF=$(BUILD)/final/$(TOP).spef) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter $(ROUTED_STAGES),$(CLOCK_STAGE)),SPEF=$(BUILD)/$(CLOCK_STAGE)/$(TOP).spef) \
+	$(if $(filter clock_eco final,$(CLOCK_STAGE)),CLOCK_PADS=$(BUILD)/clock_eco/clock_pads.rpt) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/clock_report.tcl
-clock-report: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
+$(BUILD)/route/$(TOP).spef $(BUILD)/clock_eco/$(TOP).spef: $(BUILD)/%/$(TOP).spef: $(BUILD)/%/$(TOP).odb flow/extract.tcl
+	EXTRACT_DEF=$(BUILD)/$*/$(TOP).def EXTRACT_SPEF=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl > $(BUILD)/$*/extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/extract.log; exit 1; }
+	mv $@.new $@
+clock-report: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb $(if $(filter route clock_eco,$(CLOCK_STAGE)),$(BUILD)/$(CLOCK_STAGE)/$(TOP).spef)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  CLOCK_TARGETS=scripts/clock_targets.tcl SDC=constraints/oduxc_$$mode.sdc CORNER=$$corner $(CLOCK_REPORT) \
 	    > $(BUILD)/$(CLOCK_STAGE)/clock_report_$${mode}_$$corner.txt 2>&1 || status=1; \
@@ -333,8 +351,9 @@ SIGNOFF_ARGS ?=
 # and the checks of its views.
 OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures scan-shift xcheck gate-probe
 OWN_CASES := clock-report-case clock-report-enable-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
-# The run that the hand-off manifest names
-SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
+# The release's sign-off run, as runs/signoff.csv names it, which the
+# hand-off manifest carries
+SIGNOFF_RUN ?= signoff-15
 signoff: final
 	@status=0; \
 	$(PYTHON) scripts/ir_sources.py $(BUILD)/final/$(TOP).def $(BUILD)/final/sources.toml > /dev/null && \
@@ -375,7 +394,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/clock_eco $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv
 
 FORCE:
 

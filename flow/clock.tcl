@@ -227,8 +227,7 @@ foreach pin [all_registers -clock_pins] {
 # Trunk
 # From the root at the west edge one stage reaches the centre of the core,
 # the next the quarter points and the last the four nodes at 1/8, 3/8, 5/8
-# and 7/8 of the core's width, each 7/8 of the width from the root. The
-# centre and quarter stages are inverters.
+# and 7/8 of the core's width, each 7/8 of the width from the root.
 set core_root [[$core_mux findITerm Y] getNet]
 set root_sinks [lmap iterm [$core_root getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -241,11 +240,11 @@ foreach iterm $root_sinks {
 set node_x [lmap share {0.125 0.375 0.625 0.875} { expr {$core_west + $share * $core_width} }]
 set centre_x [expr {$core_west + 0.5 * $core_width}]
 set root_net [add_buffer clock_trunk_root $trunk_buffer $root_x $trunk_y $core_root]
-set centre_net [add_buffer clock_trunk_centre $trunk_inverter $centre_x $trunk_y $root_net]
+set centre_net [add_buffer clock_trunk_centre $trunk_stage_buffer $centre_x $trunk_y $root_net]
 set trunk_nets [list $root_net $centre_net]
 set node_nets {}
 foreach half {west east} share {0.25 0.75} {
-    set quarter_net [add_buffer clock_trunk_$half $trunk_inverter [expr {$core_west + $share * $core_width}] $trunk_y $centre_net]
+    set quarter_net [add_buffer clock_trunk_$half $trunk_stage_buffer [expr {$core_west + $share * $core_width}] $trunk_y $centre_net]
     lappend trunk_nets $quarter_net
     lappend node_nets $quarter_net $quarter_net
 }
@@ -572,24 +571,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
     -max_slew $clock_max_slew -max_skew $clock_tree_skew -no_inverters -no_gate_clones
 set_propagated_clock [all_clocks]
 
-# Sinks below a net, by the leaf net that drives them
-proc leaf_nets {net} {
-    set leaves {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|CKINV)} [[$inst getMaster] getName]]} {
-            lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
-        } else {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads]} {
-        lappend leaves [list $net $loads]
-    }
-    return $leaves
-}
+source flow/clock_branches.tcl
 
 # Macros onto the register tree
 # A macro's clock pin carries about as much as a whole leaf, so each gets a
@@ -613,6 +595,60 @@ foreach entry $macro_taps {
     $iterm connect $net
 }
 
+# Far leaves
+# A part's corner can lie 90 um from its node, and a leaf 50 to 80 um from
+# its root buffer took 66 ps on final-22, on the root net's long resistive
+# wire under the load of every leaf. Leaves more than $clock_far_leaf um from
+# the root get a root buffer of their own among them, fed by the gate cell
+# on a wire with that buffer as its only load. Each part is timed on the
+# estimate with and without it, and keeps the tree whose latest leaf is
+# earlier.
+estimate_parasitics -placement
+trunk_parasitics
+set far_roots {}
+foreach net $taps {
+    set name [regsub {_gclk$} [[[$net getFirstOutput] getInst] getName] ""]
+    set root [$block findInst clock_local_${name}_root]
+    if {$root eq "NULL"} continue
+    lassign [pin_location [$root findITerm A]] root_x root_y
+    set far {}
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_location $iterm] x y
+        if {abs($x - $root_x) + abs($y - $root_y) > $clock_far_leaf} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far]} continue
+    set latest [tap_latest [[$net getFirstOutput] getInst]]
+    set far_net [add_buffer clock_local_${name}_far $clock_local_root {*}[group_centre $far] $net]
+    foreach item $far {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $far_net
+    }
+    assign_ndr -ndr trunk -net [$far_net getName]
+    dict set far_roots $name [list $net $latest [llength $far]]
+}
+estimate_parasitics -placement
+trunk_parasitics
+dict for {name entry} $far_roots {
+    lassign $entry net before count
+    set after [tap_latest [[$net getFirstOutput] getInst]]
+    set far [$block findInst clock_local_${name}_far]
+    if {$after < $before} {
+        puts [format "Clock tree: %s keeps a far root for %d leaves, latest leaf %.1f ps against %.1f ps" $name $count $after $before]
+        continue
+    }
+    set root_net [[[$block findInst clock_local_${name}_root] findITerm Y] getNet]
+    remove_pad $far
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_local_${name}_root"} continue
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    puts [format "Clock tree: %s takes no far root, latest leaf %.1f ps against %.1f ps" $name $before $after]
+}
+
 # Balance
 # Each branch below a node is delayed at its root, a pad at a time, until its
 # latest leaf comes within the tolerance of the latest leaf of all branches
@@ -625,43 +661,6 @@ foreach entry $macro_taps {
 # core_clk's latest leaf (361.4 ps at SS against 350 ps).
 estimate_parasitics -placement
 trunk_parasitics
-proc leaf_window {net} {
-    set values {}
-    foreach leaf [leaf_nets $net] {
-        set leaf_net [lindex $leaf 0]
-        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$leaf_net getName]]]] {
-            if {[get_property $pin direction] ne "input"} continue
-            set value [get_property $pin arrival_max_rise]
-            if {$value ne "" && ![string match *INF* $value]} {
-                lappend values $value
-            }
-        }
-    }
-    set sorted [lsort -real $values]
-    return [list [lindex $sorted 0] [lindex $sorted end]]
-}
-
-proc tap_output {driver} {
-    return [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
-}
-
-proc tap_latest {driver} {
-    return [lindex [leaf_window [[tap_output $driver] getNet]] 1]
-}
-
-# A pad out again: its loads go back to its input's net.
-proc remove_pad {pad} {
-    set input [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $pad} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
-}
-
 set cfg_driver [[[dict get $clock_roots cfg_clk] getFirstOutput] getInst]
 set drivers [lmap net $taps { [$net getFirstOutput] getInst }]
 set goal 0.0

@@ -61,7 +61,7 @@ set before [cell_places]
 global_route -start_incremental
 report_step before
 set changed_nets {}
-if {$step in {route close}} {
+if {$step in {route close clock}} {
     # Repaired in rounds below
 } elseif {$step eq "scan"} {
     # Port budgets follow the extracted arrivals.
@@ -290,6 +290,193 @@ if {$step in {route close}} {
         finish_round $before {}
         extract_wires
     }
+} elseif {$step eq "clock"} {
+    # Balance pads on the routed clock
+    # The clock stage pads each branch on estimated wires, and on final-22
+    # these read node 3's branches 8 to 19 ps earlier than the extraction of
+    # record, so a 25 ps pad landed on the branch that holds core_clk's
+    # latest leaf. Here every branch's pads are set again from the
+    # extraction: the goal is the latest leaf of the branches without pads,
+    # a padded branch past it loses pads from its end, and a branch more
+    # than the tolerance early gains as many as the slowest pad of this
+    # reading fits into the gap. cfg_clk's branch is held to the same goal
+    # and never sets it, and it only loses pads: a pad on it delays the
+    # launch of the long cfg_clk paths into the mapper's constants, which
+    # went 15.3 ps short with one (trial eco-1 on route-28). Only the changed
+    # nets are routed again, and the next round reads them extracted.
+    source flow/clock_branches.tcl
+    source flow/trunk_wires.tcl
+    set drivers [concat [gate_drivers] [list [cfg_driver]]]
+    set cfg [lindex $drivers end]
+
+    # The clock stage holds its cells, which no pin may then leave or join.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held [$inst getName]
+        }
+    }
+
+    proc branch_figures {drivers} {
+        set figures {}
+        foreach driver $drivers {
+            set pads [pad_chain $driver]
+            set delays [lmap pad $pads {
+                expr {[pin_arrival [$pad findITerm Y]] - [pin_arrival [$pad findITerm A]]}
+            }]
+            set root_net [expr {[llength $pads] ? [[[lindex $pads end] findITerm Y] getNet] : [[tap_output $driver] getNet]}]
+            set root ""
+            foreach iterm [$root_net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set output [[$iterm getInst] findITerm Y]
+                if {$output eq "NULL"} continue
+                set value [pin_arrival $output]
+                if {$value ne "" && ($root eq "" || $value > $root)} {
+                    set root $value
+                }
+            }
+            dict set figures [$driver getName] [list [pin_arrival [tap_output $driver]] $root \
+                [tap_latest $driver] [llength $pads] $delays]
+        }
+        return $figures
+    }
+
+    proc format_ps {value} {
+        return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+    }
+
+    # The estimate of the clock stage, for the record
+    estimate_parasitics -placement
+    trunk_parasitics
+    set estimate [branch_figures $drivers]
+    read_spef $report_dir/extract_$step.spef
+    set first [branch_figures $drivers]
+    set pad_index 0
+    set dbu [$block getDefUnits]
+    # A branch that lost a pad gains none again, and the last round only
+    # takes pads out, so that every pad that stays has been read extracted.
+    # A pad put in by the feeder's end drove the wire to cfg_clk's tree root
+    # and took 48.8 ps where the clock stage's took 25 ps, so a new pad
+    # stands beside the net's first load.
+    set lost {}
+
+    for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+        set figures [branch_figures $drivers]
+        set goal ""
+        set slowest 0.0
+        dict for {name figure} $figures {
+            lassign $figure gate root latest pads delays
+            foreach delay $delays {
+                set slowest [expr {max($slowest, $delay)}]
+            }
+            if {$name eq [$cfg getName] || $pads} continue
+            if {$goal eq "" || $latest > $goal} {
+                set goal $latest
+            }
+        }
+        if {$slowest == 0.0} {
+            set slowest $clock_pad_default
+        }
+        puts [format "ECO: clock round %d, goal %.1f ps, slowest pad %.1f ps" $round $goal $slowest]
+        if {$round > 1} {
+            remove_fillers
+            set before [cell_places]
+            global_route -start_incremental
+        }
+        set changed_nets {}
+        foreach driver $drivers {
+            lassign [dict get $figures [$driver getName]] gate root latest pads delays
+            set chain [pad_chain $driver]
+            if {$latest > $goal && $pads} {
+                set removed 0
+                while {[llength $chain] && $latest > $goal} {
+                    set latest [expr {$latest - [lindex $delays end]}]
+                    set delays [lrange $delays 0 end-1]
+                    lappend changed_nets [remove_pad [lindex $chain end]]
+                    set chain [lrange $chain 0 end-1]
+                    incr removed
+                }
+                puts [format "ECO: clock %s loses %d pads" [$driver getName] $removed]
+                dict set lost [$driver getName] 1
+            } elseif {$latest < $goal - $clock_balance_tolerance && $round < $clock_eco_rounds && $driver ne $cfg
+                      && ![dict exists $lost [$driver getName]]} {
+                set count [expr {int(($goal - $latest) / $slowest)}]
+                for {set index 0} {$index < $count} {incr index} {
+                    set net [[tap_output $driver] getNet]
+                    set loads [lmap iterm [$net getITerms] {
+                        if {[$iterm isOutputSignal]} continue
+                        set iterm
+                    }]
+                    lassign [[lindex $loads 0] getAvgXY] found x y
+                    set pad [insert_buffer -net [$net getName] -buffer_cell $clock_pad_buffer \
+                        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                        -buffer_name clock_pad_eco_[incr pad_index] -net_name clock_pad_eco_${pad_index}_out]
+                    set inst [sta::sta_to_db_inst $pad]
+                    lappend changed_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+                }
+                if {$count} {
+                    puts [format "ECO: clock %s gains %d pads" [$driver getName] $count]
+                }
+            }
+        }
+        if {![llength $changed_nets]} break
+        finish_round $before $changed_nets
+        extract_wires
+    }
+    set last [branch_figures $drivers]
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clock_pad_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+
+    # Branches before and after, on the estimate and the extraction
+    set report [open $report_dir/clock_pads.rpt w]
+    puts $report "Balance pads on the routed clock, mode [expr {[string match *shift* $::env(SDC)] ? "shift" : "func"}], corner [dict keys $corners]"
+    puts $report "Arrivals in ps: driver's output, the latest root buffer after its pads, latest leaf"
+    puts $report [format "%-30s %5s %22s %22s %5s %8s" branch pads "estimate" "extraction" pads "after"]
+    foreach driver $drivers {
+        set name [$driver getName]
+        set row [format "%-30s %5d" $name [lindex [dict get $first $name] 3]]
+        foreach figures [list $estimate $first] {
+            lassign [dict get $figures $name] gate root latest
+            append row [format " %6s %7s %7s" [format_ps $gate] [format_ps $root] [format_ps $latest]]
+        }
+        lassign [dict get $last $name] gate root latest pads
+        append row [format " %5d %8s" $pads [format_ps $latest]]
+        puts $report $row
+    }
+    set latest 0.0
+    foreach driver [lrange $drivers 0 end-1] {
+        set latest [expr {max($latest, [lindex [dict get $last [$driver getName]] 2])}]
+    }
+    puts $report [format "core_clk latest leaf %.1f ps, cfg_clk latest leaf %.1f ps" $latest [lindex [dict get $last [$cfg getName]] 2]]
+    close $report
+    puts [format "ECO: clock core_clk latest leaf %.1f ps, cfg_clk latest leaf %.1f ps" $latest [lindex [dict get $last [$cfg getName]] 2]]
+
+    # Setup into the mapper's constants after the pads
+    # Pulling their clock in takes skew that their input paths used.
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 100] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![string match u_mapper.u_constants* $end]} continue
+        set worst $path
+        break
+    }
+    if {$worst ne ""} {
+        puts [format "Timing: clock constants setup %.1f ps at %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+        report_checks -path_delay max -to [get_property $worst endpoint] -format full_clock_expanded -digits 1 > $report_dir/timing_constants.rpt
+    } else {
+        puts "Timing: clock constants setup above 100 ps"
+    }
+    report_step after
 } else {
     finish_round $before $changed_nets
 }

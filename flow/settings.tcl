@@ -94,16 +94,17 @@ set place_density 0.50
 
 # Clock tree
 # The trunk has three stages with no repeater between its splits: the root
-# buffer drives the wire to the centre, the centre inverter those to the
-# quarter points, and each quarter inverter those to its two nodes. An
-# inverter of the clock family takes about 25 ps into these loads at SS,
-# where a buffer takes 35 to 40, and the two inverters keep the polarity.
-# The trunk is routed on M6 and M7 at the layers' minimum width (0.032 um)
-# with twice their spacing, and reaches the cells' pins on M4 and M5 at
-# 0.024 um with twice their spacing.
+# buffer drives the wire to the centre, the centre buffer those to the
+# quarter points, and each quarter buffer those to its two nodes. The trunk
+# is routed on M6 and M7 at the layers' minimum width (0.032 um) with twice
+# their spacing, and reaches the cells' pins on M4 and M5 at 0.024 um with
+# twice their spacing. On that wire, about 13 ohm per um, a stage's input
+# costs delay on the wire ahead of it: the CKINVDCx20 inverters of final-22
+# (11.9 fF each) took about 29 ps on the root wire and 15 ps on each centre
+# wire, where a buffer of 2.3 fF input is slower in itself by less than that.
 set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_SL
-set trunk_inverter CKINVDCx20_ASAP7_75t_SL
+set trunk_stage_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 0.064
 set trunk_lower_spacing 0.048
 # Per um of the routed trunk with its vias, as sign-off's extraction reads
@@ -127,6 +128,9 @@ set clock_leaf_sinks 32
 # gate cell towards its sinks, in um
 set clock_leaf_span 24.0
 set clock_root_reach 8.0
+# Leaves farther than this from their root buffer, in um, may take a root
+# buffer of their own
+set clock_far_leaf 35.0
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_slew 60
@@ -136,6 +140,9 @@ set clock_tree_skew 20
 # their balance from the slow corner to the fast one.
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 5
+# Rounds of pads on the routed clock, and a pad's delay where none stands
+set clock_eco_rounds 3
+set clock_pad_default 15.0
 set scan_feeder_reach 60
 # Feeders of the scan clock and of the other clocks take the trunk's wide
 # wire, on which 150 um cost about 8 ps, so a repeater every 150 um.
