@@ -19,6 +19,13 @@ if {[info exists ::env(SPEF)]} {
     trunk_parasitics
 }
 
+# Pads of the clock ECO, each branch on the estimate and on the extraction
+if {[info exists ::env(CLOCK_PADS)]} {
+    set channel [open $::env(CLOCK_PADS)]
+    puts "\n[string trimright [read $channel]]\n"
+    close $channel
+}
+
 set block [ord::get_db_block]
 set mode [file rootname [lindex [split [file tail $::env(SDC)] _] end]]
 set corner [lindex [dict keys $corners] 0]
@@ -283,7 +290,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "\nGate cells: %d\n" [llength $gates]]
-puts [format "  %-30s %-8s %4s %6s %8s %8s %8s %8s %8s %9s" cell region node sinks trunk gate "leaf min" "leaf max" tree "enable"]
+puts [format "  %-30s %-8s %4s %6s %8s %8s %8s %8s %8s %9s %5s %8s" cell region node sinks trunk gate "leaf min" "leaf max" tree "enable" far "far max"]
 set trunk_values {}
 set gate_delays {}
 set tree_delays {}
@@ -292,6 +299,8 @@ set latest_value -1.0
 set latest_load ""
 set enable_flops {}
 set enable_rows {}
+set far_reach 57.0
+set far_sinks {}
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
     set region [gate_region $gate]
     set node [nearest_node [expr {[lindex [[$gate findITerm CLK] getAvgXY] 1] / double($dbu)}]]
@@ -327,11 +336,21 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set clock_in [arrival [$gate findITerm CLK]]
     set clock_out [arrival [$gate findITerm GCLK]]
     set values {}
+    set far_values {}
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
     foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
         foreach load [lindex $leaf 1] {
             set value [arrival $load]
+            lassign [$load getAvgXY] found x y
+            set far [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $far_reach}]
+            if {$far} {
+                dict incr far_sinks [list $region $node]
+            }
             if {$value ne ""} {
                 lappend values $value
+                if {$far} {
+                    lappend far_values $value
+                }
                 if {$value > $latest_value} {
                     set latest_value $value
                     set latest_load $load
@@ -349,12 +368,31 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     } elseif {$region eq "ungated"} {
         lappend enable_rows [list [$gate getName] $region $node tied ""]
     }
-    puts [format "  %-30s %-8s %4d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %9s" [$gate getName] $region \
-        $node $count $clock_in $clock_out $low $high [expr {$high - $clock_out}] $slack]
+    set far_count [llength $far_values]
+    set far_high [expr {$far_count ? [format %.1f [tcl::mathfunc::max {*}$far_values]] : "-"}]
+    puts [format "  %-30s %-8s %4d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %9s %5d %8s" [$gate getName] $region \
+        $node $count $clock_in $clock_out $low $high [expr {$high - $clock_out}] $slack $far_count $far_high]
     lappend trunk_values $clock_in
     lappend gate_delays [expr {$clock_out - $clock_in}]
     lappend tree_delays [expr {$high - $clock_out}]
     set leaf_high [expr {max($leaf_high, $high)}]
+}
+
+# Far sinks
+# A leaf within 35 um of a root buffer that stands within 10 um of its gate
+# cell, over groups of 24 um half-perimeter, reaches sinks within about
+# 57 um of the cell (Manhattan). Sinks beyond that, per region and node:
+puts [format "\nSinks beyond %.0f um of their gate cell, by region and node" $far_reach]
+puts [format "  %-8s %7s %7s %7s %7s %7s" region "node 1" "node 2" "node 3" "node 4" total]
+foreach region [lsort -unique [lmap key [dict keys $far_sinks] { lindex $key 0 }]] {
+    set row [format "  %-8s" $region]
+    set total 0
+    foreach node {1 2 3 4} {
+        set count [expr {[dict exists $far_sinks [list $region $node]] ? [dict get $far_sinks [list $region $node]] : 0}]
+        append row [format " %7d" $count]
+        incr total $count
+    }
+    puts [append row [format " %7d" $total]]
 }
 
 # Enable paths
