@@ -396,6 +396,196 @@ module oduxc_tb;
     axi_busy = 0;
   endtask
 
+  // Channel-level master for split, held and overlapping transfers. These tasks take no lock, so the caller
+  // takes it once around a case and may run a write and a read, or two writes, side by side. Handshake
+  // times are core cycle numbers, and delays count cfg_clk edges.
+  bit timed_response_seen;
+  bit timed_write_done;
+  bit timed_read_valid;
+
+  // The address and data go up address_delay and data_delay cfg_clk cycles after the start. bready stays
+  // low until the response has waited response_delay cfg_clk cycles. With quiet set, no other write is open,
+  // so bvalid must stay low until both parts are taken.
+  task automatic write_timed(input logic [11:0] address, input logic [31:0] data, input int address_delay,
+                             input int data_delay, input int response_delay, input bit quiet,
+                             output logic [1:0] response, output longint address_cycle,
+                             output longint data_cycle, output longint response_cycle);
+    int edges;
+    int held;
+    int guard;
+    bit address_done;
+    bit data_done;
+    bit seen;
+    bit done;
+    bit reported;
+    logic [1:0] first_response;
+    response = 2'bxx;
+    address_cycle = -1;
+    data_cycle = -1;
+    response_cycle = -1;
+    edges = 0;
+    held = 0;
+    guard = 0;
+    address_done = 0;
+    data_done = 0;
+    seen = 0;
+    done = 0;
+    reported = 0;
+    @(negedge core_clk);
+    while (!done) begin
+      if (!address_done && edges >= address_delay) begin
+        axi_awvalid = 1;
+        axi_awaddr = address;
+      end
+      if (!data_done && edges >= data_delay) begin
+        axi_wvalid = 1;
+        axi_wdata = data;
+        axi_wstrb = 4'hF;
+      end
+      if (cfg_edge_next()) begin
+        // response, once both parts were taken at an earlier edge
+        if (address_done && data_done && axi_bvalid === 1'b1) begin
+          if (!seen) begin
+            seen = 1;
+            timed_response_seen = 1;
+            first_response = axi_bresp;
+          end
+          else if (axi_bresp !== first_response && !reported) begin
+            fail($sformatf("write to %03h: bresp changed from %0d to %0d while bvalid waited for bready", address,
+                           first_response, axi_bresp));
+            reported = 1;
+          end
+          if (axi_bready) begin
+            response = axi_bresp;
+            response_cycle = core_cycles + 1;
+            timed_write_done = 1;
+            done = 1;
+          end
+          else if (held < response_delay)
+            held++;
+        end
+        else if (seen && !reported) begin
+          fail($sformatf("write to %03h: bvalid fell before bready, after %0d cfg_clk cycles", address, held));
+          reported = 1;
+        end
+        else if (quiet && axi_bvalid !== 1'b0 && !(address_done && data_done) && !reported) begin
+          fail($sformatf("write to %03h: bvalid %b before the address and data were both taken (address %0d, data %0d)",
+                         address, axi_bvalid, address_done, data_done));
+          reported = 1;
+        end
+        if (axi_awvalid && axi_awready === 1'b1 && !address_done) begin
+          address_done = 1;
+          address_cycle = core_cycles + 1;
+        end
+        if (axi_wvalid && axi_wready === 1'b1 && !data_done) begin
+          data_done = 1;
+          data_cycle = core_cycles + 1;
+        end
+        edges++;
+      end
+      @(negedge core_clk);
+      if (address_done)
+        axi_awvalid = 0;
+      if (data_done)
+        axi_wvalid = 0;
+      if (done)
+        axi_bready = 0;
+      else if (seen && held >= response_delay)
+        axi_bready = 1;
+      guard++;
+      if (guard == 8000 && !done) begin
+        fail($sformatf("write to %03h did not complete (address %0d data %0d response %0d, awready %b wready %b bvalid %b)",
+                       address, address_done, data_done, seen, axi_awready, axi_wready, axi_bvalid));
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_bready = 0;
+        done = 1;
+      end
+    end
+    timed_response_seen = 0;
+  endtask
+
+  // The address goes up at the start, and rready stays low until rvalid has waited response_delay cfg_clk
+  // cycles. first_data is what rvalid showed first.
+  task automatic read_timed(input logic [11:0] address, input int response_delay, output logic [31:0] data,
+                            output logic [1:0] response, output longint address_cycle,
+                            output longint response_cycle);
+    int held;
+    int guard;
+    bit address_done;
+    bit seen;
+    bit done;
+    bit reported;
+    logic [31:0] first_data;
+    logic [1:0] first_response;
+    data = 'x;
+    response = 2'bxx;
+    address_cycle = -1;
+    response_cycle = -1;
+    held = 0;
+    guard = 0;
+    address_done = 0;
+    seen = 0;
+    done = 0;
+    reported = 0;
+    @(negedge core_clk);
+    axi_arvalid = 1;
+    axi_araddr = address;
+    while (!done) begin
+      if (cfg_edge_next()) begin
+        if (address_done && axi_rvalid === 1'b1) begin
+          if (!seen) begin
+            seen = 1;
+            timed_read_valid = 1;
+            first_data = axi_rdata;
+            first_response = axi_rresp;
+          end
+          else if ({axi_rdata, axi_rresp} !== {first_data, first_response} && !reported) begin
+            fail($sformatf("read of %03h: rdata %08h response %0d changed to %08h response %0d while rvalid waited for rready",
+                           address, first_data, first_response, axi_rdata, axi_rresp));
+            reported = 1;
+          end
+          if (axi_rready) begin
+            data = axi_rdata;
+            response = axi_rresp;
+            response_cycle = core_cycles + 1;
+            done = 1;
+          end
+          else if (held < response_delay)
+            held++;
+        end
+        else if (seen && !reported) begin
+          fail($sformatf("read of %03h: rvalid fell before rready, after %0d cfg_clk cycles", address, held));
+          reported = 1;
+        end
+        else if (!address_done && axi_rvalid !== 1'b0 && !reported) begin
+          fail($sformatf("read of %03h: rvalid %b before its address was taken", address, axi_rvalid));
+          reported = 1;
+        end
+        if (axi_arvalid && axi_arready === 1'b1 && !address_done) begin
+          address_done = 1;
+          address_cycle = core_cycles + 1;
+        end
+      end
+      @(negedge core_clk);
+      if (address_done)
+        axi_arvalid = 0;
+      if (done)
+        axi_rready = 0;
+      else if (seen && held >= response_delay)
+        axi_rready = 1;
+      guard++;
+      if (guard == 8000 && !done) begin
+        fail($sformatf("read of %03h did not complete (address %0d response %0d, arready %b rvalid %b)", address,
+                       address_done, seen, axi_arready, axi_rvalid));
+        axi_arvalid = 0;
+        axi_rready = 0;
+        done = 1;
+      end
+    end
+    timed_read_valid = 0;
+  endtask
+
   task automatic write_ok(logic [11:0] address, logic [31:0] data);
     logic [1:0] response;
     axi_write(address, data, response);

@@ -288,8 +288,8 @@
     $display("client 0 on 80 slots: %0d periods checked, last Cm %0d", demapper.periods[0], demapper.last_cm[0]);
   endtask
 
-  // Express only, at matched, fast and slow rates, with a map commit and a flagged entry, then the G3
-  // restarts after a fresh power-on
+  // Express only, at matched, fast and slow rates, with a map commit and a flagged entry, a SLIPS read held
+  // while the source is held back and map reads beside map writes, then the G3 restarts after a fresh power-on
   task automatic run_express();
     int discards;
     int repeats;
@@ -305,7 +305,7 @@
     end
     plan_run(2 * power_on_ns() + provision_ns() + axi_ns(1) + pages_ns(12) + slips_ns() + 4 * (pages_ns(12) + slips_ns())
              + 120.0 * slot_ns + 2 * (pages_ns(68) + slips_ns()) + axi_ns(500) + pages_ns(19) + slips_ns()
-             + pages_ns(3) + g3_restarts_ns());
+             + pages_ns(3) + held_slips_ns() + slips_ns() + overlaps_ns(16) + g3_restarts_ns());
     power_on();
     demapper.mapped_stopped = 1;
     provision();
@@ -351,6 +351,10 @@
     wait_pages(10);
     compare_slips("express slow", discards, repeats);
     check(repeats > 0, "no express page repeated while express ran slower than the line");
+
+    // SLIPS held with rready low while the express source is held back
+    check_held_slips();
+    clear_slips();
 
     // new map read back, then writes while pending
     for (int k = 0; k < 80; k++) begin
@@ -408,6 +412,9 @@
     wait_pages(2);
     read_ok(STATUS, value);
     check(value[4] == 1, "an entry naming the stopped mapper is not flagged");
+
+    // MAP writes with reads in flight, into the edited half while no commit is pending
+    check_overlaps("MAP", map_address(21), map_active_address(21), 32'hC000_0033, 32'hC000_004C);
     wait_pages(4);
     compare_slips("express end", discards, repeats);
     expect_no_errors("express end");
@@ -1339,13 +1346,502 @@
     axi_busy = 0;
   endtask
 
-  // Overflow and underflow counters, sticky bits and register responses
+  // Split write timing: the part sent first is taken alone, the response waits for both
+  localparam int SPLIT_LEADS[3] = '{1, 3, 6};
+
+  function automatic real split_writes_ns();
+    return axi_ns(10) + 8 * cycles_ns(16);
+  endfunction
+
+  task automatic check_split_writes(int scratch);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    longint address_cycle;
+    longint data_cycle;
+    longint response_cycle;
+    int lead;
+    bit address_first;
+    string order;
+    for (int i = 0; i < 6; i++) begin
+      lead = SPLIT_LEADS[i / 2];
+      address_first = i % 2 == 0;
+      order = address_first ? "address" : "data";
+      data = 32'hA5A5_0000 | 32'(14'h0E1D * (i + 1));
+      axi_lock();
+      write_timed(client_address(scratch, 4), data, address_first ? 0 : lead, address_first ? lead : 0, 0, 1,
+                  response, address_cycle, data_cycle, response_cycle);
+      axi_busy = 0;
+      check(response == 2'b00,
+            $sformatf("write to CLI_NOM[%0d] with the %s %0d cfg_clk cycles ahead answered %0d, expected 0", scratch,
+                      order, lead, response));
+      // A ready may follow its valid by a cycle, so a one-cycle lead can still be taken together
+      if (lead >= 3)
+        check(address_first ? address_cycle < data_cycle : data_cycle < address_cycle,
+              $sformatf("write to CLI_NOM[%0d] with the %s %0d cfg_clk cycles ahead: address taken in core cycle %0d, data in %0d, expected the %s alone first",
+                        scratch, order, lead, address_cycle, data_cycle, order));
+      read_ok(client_address(scratch, 4), value);
+      check(value == {18'd0, data[13:0]},
+            $sformatf("CLI_NOM[%0d] reads %08h after a write of %08h with the %s %0d cfg_clk cycles ahead, expected %08h",
+                      scratch, value, data, order, lead, {18'd0, data[13:0]}));
+      $display("%t split write, %s %0d cfg_clk cycles ahead: address in core cycle %0d, data in %0d, response in %0d",
+               $realtime, order, lead, address_cycle, data_cycle, response_cycle);
+    end
+
+    // refused writes with split timing
+    axi_lock();
+    write_timed(ID, 32'h1234_5678, 4, 0, 0, 1, response, address_cycle, data_cycle, response_cycle);
+    axi_busy = 0;
+    check(response == 2'b10, $sformatf("write to ID with the data 4 cfg_clk cycles ahead answered %0d, expected 2",
+                                       response));
+    axi_lock();
+    write_timed(map_active_address(7), 32'h8000_0011, 0, 4, 0, 1, response, address_cycle, data_cycle,
+                response_cycle);
+    axi_busy = 0;
+    check(response == 2'b10,
+          $sformatf("write to MAP_ACTIVE[7] with the address 4 cfg_clk cycles ahead answered %0d, expected 2",
+                    response));
+    read_ok(ID, value);
+    check(value == 32'h0DC0_0100, $sformatf("ID reads %08h after a refused split write, expected 0DC00100", value));
+    read_ok(map_active_address(7), value);
+    check(value == map_entry(7), $sformatf("MAP_ACTIVE[7] reads %08h after a refused split write, expected %08h",
+                                           value, map_entry(7)));
+  endtask
+
+  // Two writes, the second sent while bready holds back the response of the first. The block takes the
+  // second only from the first's B handshake on, and answers in order.
+  function automatic real held_write_pairs_ns();
+    return 4 * (axi_ns(5) + cycles_ns(40));
+  endfunction
+
+  task automatic write_pair_held(logic [11:0] first_address, logic [31:0] first_data, logic [1:0] first_expected,
+                                 logic [11:0] second_address, logic [31:0] second_data,
+                                 logic [1:0] second_expected, int hold);
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    longint first_address_cycle;
+    longint first_data_cycle;
+    longint first_response_cycle;
+    longint second_address_cycle;
+    longint second_data_cycle;
+    longint second_response_cycle;
+    bit pending;
+    string pair;
+    pair = $sformatf("write to %03h with bready held %0d cfg_clk cycles, then a write to %03h", first_address, hold,
+                     second_address);
+    axi_lock();
+    timed_response_seen = 0;
+    fork
+      write_timed(first_address, first_data, 0, 0, hold, 1, first_response, first_address_cycle, first_data_cycle,
+                  first_response_cycle);
+      begin
+        wait (timed_response_seen);
+        pending = axi_bvalid === 1'b1 && axi_bready === 1'b0;
+        write_timed(second_address, second_data, 0, 0, 0, 0, second_response, second_address_cycle,
+                    second_data_cycle, second_response_cycle);
+      end
+    join
+    axi_busy = 0;
+    check(pending, $sformatf("%s: the first response was not pending when the second write started", pair));
+    check(second_address_cycle >= first_response_cycle && second_data_cycle >= first_response_cycle,
+          $sformatf("%s: second address taken in core cycle %0d and data in %0d, before the first B handshake in %0d",
+                    pair, second_address_cycle, second_data_cycle, first_response_cycle));
+    check(second_response_cycle > first_response_cycle,
+          $sformatf("%s: second response in core cycle %0d, first in %0d", pair, second_response_cycle,
+                    first_response_cycle));
+    check(first_response == first_expected && second_response == second_expected,
+          $sformatf("%s: responses %0d and %0d, expected %0d and %0d", pair, first_response, second_response,
+                    first_expected, second_expected));
+    $display("%t %s: first B handshake in core cycle %0d, second address in %0d, responses %0d and %0d", $realtime,
+             pair, first_response_cycle, second_address_cycle, first_response, second_response);
+  endtask
+
+  task automatic check_held_write_responses(int scratch);
+    logic [31:0] value;
+    write_pair_held(client_address(scratch, 4), 32'h0000_1357, 2'b00, ID, 32'hFFFF_FFFF, 2'b10, 8);
+    read_ok(client_address(scratch, 4), value);
+    check(value == 32'h1357, $sformatf("CLI_NOM[%0d] reads %08h after the held pair, expected 00001357", scratch,
+                                       value));
+    read_ok(ID, value);
+    check(value == 32'h0DC0_0100, $sformatf("ID reads %08h after the held pair, expected 0DC00100", value));
+
+    write_pair_held(map_active_address(3), 32'h8000_0000, 2'b10, client_address(scratch, 4), 32'h0000_2468, 2'b00, 4);
+    read_ok(client_address(scratch, 4), value);
+    check(value == 32'h2468, $sformatf("CLI_NOM[%0d] reads %08h after a write held behind a refused one, expected 00002468",
+                                       scratch, value));
+    read_ok(map_active_address(3), value);
+    check(value == map_entry(3), $sformatf("MAP_ACTIVE[3] reads %08h after the held pair, expected %08h", value,
+                                           map_entry(3)));
+
+    write_pair_held(client_address(scratch + 1, 4), 32'h0000_0ACE, 2'b00, client_address(scratch + 1, 4),
+                    32'h0000_3BD0, 2'b00, 8);
+    read_ok(client_address(scratch + 1, 4), value);
+    check(value == 32'h3BD0, $sformatf("CLI_NOM[%0d] reads %08h after two held writes to it, expected the second, 00003BD0",
+                                       scratch + 1, value));
+
+    write_pair_held(client_address(scratch, 4), 32'h0000_0777, 2'b00, client_address(scratch + 1, 4), 32'h0000_0999,
+                    2'b00, 6);
+    read_ok(client_address(scratch, 4), value);
+    check(value == 32'h0777, $sformatf("CLI_NOM[%0d] reads %08h after a held pair, expected 00000777", scratch, value));
+    read_ok(client_address(scratch + 1, 4), value);
+    check(value == 32'h0999, $sformatf("CLI_NOM[%0d] reads %08h after a held pair, expected 00000999", scratch + 1,
+                                       value));
+  endtask
+
+  // Reads that clear, with rready held low while new events arrive. The value is taken and the register
+  // cleared before rvalid rises, so the events are left for the next read.
+  localparam int CLEAR_HOLD = 100;
+  localparam int SWEEP_LEAD = 40;
+  localparam int SWEEP_SPAN = 56;
+
+  function automatic real held_clears_ns();
+    return 2 * (cycles_ns(300 + 2 * CLEAR_HOLD) + 10.0 * cli_period + axi_ns(5));
+  endfunction
+
+  function automatic real clear_sweeps_ns();
+    return 2 * SWEEP_SPAN * (cycles_ns(SWEEP_LEAD + 120) + axi_ns(2)) + axi_ns(2);
+  endfunction
+
+  task automatic held_clear_read(logic [11:0] address, int tag, int words, output logic [31:0] data);
+    logic [1:0] response;
+    longint address_cycle;
+    longint response_cycle;
+    axi_lock();
+    timed_read_valid = 0;
+    fork
+      read_timed(address, CLEAR_HOLD, data, response, address_cycle, response_cycle);
+      begin
+        wait (timed_read_valid);
+        for (int i = 0; i < words; i++)
+          send_stray(tag);
+      end
+    join
+    axi_busy = 0;
+    check(response == 2'b00, $sformatf("read of %03h with rready held answered %0d", address, response));
+    $display("%t read of %03h held: address taken in core cycle %0d, R handshake in %0d, words dropped meanwhile %0d",
+             $realtime, address, address_cycle, response_cycle, words);
+  endtask
+
+  task automatic check_held_clears(int client);
+    logic [31:0] value;
+    int overflows;
+    int underflows;
+
+    // ERRORS
+    read_errors(overflows, underflows);
+    send_stray(100);
+    send_stray(120);
+    send_stray(127);
+    core_wait(100);
+    held_clear_read(ERRORS, 101, 2, value);
+    check(value[15:0] == 3,
+          $sformatf("ERRORS read with rready held %0d cfg_clk cycles gave %08h, %0d overflows, expected the 3 from before the read",
+                    CLEAR_HOLD, value, value[15:0]));
+    read_ok(ERRORS, value);
+    check(value[15:0] == 2,
+          $sformatf("ERRORS read after the held read gave %08h, %0d overflows, expected the 2 that arrived while rvalid waited",
+                    value, value[15:0]));
+    read_ok(ERRORS, value);
+    check(value[15:0] == 0, $sformatf("ERRORS read a third time gave %08h, %0d overflows, expected 0", value,
+                                      value[15:0]));
+
+    // CLI_STAT overflow bit
+    send_stray(client);
+    core_wait(100);
+    held_clear_read(client_address(client, 12), client, 1, value);
+    check(value[18] == 1,
+          $sformatf("CLI_STAT[%0d] read with rready held gave %08h, expected the overflow bit set before the read",
+                    client, value));
+    read_ok(client_address(client, 12), value);
+    check(value[18] == 1,
+          $sformatf("CLI_STAT[%0d] read after the held read gave %08h, expected the overflow bit of the word that arrived while rvalid waited",
+                    client, value));
+    read_ok(client_address(client, 12), value);
+    check(value[18] == 0, $sformatf("CLI_STAT[%0d] read a third time gave %08h, expected the overflow bit clear",
+                                    client, value));
+    read_errors(overflows, underflows);
+    check(overflows == 2, $sformatf("%0d overflows counted for the two words to client %0d, expected 2", overflows,
+                                    client));
+  endtask
+
+  // One dropped word at each core cycle from SWEEP_LEAD before the start of a held read that clears to a few
+  // after it, so that its count meets the clear in some cycle. It must show in exactly one of the two reads.
+  task automatic sweep_clear_read(string name, logic [11:0] address, int tag, bit sticky);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [1:0] response;
+    longint address_cycle;
+    longint response_cycle;
+    int first_count;
+    int second_count;
+    int counted_before;
+    int counted_after;
+    counted_before = 0;
+    counted_after = 0;
+    for (int offset = 0; offset < SWEEP_SPAN; offset++) begin
+      axi_lock();
+      fork
+        begin
+          core_wait(offset);
+          send_stray(tag);
+        end
+        begin
+          core_wait(SWEEP_LEAD);
+          read_timed(address, 4, first, response, address_cycle, response_cycle);
+        end
+      join
+      axi_busy = 0;
+      core_wait(100);
+      read_ok(address, second);
+      first_count = sticky ? int'(first[18]) : int'(first[15:0]);
+      second_count = sticky ? int'(second[18]) : int'(second[15:0]);
+      check(first_count + second_count == 1,
+            $sformatf("%s: a word sent %0d core cycles before a held read (address taken in core cycle %0d) shows %0d times in that read (%08h) and %0d times in the next (%08h), expected once",
+                      name, SWEEP_LEAD - offset, address_cycle, first_count, first, second_count, second));
+      counted_before += first_count == 1 && second_count == 0;
+      counted_after += first_count == 0 && second_count == 1;
+    end
+    check(counted_before > 0 && counted_after > 0,
+          $sformatf("%s: the sweep did not cross the clear, %0d words counted before it and %0d after", name,
+                    counted_before, counted_after));
+    $display("%t %s: %0d words counted before the clear, %0d after", $realtime, name, counted_before, counted_after);
+  endtask
+
+  task automatic check_clear_sweeps(int client);
+    int overflows;
+    int underflows;
+    read_errors(overflows, underflows);
+    sweep_clear_read("ERRORS against a dropped word", ERRORS, 110, 0);
+    sweep_clear_read($sformatf("CLI_STAT[%0d] against a dropped word", client), client_address(client, 12), client, 1);
+    read_errors(overflows, underflows);
+    check(overflows == SWEEP_SPAN, $sformatf("%0d overflows counted for the %0d words of the CLI_STAT sweep",
+                                             overflows, SWEEP_SPAN));
+  endtask
+
+  // A read and a write in flight together, on two registers and on one
+  localparam int OVERLAP_FIRST = -6;
+  localparam int OVERLAP_LAST = 14;
+
+  // read_wait is the wait of a read for its register's port, beyond the AXI access
+  function automatic real overlaps_ns(int read_wait);
+    return 2 * (OVERLAP_LAST - OVERLAP_FIRST + 2) * (axi_ns(2) + cycles_ns(2 * read_wait + 12)) + axi_ns(2);
+  endfunction
+
+  // The read starts read_offset core cycles after the write, or right after the write's B handshake
+  task automatic overlap_access(logic [11:0] write_address, logic [31:0] write_data, logic [11:0] read_address,
+                                int read_offset, bit read_after_response, output logic [1:0] write_response,
+                                output logic [31:0] read_data, output logic [1:0] read_response,
+                                output bit together, output bit read_after);
+    longint write_address_cycle;
+    longint write_data_cycle;
+    longint write_response_cycle;
+    longint read_address_cycle;
+    longint read_response_cycle;
+    axi_lock();
+    timed_write_done = 0;
+    fork
+      begin
+        if (read_offset < 0)
+          core_wait(-read_offset);
+        write_timed(write_address, write_data, 0, 0, 0, 1, write_response, write_address_cycle, write_data_cycle,
+                    write_response_cycle);
+      end
+      begin
+        if (read_after_response)
+          wait (timed_write_done);
+        else if (read_offset > 0)
+          core_wait(read_offset);
+        read_timed(read_address, 0, read_data, read_response, read_address_cycle, read_response_cycle);
+      end
+    join
+    axi_busy = 0;
+    together = read_address_cycle <= write_response_cycle && write_address_cycle <= read_response_cycle
+               && write_data_cycle <= read_response_cycle;
+    read_after = read_address_cycle > write_response_cycle;
+  endtask
+
+  task automatic check_overlaps(string name, logic [11:0] target, logic [11:0] other, logic [31:0] first_value,
+                                logic [31:0] second_value);
+    logic [31:0] other_value;
+    logic [31:0] current;
+    logic [31:0] next;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit together;
+    bit read_after;
+    int together_count;
+    int after_count;
+    int old_count;
+    int new_count;
+    together_count = 0;
+    after_count = 0;
+    old_count = 0;
+    new_count = 0;
+    read_ok(other, other_value);
+    read_ok(target, current);
+
+    // different registers
+    for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST; offset++) begin
+      next = current == first_value ? second_value : first_value;
+      overlap_access(target, next, other, offset, 0, write_response, read_data, read_response, together, read_after);
+      together_count += together;
+      check(write_response == 2'b00 && read_response == 2'b00 && read_data == other_value,
+            $sformatf("%s: write of %08h to %03h beside a read of %03h %0d core cycles later: write answered %0d, read gave %08h with %0d, expected %08h with 0",
+                      name, next, target, other, offset, write_response, read_data, read_response, other_value));
+      read_ok(target, value);
+      check(value == next, $sformatf("%s: %03h reads %08h after a write of %08h beside a read of %03h, offset %0d",
+                                     name, target, value, next, other, offset));
+      current = next;
+    end
+
+    // one register, and a read right after the B handshake
+    for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST + 1; offset++) begin
+      next = current == first_value ? second_value : first_value;
+      overlap_access(target, next, target, offset, offset > OVERLAP_LAST, write_response, read_data, read_response,
+                     together, read_after);
+      together_count += together;
+      after_count += read_after;
+      check(write_response == 2'b00 && read_response == 2'b00,
+            $sformatf("%s: write of %08h to %03h with a read of it, offset %0d: responses %0d and %0d", name, next,
+                      target, offset, write_response, read_response));
+      if (read_after)
+        check(read_data == next,
+              $sformatf("%s: read of %03h whose address was taken after the B handshake of a write of %08h gave %08h",
+                        name, target, next, read_data));
+      else
+        check(read_data == current || read_data == next,
+              $sformatf("%s: read of %03h in flight with a write of %08h over %08h, offset %0d, gave %08h", name,
+                        target, next, current, offset, read_data));
+      old_count += read_data == current && current != next;
+      new_count += read_data == next;
+      read_ok(target, value);
+      check(value == next, $sformatf("%s: %03h reads %08h after a write of %08h beside a read of it, offset %0d",
+                                     name, target, value, next, offset));
+      current = next;
+    end
+    check(together_count > 0 && after_count > 0,
+          $sformatf("%s: %0d accesses with the read and the write in flight together, %0d reads after the write's response",
+                    name, together_count, after_count));
+    $display("%t %s: %0d accesses in flight together, on one register %0d reads gave the old value, %0d the new, %0d came after the response",
+             $realtime, name, together_count, old_count, new_count, after_count);
+  endtask
+
+  // SLIPS with the express source held back, so that every reader page repeats the last express page. A
+  // read counts the pages since the read before, a held read leaves the pages of its wait to the next, and
+  // the reads add up to what the output showed.
+  localparam int SLIP_HOLD = 400;
+  localparam int SLIP_SWEEP = 47;
+
+  function automatic real held_slips_ns();
+    return pages_ns(5 + 2 + 9 + 1 + SLIP_SWEEP + 1 + 10 + 5 + 5) + axi_ns(SLIP_SWEEP + 6) + cycles_ns(2 * SLIP_SWEEP);
+  endfunction
+
+  // Page ends in an interval of the output, with a page either side for the sampling
+  task automatic check_page_count(string when, int counted, longint words);
+    int low;
+    int high;
+    low = int'(words / 80) - 1;
+    high = int'((words + 79) / 80) + 1;
+    check(counted >= low && counted <= high,
+          $sformatf("%s: SLIPS counts %0d repeats, the output moved %0d slot-words, expected %0d to %0d", when,
+                    counted, words, low, high));
+  endtask
+
+  task automatic check_held_slips();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint address_cycle;
+    longint response_cycle;
+    longint words_before;
+    longint words_taken;
+    int repeats_base;
+    int discards_base;
+    int repeats_sum;
+    int discards_sum;
+    int repeats_quiet;
+    read_ok(SLIPS, value);
+    repeats_base = express.repeats;
+    discards_base = express.discards;
+    repeats_sum = 0;
+    discards_sum = 0;
+    express_on = 0;
+    wait_pages(5);
+    read_ok(SLIPS, value);
+    repeats_sum += value[31:16];
+    discards_sum += value[15:0];
+    words_before = line_words;
+    wait_pages(2);
+
+    // held read
+    axi_lock();
+    timed_read_valid = 0;
+    fork
+      read_timed(SLIPS, SLIP_HOLD, value, response, address_cycle, response_cycle);
+      begin
+        wait (timed_read_valid);
+        words_taken = line_words;
+      end
+    join
+    axi_busy = 0;
+    repeats_sum += value[31:16];
+    discards_sum += value[15:0];
+    check_page_count($sformatf("SLIPS read with rready held %0d cfg_clk cycles", SLIP_HOLD), value[31:16],
+                     words_taken - words_before);
+    read_ok(SLIPS, value);
+    repeats_sum += value[31:16];
+    discards_sum += value[15:0];
+    check_page_count("SLIPS read after the held read", value[31:16], line_words - words_taken);
+    $display("%t SLIPS after a read held for %0d slot-words: %0d repeats", $realtime, line_words - words_taken,
+             value[31:16]);
+
+    // reads at each cfg_clk phase of a page
+    words_before = line_words;
+    for (int i = 0; i < SLIP_SWEEP; i++) begin
+      wait_output_slot(40);
+      core_wait(2 * i);
+      read_ok(SLIPS, value);
+      repeats_sum += value[31:16];
+      discards_sum += value[15:0];
+      check_page_count($sformatf("SLIPS read %0d core cycles after output slot 40", 2 * i), value[31:16],
+                       line_words - words_before);
+      words_before = line_words;
+    end
+
+    // the source runs again, and the reads add up once it is quiet
+    express_on = 1;
+    wait_pages(10);
+    read_ok(SLIPS, value);
+    repeats_sum += value[31:16];
+    discards_sum += value[15:0];
+    repeats_quiet = express.repeats;
+    wait_pages(5);
+    read_ok(SLIPS, value);
+    repeats_sum += value[31:16];
+    discards_sum += value[15:0];
+    wait_pages(5);
+    check(express.repeats == repeats_quiet,
+          $sformatf("SLIPS sum: the express output repeated %0d pages in the last ten, the sum below may be off",
+                    express.repeats - repeats_quiet));
+    check(repeats_sum == express.repeats - repeats_base && discards_sum == express.discards - discards_base,
+          $sformatf("SLIPS reads add up to %0d repeats and %0d discards, the express output showed %0d and %0d",
+                    repeats_sum, discards_sum, express.repeats - repeats_base, express.discards - discards_base));
+    $display("%t SLIPS with the express source held back: %0d repeats over %0d reads", $realtime, repeats_sum,
+             SLIP_SWEEP + 5);
+  endtask
+
+  // Overflow and underflow counters, sticky bits and register responses, with split, held and overlapping
+  // AXI transfers
   task automatic run_errors();
     int overflows;
     int underflows;
     logic [31:0] value;
     logic [31:0] second_value;
     logic [1:0] response;
+    logic [1:0] read_response;
+    bit together;
+    bit read_after;
     int dropped;
     string wrong_bits;
     for (int c = 0; c < 4; c++)
@@ -1355,7 +1851,9 @@
     map_mixed(1);
     // the stray words take two cli_clk cycles each, one to every tag
     plan_run(power_on_ns() + provision_ns() + axi_ns(1 + clients_used()) + cycles_ns(700) + 2 * 128 * cli_period
-             + axi_ns(4 + 2 * CLIENTS + 20 + 6 * (128 - CLIENTS)) + cycles_ns(80) + pages_ns(120) + axi_ns(6));
+             + axi_ns(4 + 2 * CLIENTS + 20 + 6 * (128 - CLIENTS)) + split_writes_ns() + held_write_pairs_ns()
+             + held_clears_ns() + clear_sweeps_ns() + overlaps_ns(0) + 4 * (axi_ns(1) + cycles_ns(12)) + axi_ns(2)
+             + cycles_ns(80) + pages_ns(120) + axi_ns(6));
     power_on();
     start_express();
     express_restart();
@@ -1477,6 +1975,24 @@
     axi_write(cal_address(79), 32'hFFFF_FF00, response, 4'b0100);
     read_ok(cal_address(79), value);
     check(value == 32'h0, $sformatf("CAL[79] reads %08h after a write of FFFFFF00", value));
+
+    // split and held writes, held reads that clear and overlapping accesses, on the CLI_NOM of clients that
+    // are not provisioned and the overflow bit of a disabled one
+    check_split_writes(30);
+    check_held_write_responses(30);
+    check_held_clears(44);
+    check_clear_sweeps(44);
+    check_overlaps("CLI_NOM", client_address(30, 4), client_address(31, 4), 32'h0000_1A2B, 32'h0000_25D4);
+    read_ok(client_address(31, 4), second_value);
+    for (int offset = -2; offset <= 4; offset += 2) begin
+      overlap_access(ID, 32'hFFFF_FFFF, client_address(31, 4), offset, 0, response, value, read_response, together,
+                     read_after);
+      check(response == 2'b10 && read_response == 2'b00 && value == second_value,
+            $sformatf("write to ID beside a read of CLI_NOM[31] %0d core cycles later: write answered %0d, read gave %08h with %0d, expected 2, then %08h with 0",
+                      offset, response, value, read_response, second_value));
+    end
+    write_ok(client_address(30, 4), 32'h0);
+    write_ok(client_address(31, 4), 32'h0);
 
     // steady traffic, then client 1 runs dry; the clients from Cm 0 need a few periods to show data
     wait_pages(60);
