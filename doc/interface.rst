@@ -454,8 +454,9 @@ no protection or cache ports. The two low address bits are ignored.
 
 * The write and read channels are independent. The block takes one write at a
   time, with its address and data in either order or together, and answers on
-  B after both. It takes the next write's address and data only after the B
-  handshake, so a master that holds ``bready`` low holds back the next write.
+  B after both. It takes the next write's address and data only at a cfg_clk
+  edge after the one of the B handshake, so a master that holds ``bready``
+  low holds back the next write.
   Writes complete in order. It takes one read at a time, and the next read's
   address only after the R handshake.
 * A read of MAP or MAP_ACTIVE waits for the map's read port, at most one

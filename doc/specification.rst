@@ -808,7 +808,12 @@ directly, with no synchronizer. Its insertion is counted from the core_clk pin
 and includes the divider, and its tree is built so that its leaves arrive
 close to core_clk's leaves. This keeps the hold repair of the cfg-to-core
 paths small, where a cfg tree that simply added its latency to the divider
-would need about 150 ps of hold buffering on each such path. The block drives
+would need about 150 ps of hold buffering on each such path. The balance
+aims cfg_clk's latest leaf at core_clk's latest leaf, from below and short
+of it by less than one balance pad (about 25 ps). On the routed clock
+cfg_clk's tree only loses pads, never gains one, because a later cfg_clk
+launch shortens its long paths into the mapper's constants, which cross
+the core. The block drives
 ``cfg_phase``, a registered core_clk output that is high in the core cycle
 that ends on a cfg_clk rising edge, which lets the AXI master align to the
 divided clock.
@@ -818,11 +823,20 @@ Trunk
 
 core_clk is built as a balanced trunk along the block's length L. From the
 root at the middle of the west edge (port buffer, scan mux and the cfg_clk
-divider) one buffer drives the wire to the centre, an inverter there drives
-the wires to the quarter points, and an inverter at each quarter point drives
-the wires to its two nodes at the eighth points (L/8, 3L/8, 5L/8 and 7L/8).
+divider) one buffer drives the wire to the centre, a buffer there drives the
+wires to the quarter points, and a buffer at each quarter point drives the
+wires to its two nodes at the eighth points (L/8, 3L/8, 5L/8 and 7L/8).
 Every node lies ``L/2 + L/4 + L/8 = 7L/8`` of trunk from the root, and there
-is no repeater between the splits.
+is no repeater between the splits. The trunk is a tree. Two strands in
+parallel would form a resistor loop, which the extractor and the timer both
+open, so they would read the net worse than it is.
+
+The centre and quarter cells are BUFx16f, with 2.3 fF of input. On a
+minimum-width wire of about 13 ohm per um, a cell's input costs delay on
+the wire ahead of it. The CKINVDCx20 inverters that stood there up to
+release 1.2 present 11.9 fF each, which cost about 29 ps on the root wire
+and 15 ps on each centre wire, more than the buffer's slower cell gives
+back.
 
 The kit's extraction rules model one wire width per layer, and a wider wire
 is read by the layout tool's extraction at its own width but by sign-off's at
@@ -860,8 +874,30 @@ stands beside its gate cell, at most 8 um from it towards the middle of the
 part, so that the gate cell drives a short wire and the root buffer drives
 the way to the leaves. Each leaf buffer serves a group of about 32 sinks
 whose half-perimeter is at most 24 um, and a wider group is halved until it
-fits. Every part is then padded below its gate cell to meet the latest one,
-so the largest or most spread part sets the insertion.
+fits.
+
+A quarter's far corner lies about 94 um (Manhattan) from its node, and about
+31% of a quarter lies more than 57 um away, which is as far as a leaf
+within 35 um of a root buffer 8 um from the gate cell reaches. The
+constants' region straddles the boundary of quarters 2 and 3 and is not
+moved, and a gate cell never leaves its node, because the branch to a
+corner would add about 13 ps to its trunk arrival. Instead, the leaf
+buffers more than 35 um from their root buffer get a second root buffer
+among them, fed by the gate cell on a wire with that buffer as its only
+load. The clock stage times each part on estimated wires with and without
+it and keeps the tree whose latest leaf is earlier, and the wire to the
+second root counts in the part's tree. The trunk report counts, per node
+and region, the sinks more than 57 um from their gate cell.
+
+Each part is padded below its gate cell with BUFx2 cells so that its latest
+leaf meets the latest one. The clock stage sets the pads on estimated
+wires, which read some branches up to 19 ps early. The clock ECO stage
+sets them again on the routed database from the extraction of record. The
+goal is the latest leaf of the branches that carry no pad, and no branch is
+padded beyond it. A padded branch past the goal loses pads, a branch more
+than 5 ps early gains as many as fit, the changed nets alone are routed
+again, and the next round reads them extracted. The last round only takes
+pads out, so every pad that stays has been read on the extraction.
 
 .. list-table:: Regional gates
    :header-rows: 1
@@ -904,11 +940,14 @@ of record.
      - 170 ps
      - Root to the centre 189 um, centre to the quarter points 94.5 um,
        quarter points to the nodes 47 um. A minimum-width M6 wire reads
-       about 12 ohm and 0.15 fF per um. The root buffer and its wire take
-       about 77 ps and each inverter with its wires 34 to 48 ps, about
-       165 ps with the 5% late derate, and the gate cells' pins at the nodes
-       add a few more. A repeater on the root wire would save about 18 ps of
-       wire but cost a cell of 25 to 30 ps, so there is none
+       about 13 ohm and 0.16 fF per um. The root buffer and its wire to the
+       centre buffer's 2.3 fF take about 59 ps, and each buffer with its
+       wires 51 to 58 ps. A clock-stage trial with the buffers read 168.9 ps
+       on the extraction of record (``route-33`` after the clock ECO, and
+       ``final-23``), where
+       the inverters had read 186.5 ps (``final-22``). A repeater on the root
+       wire would save about 18 ps of wire but cost a cell of 25 to 30 ps,
+       so there is none
    * - Gate cell
      - 31 ps
      - An ICGx4 in SLVT takes 23 to 34 ps into 2.5 to 11.5 fF
@@ -1464,7 +1503,10 @@ state, as in gate-level simulation.
        against the reader, a commit with STATUS showing the new active half,
        and a MAP write while the commit is pending, which gets SLVERR and
        changes nothing (S5, case 5). An entry that names the stopped mapper is
-       flagged.
+       flagged. SLIPS read with ``rready`` held for 400 cycles while repeats
+       go on, then at every cfg_clk phase of a page, with the reads adding up
+       to the repeats and discards at the output. MAP and MAP_ACTIVE read and
+       written in flight together.
    * - gating
      - Mapped traffic with G3 stopped and an entry naming it flagged (R2).
        Every client disabled, G1 and G2 stopped, a client-side reset while G1
@@ -1500,7 +1542,12 @@ state, as in gate-level simulation.
        tag from 48 to 127) and from full rings, and underflow from a starved
        client, with the counters, the sticky bits and their clearing on read.
        Register responses, the client registers from 48 up unmapped, bits
-       without a field and write strobes.
+       without a field and write strobes. Writes with the address or the
+       data up to six cfg_clk cycles ahead, ``bready`` held while the next
+       write waits, ERRORS and a CLI_STAT sticky bit read with ``rready``
+       held while new events arrive, with an event swept one core cycle at a
+       time across the clear, and reads and writes in flight together on one
+       register and on two.
    * - provisioning
      - Disable, resize and enable of clients in traffic, with one clear, the
        drain and then exactly the new ring's credit, a CLI_CFG write during
