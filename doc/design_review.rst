@@ -371,3 +371,89 @@ check and the runs that cover it, with what they measured.
        capture at the gate cell's trunk arrival), 94 to 118 ps of
        clock-to-Q and up to 318 ps of wire and buffers to the farthest
        clones.
+
+Review of the revision after release 1.2
+----------------------------------------
+
+Release 1.2 left core_clk's insertion at 380.5 ps on the extraction of
+record after three attempts that moved the local root buffer and shrank the
+leaf groups. The plan was revised to take on the trunk's drivers, the
+balance pads and the far sinks together, with the gate cells kept on their
+nodes. One review of the revision found the five faults T1 to T5 below.
+Each row gives the fix that went into the plan, and its last column the
+check and the runs that cover it, with what they measured.
+
+.. list-table:: Findings on the revision after release 1.2
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A leaf within 35 um of a root buffer within 10 um of the gate cell,
+       over leaf groups of 24 um half-perimeter, reaches sinks within about
+       57 um of the node. A quarter's far corner lies 47.3 + 46.5 = 93.8 um
+       away, and about 31% of the quarter lies beyond 57 um. Cutting the
+       parts by position moves no sink, and the constants' region, held by
+       a fence, overflowed global routing on 5,195 to 11,001 edges
+       (``route-10``, ``route-11``).
+     - high
+     - The constants' region is not moved. The trunk report counts the far
+       sinks per node and region, and leaf buffers more than 35 um from
+       their root buffer may take a second root buffer among them, which
+       the clock stage keeps only where its estimate makes the part's
+       latest leaf earlier.
+     - The trunk report's far-sink table and the parts' latest leaves on
+       the extraction of record. On ``final-23`` 4,109 sinks stand beyond 57 um, 2,901 of them in G2. Seven of the 35 parts with leaves beyond 35 um of their root buffer kept a second root, among them the latest branch (342.0 ps).
+   * - T2
+     - Reaching node 3's far corner needs about 37 um of branch. At 12.9 ohm
+       and 0.145 fF per um with four ICGx4 inputs of 2.2 fF, it adds about
+       9 ps Elmore, about 13 ps as the report reads node 3's wire, and the
+       gate cells' trunk arrivals would spread 17 to 21 ps against 20.
+     - high
+     - Every gate cell stays on its node.
+     - The trunk report's spread of the gate cells' trunk arrivals:
+       11.4 ps on ``final-23`` (8.0 ps on ``final-22``), with every gate
+       cell on a node, which the report checks.
+   * - T3
+     - Two parallel trunk strands form a resistor loop. The timer's
+       parasitic reduction drops a resistor that closes a loop, and the
+       extractor drops a segment, so the second strand hangs from the far
+       end and reads about 128 ps where one strand reads 57 ps, while the
+       silicon would gain about 8 ps.
+     - high
+     - No parallel strands. The trunk stays a tree.
+     - The plan and the clock stage (one driver per trunk net).
+   * - T4
+     - Pads alone leave the latest branch without its pad at 355.4 ps, and
+       a CKINVDCx10 centre inverter gains about 13 ps on the root wire but
+       loses about 7 ps in itself. The rows then sum to 346 ps with 4 ps of
+       margin.
+     - medium
+     - BUFx16f buffers (2.3 fF of input) at the centre and quarter points,
+       set from a clock-stage trial on the extraction of record, and the
+       pads set again from that extraction on the routed clock.
+     - Trials ``cts-31`` (BUFx24) and ``cts-32`` (BUFx16f) on estimated
+       wires read the latest leaf at 356.9 and 349.8 ps against 369.1 ps
+       for the inverters; both overflowed one or two gcell edges in global
+       routing. ``route-33`` after the clock ECO read the trunk at 168.9 ps
+       against 186.5 ps on ``final-22``, and core_clk's insertion at 342.0 ps
+       on ``final-23``, after the clock ECO took one pad off each of nine
+       branches.
+   * - T5
+     - Pulling in the constants' clock by a pad and a shorter leaf takes up
+       to about 46 ps of skew that their input paths use, and those paths
+       were the worst of ``final-21`` (cfg_clk to core_clk, +12.3 ps) and
+       ``final-22`` (client decode, +17.2 ps).
+     - medium
+     - The paths into the constants are timed after the clock ECO, before
+       the rows are accepted, and a short one is fixed at its cause.
+     - The clock ECO's timing of the constants and the final stage's
+       summary. The least path into the constants after the clock ECO is
+       62.9 ps (``route-33``), also the block's least setup in func mode at
+       SS on ``final-23``, so none was fixed. A pad that trial ``eco-1`` put
+       on cfg_clk's branch left a cfg_clk path into the constants 15.3 ps
+       short, so cfg_clk's branch never gains a pad on the routed clock.

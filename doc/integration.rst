@@ -7,18 +7,22 @@ north and its line framer to the south. These notes give what the chip must
 provide to each slice and what it gets from it. The ports, their meaning and
 their budgets are in the interface specification.
 
-The layout figures below come from the layout run ``final-22``, the layout
-of commit a36b525's flow. Its timing and clock figures are all read on
-sign-off's extraction, which is also the SPEF of the hand-off. The clock
-figures come from its trunk report (``make clock-report CLOCK_STAGE=final``),
-the express and ``cfg_phase`` timing and the reset paths from ``make
-integration-figures``, and the model and read-in figures from ``make
-model-check`` and ``make read-in``, all on ``final-22``, and the power and
-IR-drop figures from the release's sign-off run ``signoff-13``, which
-rebuilt ``final-22`` from a clean clone. The pin map is read
-from the LEF abstract of ``final-22``; the scan chains were last listed on
-``final-18``, and ``final-22``'s placement stage gives the same chain
-lengths.
+The layout figures below come from the layout run ``final-23``, the layout
+of commit f9336f0's flow (the hand-off manifest names de7bf82, whose flow
+is the same). Its timing and clock figures are all read on sign-off's
+extraction, which is also the SPEF of the hand-off. The clock figures come
+from its trunk report (``make clock-report CLOCK_STAGE=final``), the
+express and ``cfg_phase`` timing and the reset paths from ``make
+integration-figures``, and the model figures from ``make model-check``, all
+on ``final-23``. The pin map is read from the LEF abstract of ``final-23``.
+The scan chains were last listed on ``final-18``, and ``final-23``'s
+placement stage gives the same chain lengths.
+
+One group of figures is older and says so where it stands. The power and IR-drop figures come
+from the release's sign-off run ``signoff-13``, which rebuilt ``final-22``
+from a clean clone, and are marked (signoff-13, final-22). The release's
+sign-off run on ``final-23``, ``signoff-15``, has not run yet and will
+renew them.
 
 The timing models count the clock gates' registers in shift mode since
 ``final-21``: the kit's clock-gate cells carry a condition that the timer
@@ -73,7 +77,7 @@ edges. Each pin is 0.024 um wide. The positions below are pin centres,
 measured from the south-west corner of the die, along the edge (``make
 lef-check``).
 
-.. list-table:: Pin map (final-22)
+.. list-table:: Pin map (final-23)
    :header-rows: 1
    :widths: 28 10 8 8 23 23
 
@@ -116,17 +120,17 @@ lef-check``).
 
 The clock pins are ``core_clk`` at 60.972 um and ``scan_clk`` at 9.324 um on
 the west edge, ``cli_clk`` at 79.596 um on the north edge, and ``line_clk``
-at 281.388 um on the south edge (the LEF abstract of ``final-22``). The
-floorplan places each interface's pins within its span, and the client
-pins and the ``core_clk``, ``scan_clk`` and ``cli_clk`` pins moved again
-with ``final-22``'s floorplan (``final-18`` had the
-client pins from 25.740 to 170.124 um, ``core_clk`` at 54.636 um,
-``scan_clk`` at 8.556 um and ``cli_clk`` at 65.004 um), so a pin map
-taken from an earlier layout does not hold. Each interface keeps to the span
-of its edge that the floorplan gives it, from 0.10 to 0.90 of the west edge
-for configuration, 0.05 to 0.10 for scan, 0.02 to 0.48 of the north edge for
-the client side, 0.33 to 0.52 of the south edge for express and 0.74 to 0.98
-for the line side.
+at 281.388 um on the south edge (the LEF abstract of ``final-23``). The
+floorplan did not change after ``final-22``, and ``final-23``'s spans and
+clock pins are those of ``final-22``. The client pins and the
+``core_clk``, ``scan_clk`` and ``cli_clk`` pins moved with ``final-22``'s
+floorplan (``final-18`` had the client pins from 25.740 to 170.124 um,
+``core_clk`` at 54.636 um, ``scan_clk`` at 8.556 um and ``cli_clk`` at
+65.004 um), so a pin map taken from a layout before ``final-22`` does not
+hold. Each interface keeps to the span of its edge that the floorplan gives
+it, from 0.10 to 0.90 of the west edge for configuration, 0.05 to 0.10 for
+scan, 0.02 to 0.48 of the north edge for the client side, 0.33 to 0.52 of
+the south edge for express and 0.74 to 0.98 for the line side.
 
 
 Clocks
@@ -140,7 +144,7 @@ extraction. The port budgets count from the mean arrival at the block's
 registers, taken midway between early and late, without the driver. The
 header of each corner's boundary constraints gives these mean arrivals.
 
-.. list-table:: Clock arrivals at SS (final-22)
+.. list-table:: Clock arrivals at SS (final-23)
    :header-rows: 1
    :widths: 13 25 12 13 11 13 13
 
@@ -154,58 +158,61 @@ header of each corner's boundary constraints gives these mean arrivals.
    * - ``core_clk``
      - Chip PLL
      - 1.000 ns
-     - 380.5 ps
-     - 49.9 ps
+     - 342.0 ps
+     - 44.8 ps
      - 350 ps
      - 80 ps
    * - ``cfg_clk``
      - core_clk / 2 in the block
      - 2.000 ns
-     - 342.2 ps
-     - 23.1 ps
+     - 334.5 ps
+     - 14.2 ps
      - 420 ps
      - 80 ps
    * - ``cli_clk``
      - Client framer cluster
      - 1.142857 ns
-     - 183.8 ps
-     - 7.3 ps
+     - 186.4 ps
+     - 11.3 ps
      - 350 ps
      - 80 ps
    * - ``line_clk``
      - Line transmit PLL
      - 1.176471 ns
-     - 146.6 ps
+     - 146.8 ps
      - 5.9 ps
      - 350 ps
      - 80 ps
 
-At FF core_clk's insertion is 293.9 ps. The other clocks' figures at FF, and
+At FF core_clk's insertion is 245.5 ps. The other clocks' figures at FF, and
 scan_clk's (10 ns, from the tester in shift mode only), are in the trunk
 reports of the hand-off and are not repeated here.
 
-On ``final-22`` core_clk misses its insertion target. Its latest leaf, a
-register of the mapper's constants (``u_mapper.u_constants.k_cur[17][11]``)
-below G2's first gate cell at node 3, sees 380.5 ps at SS, 30.5 ps over the
-specification's 350 ps. Three attempts on sign-off's extraction did not
-bring it within the target, so the miss stands on the block's pending list
-(run record core_clk trunk, section Release 1.2). A chip that balances its
-own trees to the block must allow for 380.5 ps, and a weaker driver or a
-slower edge at the pin than the stated ``BUFx2_ASAP7_75t_R`` adds to it.
-cfg_clk has 77.8 ps to spare at SS, and every tree meets the skew target.
-cli_clk and line_clk are asynchronous to core_clk and to each other, and the
-block synchronizes every crossing, so the chip has no phase to keep between
-them.
+On ``final-23`` every clock meets its insertion and skew targets at SS.
+core_clk's latest leaf, a register of the elastic buffers
+(``u_elastic_buffer.fill[37][12]``) below G1's cell
+``clock_gate_g1_node2_3`` at node 2, sees 342.0 ps, within the
+specification's 350 ps. ``final-22`` missed the target with 380.5 ps, and
+that miss is no longer on the block's pending list (run record core_clk
+trunk, section Release 1.3). The total meets with little to spare. Of the
+budget's parts at SS the largest gate cell (37.2 ps against 31 ps) and the
+largest local tree (112.5 ps against 85 ps) are over their rows, and 8.0 ps
+of the 14 ps margin is left. A chip that balances its own trees to the
+block must allow for 342.0 ps, and a weaker driver or a slower edge at the
+pin than the stated ``BUFx2_ASAP7_75t_R`` adds to it. cfg_clk's insertion
+of 334.5 ps is well within its 420 ps. cli_clk and line_clk are
+asynchronous to core_clk and to each other, and the block synchronizes
+every crossing, so the chip has no phase to keep between them.
 
 The timing models count insertion from an ideal edge at the clock pin. A
 model has one clock pin for core_clk and none for cfg_clk, because cfg_clk
 is divided from core_clk inside the block. cfg_clk's registers, the AXI
 registers among them, are therefore sinks of the core_clk pin, and the
 model gives that pin the latest arrival at any of its sinks, of either
-clock. On ``final-22`` that is core_clk's own latest sink. The functional
-model at SS gives the pin a late insertion of 371.1 ps, where cfg_clk's
-latest sink is at 332.7 ps, and at FF 289.5 ps against 224.8 ps. The SS
-figure lies 9.4 ps below the trunk report's 380.5 ps. On ``final-18``
+clock. On ``final-23`` that is core_clk's own latest sink. The functional
+model at SS gives the pin a late insertion of 333.0 ps, where cfg_clk's
+latest sink is at 325.3 ps, and at FF 241.2 ps against 218.5 ps. The SS
+figure lies below the trunk report's 342.0 ps. On ``final-18``
 cfg_clk's sinks were the later ones, so a top that compares models of two
 layouts may see the pin's figure come from the other clock. We leave the
 figure as the model writes it, because it is the true latest arrival behind
@@ -216,28 +223,35 @@ is not the later of the two.
 
 core_clk runs from its pin through the port buffer and scan mux to a trunk
 along the block's length. A buffer at the root drives the wire to the
-centre, a clock inverter there drives the quarter points, and an inverter at
+centre, a BUFx16f buffer there drives the quarter points, and a BUFx16f at
 each quarter point drives two nodes at the eighth points of the core's
-width. At each node the sinks of a region in the node's quarter are cut into
-parts of about 500 sinks that stand close together, and each part has an
-ICGx4 gate cell of its own at the node. The ungated sinks hang on cells of
+width. Up to ``final-22`` the centre and quarter cells were clock
+inverters. At each node the sinks of a region in the node's quarter are cut
+into parts of about 500 sinks that stand close together, and each part has
+an ICGx4 gate cell of its own at the node. The ungated sinks hang on cells of
 the same kind with their enable tied high. All cells of a region take the
 same enable. Below each gate cell a root buffer beside the cell drives leaf
-buffers over groups of about 32 sinks. ``final-22`` has 37 ICGx4 gate cells
-(19 on ``final-21``), and the trunk reaches them between 227.2 and 235.2 ps
-at SS, within 8.0 ps of each other against the specification's 20 ps. The
-cells of node 4 are reached first.
+buffers over groups of about 32 sinks. Leaf buffers more than 35 um from
+that root buffer may get a second root buffer among them, fed by the gate
+cell. ``final-23`` has 37 ICGx4 gate cells, as ``final-22`` had, and the
+trunk reaches them between 205.9 and 217.3 ps at SS, within 11.4 ps of each
+other against the specification's 20 ps. The cells of node 4 are reached
+first.
 
-The table below is from the trunk report of ``final-22``'s routed tree on
-sign-off's extraction, run ``route-28``, which is the route stage of
-``final-22`` before its repair stage. All figures are in ps at SS from the
+Each part is padded with BUFx2 cells below its gate cell to meet the latest
+leaf. The clock ECO stage (``make clock-eco``) sets these pads again on the
+routed clock from sign-off's extraction. On ``final-23`` it took one pad
+off each of nine padded branches, against a goal of 342.0 ps, the latest
+leaf of the branches without a pad. The trunk report of the hand-off lists
+each branch's pads and arrivals before and after.
+
+The table below is from ``final-23``'s trunk report on sign-off's
+extraction, which is in the hand-off. All figures are in ps at SS from the
 core_clk pin. Trunk is the arrival at the cell's clock pin and gate the
 arrival at its output, and the leaf columns give the earliest and latest
-register or macro clock pin below it. ``final-22``'s own trunk report, which
-is in the hand-off, agrees with the table within 0.1 ps in every arrival and
-within 1.3 ps in the enable slacks.
+register or macro clock pin below it.
 
-.. list-table:: Gate cells on the core_clk trunk (route-28)
+.. list-table:: Gate cells on the core_clk trunk (final-23)
    :header-rows: 1
    :widths: 28 9 7 8 9 9 10 10 10
 
@@ -254,362 +268,363 @@ within 1.3 ps in the enable slacks.
      - G1
      - 1
      - 469
-     - 230.2
-     - 258.3
-     - 333.5
-     - 367.9
-     - 339.9
+     - 211.9
+     - 247.0
+     - 317.8
+     - 338.0
+     - 413.3
    * - ``clock_gate_g1_node1_2``
      - G1
      - 1
      - 470
-     - 230.7
-     - 259.3
-     - 337.2
-     - 358.1
-     - 339.9
+     - 212.6
+     - 249.6
+     - 322.6
+     - 334.9
+     - 413.4
    * - ``clock_gate_g2_node1_1``
      - G2
      - 1
      - 458
-     - 229.9
-     - 254.4
-     - 358.5
-     - 367.4
-     - 255.5
+     - 211.6
+     - 239.7
+     - 317.1
+     - 326.0
+     - 315.7
    * - ``clock_gate_g2_node1_2``
      - G2
      - 1
      - 459
-     - 230.9
-     - 255.4
-     - 346.8
-     - 361.9
-     - 255.3
+     - 212.7
+     - 240.4
+     - 307.5
+     - 322.4
+     - 315.6
    * - ``clock_gate_g2_node1_3``
      - G2
      - 1
      - 459
-     - 229.7
-     - 254.0
-     - 362.3
-     - 368.7
-     - 255.5
+     - 211.4
+     - 235.0
+     - 327.3
+     - 333.6
+     - 315.7
    * - ``clock_gate_g2_node1_4``
      - G2
      - 1
      - 458
-     - 231.0
-     - 255.4
-     - 344.3
-     - 353.4
-     - 255.2
+     - 212.9
+     - 236.7
+     - 326.1
+     - 335.6
+     - 315.7
    * - ``clock_gate_g2_node1_5``
      - G2
      - 1
      - 459
-     - 229.4
-     - 253.7
-     - 358.9
-     - 367.2
-     - 255.5
+     - 211.0
+     - 234.6
+     - 323.9
+     - 332.1
+     - 315.8
    * - ``clock_gate_g2_node1_6``
      - G2
      - 1
      - 459
-     - 231.1
-     - 255.6
-     - 355.2
-     - 369.2
-     - 255.2
+     - 213.0
+     - 240.6
+     - 315.9
+     - 330.0
+     - 315.6
    * - ``clock_gate_free_node1_1``
      - Ungated
      - 1
      - 7
-     - 230.4
-     - 254.8
-     - 347.5
-     - 354.0
+     - 212.3
+     - 236.0
+     - 328.6
+     - 335.0
      - tied high
    * - ``clock_gate_g1_node2_2``
      - G1
      - 2
      - 431
-     - 233.4
-     - 262.9
-     - 340.6
-     - 349.0
-     - 382.9
+     - 216.1
+     - 245.8
+     - 324.0
+     - 332.4
+     - 452.3
    * - ``clock_gate_g1_node2_3``
      - G1
      - 2
      - 432
-     - 234.8
-     - 264.3
-     - 337.3
-     - 373.4
-     - 388.8
+     - 216.9
+     - 254.1
+     - 323.3
+     - 342.0
+     - 458.7
    * - ``u_g1_gate.u_icg``
      - G1
      - 2
      - 431
-     - 234.1
-     - 263.2
-     - 340.7
-     - 352.0
-     - 385.8
+     - 216.6
+     - 245.3
+     - 322.7
+     - 333.9
+     - 455.6
    * - ``clock_gate_g2_node2_2``
      - G2
      - 2
      - 492
-     - 234.9
-     - 259.6
-     - 352.3
-     - 362.9
-     - 393.5
+     - 217.1
+     - 244.7
+     - 314.6
+     - 325.1
+     - 445.4
    * - ``clock_gate_g2_node2_3``
      - G2
      - 2
      - 492
-     - 232.8
-     - 257.4
-     - 359.2
-     - 370.9
-     - 385.3
+     - 214.4
+     - 249.8
+     - 314.0
+     - 326.0
+     - 435.7
    * - ``clock_gate_g2_node2_4``
      - G2
      - 2
      - 491
-     - 235.0
-     - 259.8
-     - 362.1
-     - 367.9
-     - 394.2
+     - 217.2
+     - 245.3
+     - 323.2
+     - 328.8
+     - 447.0
    * - ``clock_gate_g2_node2_5``
      - G2
      - 2
      - 492
-     - 232.4
-     - 256.9
-     - 357.5
-     - 363.2
-     - 384.1
+     - 214.0
+     - 242.3
+     - 318.7
+     - 324.4
+     - 434.0
    * - ``clock_gate_g2_node2_6``
      - G2
      - 2
      - 492
-     - 235.2
-     - 259.9
-     - 358.3
-     - 365.8
-     - 395.3
+     - 217.2
+     - 245.9
+     - 317.2
+     - 323.6
+     - 448.0
    * - ``clock_gate_g2_node2_7``
      - G2
      - 2
      - 492
-     - 231.6
-     - 260.6
-     - 349.0
-     - 355.5
-     - 382.6
+     - 213.5
+     - 241.5
+     - 329.4
+     - 335.8
+     - 432.6
    * - ``u_g2_gate.u_icg``
      - G2
      - 2
      - 491
-     - 233.2
-     - 262.4
-     - 334.1
-     - 355.1
-     - 386.6
+     - 215.2
+     - 243.5
+     - 314.9
+     - 335.9
+     - 437.8
    * - ``clock_gate_g3_node2_1``
      - G3
      - 2
      - 46
-     - 235.2
-     - 260.0
-     - 366.5
-     - 367.7
-     - 317.6
+     - 217.3
+     - 241.5
+     - 330.8
+     - 332.8
+     - 411.3
    * - ``clock_gate_free_node2_1``
      - Ungated
      - 2
      - 9
-     - 233.7
-     - 258.4
-     - 365.6
-     - 366.6
+     - 216.3
+     - 240.5
+     - 331.7
+     - 332.3
      - tied high
    * - ``clock_gate_g1_node3_1``
      - G1
      - 3
      - 13
-     - 233.7
-     - 258.0
-     - 370.5
-     - 379.5
-     - 563.1
+     - 209.6
+     - 232.8
+     - 330.5
+     - 337.8
+     - 603.6
    * - ``clock_gate_g2_node3_1``
      - G2
      - 3
      - 448
-     - 234.1
-     - 258.4
-     - 365.9
-     - 380.5
-     - 451.6
+     - 210.0
+     - 238.0
+     - 316.8
+     - 331.3
+     - 459.2
    * - ``clock_gate_g2_node3_2``
      - G2
      - 3
      - 448
-     - 233.5
-     - 257.7
-     - 368.0
-     - 377.6
-     - 452.0
+     - 209.3
+     - 238.6
+     - 314.0
+     - 322.3
+     - 459.7
    * - ``clock_gate_g2_node3_3``
      - G2
      - 3
      - 448
-     - 234.3
-     - 258.6
-     - 366.8
-     - 373.4
-     - 451.6
+     - 210.1
+     - 238.3
+     - 320.3
+     - 326.2
+     - 459.1
    * - ``clock_gate_g2_node3_4``
      - G2
      - 3
      - 448
-     - 233.2
-     - 257.5
-     - 350.6
-     - 365.1
-     - 452.2
+     - 209.1
+     - 232.1
+     - 324.2
+     - 339.2
+     - 460.0
    * - ``clock_gate_g2_node3_5``
      - G2
      - 3
      - 448
-     - 234.5
-     - 258.8
-     - 370.0
-     - 378.7
-     - 451.6
+     - 210.3
+     - 233.5
+     - 326.5
+     - 336.2
+     - 459.2
    * - ``clock_gate_g2_node3_6``
      - G2
      - 3
      - 449
-     - 232.3
-     - 256.4
-     - 347.4
-     - 362.4
-     - 452.4
+     - 208.7
+     - 231.7
+     - 322.2
+     - 336.7
+     - 460.2
    * - ``clock_gate_g3_node3_1``
      - G3
      - 3
      - 97
-     - 234.6
-     - 259.0
-     - 357.1
-     - 369.1
-     - 481.1
+     - 210.4
+     - 233.7
+     - 328.8
+     - 340.2
+     - 445.1
    * - ``clock_gate_free_node3_1``
      - Ungated
      - 3
      - 108
-     - 233.9
-     - 258.3
-     - 353.3
-     - 376.6
+     - 209.8
+     - 243.7
+     - 309.9
+     - 327.4
      - tied high
    * - ``clock_gate_g1_node4_1``
      - G1
      - 4
      - 313
-     - 228.5
-     - 252.4
-     - 353.6
-     - 370.8
-     - 563.7
+     - 207.0
+     - 240.0
+     - 307.9
+     - 322.8
+     - 599.0
    * - ``clock_gate_g1_node4_2``
      - G1
      - 4
      - 314
-     - 227.7
-     - 251.6
-     - 361.4
-     - 365.4
-     - 563.6
+     - 206.2
+     - 228.8
+     - 322.9
+     - 326.7
+     - 598.8
    * - ``clock_gate_g2_node4_1``
      - G2
      - 4
      - 489
-     - 228.6
-     - 256.9
-     - 330.6
-     - 368.5
-     - 558.5
+     - 207.1
+     - 243.3
+     - 297.2
+     - 334.9
+     - 562.4
    * - ``u_g3_gate.u_icg``
      - G3
      - 4
      - 154
-     - 227.2
-     - 251.0
-     - 358.0
-     - 364.1
-     - 595.4
+     - 205.9
+     - 228.4
+     - 319.6
+     - 325.7
+     - 598.7
    * - ``clock_gate_free_node4_1``
      - Ungated
      - 4
      - 336
-     - 228.1
-     - 256.1
-     - 335.7
-     - 356.8
+     - 206.7
+     - 233.5
+     - 311.5
+     - 333.7
      - tied high
    * - ``clock_gate_free_node4_2``
      - Ungated
      - 4
      - 337
-     - 228.4
-     - 252.2
-     - 361.4
-     - 364.8
+     - 206.9
+     - 229.5
+     - 338.4
+     - 341.9
      - tied high
    * - ``clock_gate_free_node4_3``
      - Ungated
      - 4
      - 337
-     - 227.9
-     - 251.7
-     - 365.1
-     - 368.9
+     - 206.4
+     - 228.9
+     - 326.1
+     - 329.9
      - tied high
 
 The nodes hold 3,698, 4,791, 2,907 and 2,280 sinks from west to east,
 13,676 in all. Every enable meets timing at its own gate cell's arrival with
-no timing exception. The least enable slack is 255.2 ps, at G2's cells of
-node 1 (254.9 ps on ``final-22``).
+no timing exception. The least enable slack is 315.6 ps, at G2's cells of
+node 1.
 
 The express stream is timed against the south neighbour's own core_clk tree.
 Its budget counts from core_clk's mean arrival, but the 137 express input
 registers themselves sit on G3's cells at nodes 2 and 3, and get core_clk at
-357.2 to 369.2 ps at SS (latest) and 220.9 to 227.7 ps at FF (earliest), in
-flat timing of ``final-22`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The
-neighbour's tree must be balanced to this arrival. At SS it lies 7.2 to
-19.2 ps beyond the 350 ps that the specification assumed. The timing models
-carry it in the express inputs' setup and hold arcs.
+328.8 to 340.2 ps at SS (latest) and 198.4 to 205.9 ps at FF (earliest), in
+flat timing of ``final-23`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The
+neighbour's tree must be balanced to this arrival. At SS it stays below the
+350 ps that the specification assumed. The timing models carry it in the
+express inputs' setup and hold arcs.
 
 cfg_clk is not a pin. It rises on every second core_clk edge, and
 ``cfg_phase`` is high in the core_clk cycle that ends on such an edge. The
 AXI master runs on core_clk, aligns its transfers to ``cfg_phase``, and has
 two core_clk cycles for each AXI path. The models relate the AXI ports to
 core_clk, and the boundary constraints give those paths the two cycles.
-In flat timing of ``final-22`` ``cfg_phase`` leaves the block 513.1 ps after
-a core_clk edge at the pin at SS (late) and 275.4 ps after it at FF (early),
+In flat timing of ``final-23`` ``cfg_phase`` leaves the block 496.4 ps after
+a core_clk edge at the pin at SS (late) and 263.0 ps after it at FF (early),
 into 4 fF.
 
 In shift mode scan_clk passes the clock muxes at the roots of all four
-trees, and its skew in the shift-mode trunk reports is taken across all four
-trees together.
+trees. The shift-mode trunk reports of ``final-23`` give its skew tree by
+tree. At SS the core tree has both the largest skew, 44.8 ps, and the latest
+leaf, at 370.5 ps. The specification sets scan_clk no insertion target.
 
 
 Interfaces
@@ -674,23 +689,30 @@ that mean arrival.
      - (asynchronous)
 
 With these budgets as input and output delays, a small top that holds only
-the block's timing model meets setup by 105.9 ps (``exp_data[81]`` at SS)
-and hold by 23.8 ps (``cli_in_data[115]`` at FF) in functional mode, and
-hold by 29.1 ps (``scan_in[2]`` at FF) in shift mode (``make read-in`` on
-the ``final-22`` views). A chip that adds skew on a clock's way to the block
-takes it from these margins. Flat timing of the block leaves less at one of
-these ports. Sign-off's slack check on ``final-22`` (run ``so-1``) finds the
-block's least hold, 5.0 ps in shift mode at FF, from ``scan_in[2]`` through
-two hold buffers to a scan flip-flop of the elastic buffers.
+the block's timing model meets setup by 121.6 ps (``line_ready`` at SS)
+and hold by 31.5 ps (``exp_data[36]`` at FF) in functional mode, and hold
+by 23.2 ps (``scan_in[2]`` at FF) in shift mode (``make read-in`` on the
+views of ``final-23``). A chip that adds
+skew on a clock's way to the block takes it from these margins.
+
+On ``final-22`` flat timing of the block left less at one of these ports.
+Sign-off's slack check (run ``so-1``) found the block's least hold there,
+5.0 ps in shift mode at FF, from ``scan_in[2]`` through two hold buffers to
+a scan flip-flop of the elastic buffers. That check has not run on
+``final-23``. The final stage's timing of ``final-23`` gives a least setup
+of 62.9 ps (func mode, SS) and a least hold of 5.1 ps at FF in both modes,
+on a path inside the mapper's constants
+(``u_mapper.u_constants.step_divisor[44]`` to ``step_divisor[30]``).
 
 The reset bound of 1.0 ns runs from the pin to the reset synchronizers, and
 the block uses part of it. The longest reset path inside the block is
-674.1 ps at SS (348.8 ps at FF), from ``core_rst_n`` on the west edge to the
+666.3 ps at SS (337.4 ps at FF), from ``core_rst_n`` on the west edge to the
 line_clk reset synchronizers at the east end. ``cli_rst_n`` takes 72.3 ps
-and ``line_rst_n`` 141.3 ps (``final-22``, flat timing from the pin at SS,
+and ``line_rst_n`` 141.2 ps (``final-23``, flat timing from the pin at SS,
 ``make integration-figures``). The chip's own reset paths must stay within
-the rest. For ``core_rst_n`` that is about 325 ps. The timing models cannot
-carry this bound, because a Liberty check counts from the clock arrival.
+the rest, which for ``core_rst_n`` is what the 666.3 ps above leave of the
+1.0 ns. The timing models cannot carry this bound, because a Liberty check
+counts from the clock arrival.
 
 The block does not read ``axi_wstrb``, the two low address bits and
 ``axi_wdata[29:15]`` (interface specification, section Configuration
@@ -748,23 +770,25 @@ and VSS straps at 16.2, 37.8, 59.4 and 81.0 um. Each crossing of an M8 strap
 with an M7 strap of the same net needs a via stack, 175 for VDD and 140 for
 VSS in each slice. ``make lef-check`` checks that every crossing lies on a
 supply pin of its net and that every supply pin is crossed, and it passes on
-``final-22``'s abstract.
+``final-23``'s abstract.
 
 The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
 ``signoff/oduxc.sources.toml``. Each of the 22 register-file macros is taken
 at 3 mW and the cells at the activity of the workload run. The block drew
 218.2 mW, 181.9 mW of it in the macros and 13.2 mW in the clock network,
-and dropped 1.58% of the supply on VDD and 1.83% on VSS (``signoff-13`` on
-``final-22``). Four slices draw about 873 mW.
+and dropped 1.58% of the supply on VDD and 1.83% on VSS
+(signoff-13, final-22). Four slices draw about 873 mW
+(signoff-13, final-22). These figures are not yet renewed for ``final-23``,
+and ``signoff-15`` will renew them.
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
 block's grid, from the M8 crossings down, and 1.0% for the chip's grid, from
 the bumps to the crossings, at the block's currents above. The block's 1.83%
-(``signoff-13``) is within its share. The sign-off holds the block to the full
-3% from ideal sources at the crossings, so the 2.0% share is kept by this
-note and the run records, not by the sign-off.
+(signoff-13, final-22) is within its share. The sign-off holds the block to
+the full 3% from ideal sources at the crossings, so the 2.0% share is kept
+by this note and the run records, not by the sign-off.
 
 
 Modes and scan
@@ -881,7 +905,7 @@ extraction serves the slow and the fast corner, and ``oduxc.spef`` is read
 for both. It is the extraction that sign-off makes (the open extractor with
 the kit's rules and the platform's via resistances), and the final stage's
 timing, the trunk reports, the models and the timing figures of
-``final-22`` in these notes are read on it. No figure here comes from the
+``final-23`` in these notes are read on it. No figure here comes from the
 layout tool's own extraction.
 
 The boundary constraints are those of the flat netlist, with two changes for
@@ -896,6 +920,30 @@ mode.
 routed block in the same mode and corner, and ``make read-in`` places the
 block in a small top from ``build/handoff`` alone. The run record Hand-off
 views and their checks gives their results.
+
+On ``final-23`` the model check fails in shift mode at SS. Three of that
+model's 2,101 arcs differ from flat timing by more than the 5.0 ps that the
+check allows on them. The model is the stricter on each, so a chip that
+times with it loses margin but gets no false pass. The functional models at
+both corners and the shift model at FF pass. The cause is not traced, and
+the block's pending list carries the failure as row ``model_check``.
+
+.. list-table:: Model check failures, shift mode at SS (final-23)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Arc, data falling, scan_clk rising
+     - Model
+     - Flat timing
+   * - ``line_ready`` setup
+     - 177.7 ps
+     - 165.1 ps
+   * - ``line_ready`` hold
+     - 189.0 ps
+     - 183.7 ps
+   * - ``axi_awvalid`` hold
+     - 119.2 ps
+     - 109.9 ps
 
 
 Estimates and what was not checked
@@ -916,9 +964,19 @@ Estimates and what was not checked
 * The GDS has no metal fill, since the kit's platform defines none, and the
   register-file macros are empty in it.
 * The block has no capture-mode constraints.
-* The sign-off's electrical group found no slew, capacitance or fanout
-  miss on ``final-22`` (run ``so-1``, which ran the slack and electrical
-  groups alone). Neither the kit's libraries nor the constraints set a
-  fanout limit, so the fanout check has nothing to test.
-* core_clk's insertion at SS misses the specification's 350 ps by 30.5 ps
-  on ``final-22``, and the block is not signed off.
+* The final stage's timing of ``final-23`` finds no slew, capacitance or
+  fanout violation in either mode at either corner. The sign-off's
+  electrical group has not run on ``final-23``. On ``final-22`` it found no
+  miss either (run ``so-1``, which ran the slack and electrical groups
+  alone). Neither the kit's libraries nor the constraints set a fanout
+  limit, so the fanout check has nothing to test.
+* The shift-mode model at SS fails the model check on three arcs of
+  ``final-23`` (section Hand-off views). The model is the stricter on each,
+  and the cause is not traced.
+* The power and IR-drop figures are not yet renewed for ``final-23``
+  (signoff-13, final-22). The release's sign-off run ``signoff-15`` will
+  renew them and has not run yet.
+* core_clk's insertion at SS meets the specification's 350 ps on
+  ``final-23``. The block is still not signed off, because sign-off has not
+  run on ``final-23`` and the block's pending list still has open rows,
+  ``model_check`` among them.

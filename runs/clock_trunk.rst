@@ -529,3 +529,161 @@ sign-off reads late. The latest leaf of ``final-22`` is on such a branch
 (``clock_gate_g2_node3_1``, 25 ps of pad), as was that of ``route-29``
 (``clock_gate_g3_node3_1``, 44 ps). We did not trace which nets make node
 3's difference.
+
+Release 1.3: buffers on the trunk, pads from the extraction, far roots
+----------------------------------------------------------------------
+
+The plan's section Trunk and clock gates, subsection After release 1.2, set
+a fourth build that takes on the causes that the trunk report named on
+``final-22``, all in one build and judged on the extraction of record before
+the repair stage. Its layout is ``final-23``. The figures are at SS in func
+mode from the trunk report on sign-off's extraction (``make clock-report
+CLOCK_STAGE=final``) unless a line says otherwise.
+
+What changed
+~~~~~~~~~~~~
+
+- The centre and quarter cells of the trunk are BUFx16f (2.3 fF of input)
+  in place of CKINVDCx20 (11.9 fF). Two clock-stage trials read the latest
+  leaf on estimated wires at 356.9 ps with BUFx24 (``cts-31``) and 349.8 ps
+  with BUFx16f (``cts-32``), against 369.1 ps with the inverters. Both
+  trials then stopped in global routing, one and two gcell edges of M2 over
+  by a track in a dense cluster of cells at 273 to 281 um, 33 to 40 um
+  (``route-31``, ``route-32``), where ``final-22``'s clock stage had left
+  none. A pass that spread the cells around each such edge by a site and
+  routed again (trial ``spread-1`` on ``cts-32``) took two edges to one and
+  stopped there, so it was not kept. The build below routed without
+  overflow.
+- Leaf buffers more than 35 um from their root buffer take a second root
+  buffer among them, fed by the gate cell, where the clock stage's estimate
+  makes the part's latest leaf earlier. Of the 35 parts with leaves that
+  far, seven kept one, which made their latest leaves 0.8 to 10.0 ps earlier
+  on the estimate (``cts-33``). In the other 28 the extra load on the gate
+  cell cost more than the shorter wire gave, by 0.2 to 25.6 ps.
+- The balance pads are set again on the routed database from the extraction
+  of record (``make clock-eco``, the clock ECO stage between routing and the
+  repair stage). The goal is the latest leaf of the branches without pads.
+  A padded branch past it loses pads, a branch more than 5 ps early gains
+  what fits, the changed nets are routed again and read extracted, for up
+  to three rounds, and the last round only takes pads out. cfg_clk's branch
+  only loses pads (below).
+
+The clock ECO on ``route-33``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In its first round the goal was 342.0 ps, set by ``clock_gate_g1_node2_3``,
+which carries no pad. Nine padded branches stood 0.0 to 5.4 ps past it and
+lost one pad each, nine nets were routed again with no router violation, and
+the second round found nothing to change::
+
+    ECO: clock round 1, goal 342.0 ps, slowest pad 26.4 ps
+    ECO: clock clock_gate_g2_node3_3 loses 1 pads
+    ECO: 9 nets routed again, -9 cells
+    ECO: clock round 2, goal 342.0 ps, slowest pad 25.2 ps
+    ECO: clock core_clk latest leaf 342.0 ps, cfg_clk latest leaf 334.5 ps
+    Timing: clock constants setup 62.9 ps at u_mapper.u_constants.step_rest_jc[13]$_DFF_P_/D
+
+The same stage was first run on ``final-22``'s routed database (trials
+``eco-1`` and ``eco-2`` on ``route-28``). There it took one pad off each of
+six branches at node 3 and brought core_clk from 380.5 to 373.4 ps, the
+latest branch without a pad. In ``eco-1`` it also put a pad on cfg_clk's
+branch beside the end of cfg_clk's feeder, where the pad drove the wire to
+the tree's root and took 48.8 ps. cfg_clk's leaves then came 36 ps later,
+and a cfg_clk path from the flush job's client register into the mapper's
+constants (``u_axi_regs.job_client[5]`` to ``cm_cur[43][1]``, about 800 ps
+of logic and wire across the core) went 15.3 ps short. A new pad now
+stands beside its net's first load, and cfg_clk's branch never gains one.
+
+Node 3 against the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock ECO's table gives each branch on the clock stage's estimate and on
+the extraction. On ``route-28`` (``final-22``) node 3's nine branches read
+6.1 to 7.2 ps late at their gate cells' outputs, a further 0.3 to 3.5 ps
+through their pads and root buffers and 0.6 to 9.4 ps through their leaves,
+so their latest leaves read 7.9 to 19.2 ps late. The part that every branch
+of node 3 shared lay above the gate cells, in the east quarter inverter's
+wire to node 3, and node 4, on the same inverter, read 3.6 to 4.3 ps late
+there. With the buffers (``route-33``) the gate cells' outputs read within
+0.0 to 0.9 ps at node 3 and -1.1 to 0.3 ps at node 4, so the trunk's model
+in the clock stage needs no correction. The root and leaf stages still read
+up to 4.9 ps late at node 3 and 4.0 ps at node 2, and one part at node 4
+reads 10.7 ps early. That part varies from part to part, so no term for it
+was added to the estimate: the clock ECO sets the pads on the extraction
+instead.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=================================== ============ ============ ======
+Figure                              ``final-22`` ``final-23`` Budget
+=================================== ============ ============ ======
+Port buffer and scan mux            48.7         48.4         50
+Trunk, three stages                 186.5        168.9        170
+Gate cell, largest                  29.5         37.2         31
+Local tree, largest                 122.1        112.5        85
+core_clk insertion                  380.5        342.0        350
+core_clk insertion at FF            293.9        245.5        350
+core_clk skew                       49.9         44.8         80
+Spread of the gates' trunk arrivals 8.0          11.4         20
+cfg_clk insertion                   342.2        334.5        420
+cli_clk insertion                   183.8        186.4        350
+line_clk insertion                  146.6        146.8        350
+Least enable slack                  254.9        315.6
+Setup, final stage, func SS         17.2         62.9
+Hold, final stage, FF               5.3          5.1
+=================================== ============ ============ ======
+
+The largest gate cell and the largest local tree do not lie on one branch.
+On the latest branch, ``clock_gate_g1_node2_3`` at node 2, which kept a far
+root, the parts are 48.4 ps to the mux, 168.5 ps of trunk, 37.2 ps in the
+gate cell and 87.9 ps in the tree, 342.0 ps in all::
+
+    Latest leaf u_elastic_buffer.fill\[37\]\[12\]$_DFFE_PP_/CLK at 342.0 ps, by way of
+      clock_local_clock_gate_g1_node2_3_leaf_2     BUFx12_ASAP7_75t_SL        output   339.3 ps
+      clock_local_clock_gate_g1_node2_3_root       BUFx24_ASAP7_75t_SL        output   291.2 ps
+      clock_gate_g1_node2_3                        ICGx4_ASAP7_75t_SL         output   254.1 ps
+      clock_trunk_west                             BUFx16f_ASAP7_75t_SL       output   193.0 ps
+      clock_trunk_centre                           BUFx16f_ASAP7_75t_SL       output   144.4 ps
+      clock_trunk_root                             BUFx12f_ASAP7_75t_SL       output    70.3 ps
+      u_clock_root.u_core_mux.u_select             AO22x2_ASAP7_75t_SL        output    48.4 ps
+
+The gate cell's row is 6.2 ps over, since a part with a far root loads its
+gate cell with two wires, and the local tree's row is still over in parts
+without a pad that stand far from their node. The total is within the
+specification's 350 ps with 8.0 ps to spare, so the pending row
+``clock_report`` is removed.
+
+Sinks more than 57 um from their gate cell, from the trunk report of
+``final-23`` (the placement is ``final-22``'s, so the counts are the same):
+
+=========== ======= ======= ======= ======= =======
+Region      Node 1  Node 2  Node 3  Node 4  Total
+=========== ======= ======= ======= ======= =======
+Ungated     2       0       78      403     483
+G1          43      368     4       77      492
+G2          617     1163    752     369     2,901
+G3          0       46      97      90      233
+=========== ======= ======= ======= ======= =======
+
+cfg_clk against core_clk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification now states the aim of cfg_clk's balance: its latest leaf
+meets core_clk's latest leaf from below. cfg_clk's leaves arrive at 320.3 to
+334.5 ps (mean 325.5 ps) and core_clk's at 297.2 to 342.0 ps (mean
+327.2 ps), so the means now stand 1.7 ps apart, where they stood 35.4 ps
+apart on ``final-22``. The offset of ``final-22`` came from core_clk's
+pads, which the estimate had put on branches that the extraction read late,
+and it went with them.
+
+Setup into the constants
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths into the mapper's constants were timed after the clock ECO and
+before these rows were accepted. The least, 62.9 ps from
+``u_mapper.u_constants.step_divisor[3]`` to ``step_rest_jc[13]``, is also the
+least setup of the block in func mode at SS, in the clock ECO and in the
+final stage's summary. No path into the constants is short, so none was
+fixed. ``final-22``'s client decode into ``cm_sent`` (+17.2 ps) is not among
+the least paths of ``final-23``.
