@@ -552,8 +552,12 @@ What changed
   (``route-31``, ``route-32``), where ``final-22``'s clock stage had left
   none. A pass that spread the cells around each such edge by a site and
   routed again (trial ``spread-1`` on ``cts-32``) took two edges to one and
-  stopped there, so it was not kept. The build below routed without
-  overflow.
+  stopped there, so it was not kept. The build below (``cts-33``, with the
+  far roots) routed without overflow, and its route stage left no router
+  violation where ``route-28`` left 150. That the clock stage's changes
+  can tip this cluster over is a weakness of the floorplan that this
+  release leaves: a later change to the clock stage may stop in global
+  routing again.
 - Leaf buffers more than 35 um from their root buffer take a second root
   buffer among them, fed by the gate cell, where the clock stage's estimate
   makes the part's latest leaf earlier. Of the 35 parts with leaves that
@@ -568,8 +572,8 @@ What changed
   to three rounds, and the last round only takes pads out. cfg_clk's branch
   only loses pads (below).
 
-The clock ECO on ``route-33``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The clock ECO on ``route-33`` (``eco-3``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In its first round the goal was 342.0 ps, set by ``clock_gate_g1_node2_3``,
 which carries no pad. Nine padded branches stood 0.0 to 5.4 ps past it and
@@ -591,8 +595,12 @@ branch beside the end of cfg_clk's feeder, where the pad drove the wire to
 the tree's root and took 48.8 ps. cfg_clk's leaves then came 36 ps later,
 and a cfg_clk path from the flush job's client register into the mapper's
 constants (``u_axi_regs.job_client[5]`` to ``cm_cur[43][1]``, about 800 ps
-of logic and wire across the core) went 15.3 ps short. A new pad now
-stands beside its net's first load, and cfg_clk's branch never gains one.
+of logic and wire across the core) went 15.3 ps short. In ``eco-2`` the pad
+stood beside the tree's root, took 16 ps, and left that path 23.6 ps of
+setup, the least of the block being 12.9 ps. A new pad now stands beside
+its net's first load, and cfg_clk's branch never gains one, since every ps
+of a later cfg_clk launch comes off those long paths. The clock ECO of the
+release (``eco-3``) is the run on ``route-33`` above.
 
 Node 3 against the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

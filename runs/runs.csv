@@ -125,3 +125,15 @@ final-22,final,core_clk,17.2,,5.3,0,0,,,repair_stage.rst
 so-1,sign-off,,18.5,,5.0,,,,,repair_stage.rst
 signoff-13,sign-off,core_clk,18.5,,5.0,0,0,12300,91513,signoff_13.rst
 signoff-14,sign-off,core_clk,18.5,,5.0,0,0,12300,91513,signoff_13.rst
+eco-1,clock ECO,core_clk,-26.2,,,,0,,,clock_trunk.rst
+eco-2,clock ECO,core_clk,12.9,,,,0,,,clock_trunk.rst
+cts-31,clock tree,core_clk,35.2,,-21.9,,,,,clock_trunk.rst
+route-31,global route,,,,,1,,,,clock_trunk.rst
+cts-32,clock tree,core_clk,18.5,,-22.1,,,,,clock_trunk.rst
+route-32,global route,,,,,2,,,,clock_trunk.rst
+spread-1,global route,,,,,1,,,,clock_trunk.rst
+cts-33,clock tree,core_clk,13.5,,-21.6,,,,,clock_trunk.rst
+route-33,route,core_clk,34.1,,8.5,0,0,,,clock_trunk.rst
+eco-3,clock ECO,core_clk,62.9,,,0,0,,,clock_trunk.rst
+final-23,final,core_clk,62.9,,5.1,0,0,18390,90247,clock_trunk.rst
+gatesim-1,sign-off,,,,,,,,,bench_and_mutants.rst
