@@ -7,22 +7,17 @@ north and its line framer to the south. These notes give what the chip must
 provide to each slice and what it gets from it. The ports, their meaning and
 their budgets are in the interface specification.
 
-The layout figures below come from the layout run ``final-23``, the layout
-of commit f9336f0's flow (the hand-off manifest names de7bf82, whose flow
-is the same). Its timing and clock figures are all read on sign-off's
+The layout figures below come from the layout run ``final-23``, which the
+release's sign-off run ``signoff-15`` rebuilt from a clean clone of commit
+159ada0 (its hand-off manifest names that run). Its timing and clock figures are all read on sign-off's
 extraction, which is also the SPEF of the hand-off. The clock figures come
 from its trunk report (``make clock-report CLOCK_STAGE=final``), the
 express and ``cfg_phase`` timing and the reset paths from ``make
 integration-figures``, and the model figures from ``make model-check``, all
 on ``final-23``. The pin map is read from the LEF abstract of ``final-23``.
 The scan chains were last listed on ``final-18``, and ``final-23``'s
-placement stage gives the same chain lengths.
-
-One group of figures is older and says so where it stands. The power and IR-drop figures come
-from the release's sign-off run ``signoff-13``, which rebuilt ``final-22``
-from a clean clone, and are marked (signoff-13, final-22). The release's
-sign-off run on ``final-23``, ``signoff-15``, has not run yet and will
-renew them.
+placement stage gives the same chain lengths. The power and IR-drop
+figures come from ``signoff-15``.
 
 The timing models count the clock gates' registers in shift mode since
 ``final-21``: the kit's clock-gate cells carry a condition that the timer
@@ -695,14 +690,13 @@ by 23.2 ps (``scan_in[2]`` at FF) in shift mode (``make read-in`` on the
 views of ``final-23``). A chip that adds
 skew on a clock's way to the block takes it from these margins.
 
-On ``final-22`` flat timing of the block left less at one of these ports.
-Sign-off's slack check (run ``so-1``) found the block's least hold there,
-5.0 ps in shift mode at FF, from ``scan_in[2]`` through two hold buffers to
-a scan flip-flop of the elastic buffers. That check has not run on
-``final-23``. The final stage's timing of ``final-23`` gives a least setup
-of 62.9 ps (func mode, SS) and a least hold of 5.1 ps at FF in both modes,
-on a path inside the mapper's constants
-(``u_mapper.u_constants.step_divisor[44]`` to ``step_divisor[30]``).
+On ``final-22`` flat timing of the block left less at one of these ports:
+sign-off's least hold was 5.0 ps in shift mode at FF, from ``scan_in[2]``
+through two hold buffers to a scan flip-flop of the elastic buffers (run
+``so-1``). On ``final-23`` the sign-off's least setup is 69.1 ps (func
+mode, SS) and its least hold 5.1 ps at FF in both modes, both inside the
+mapper's constants (hold from ``u_mapper.u_constants.step_divisor[44]`` to
+``step_divisor[30]``), so no port path is the least (``signoff-15``).
 
 The reset bound of 1.0 ns runs from the pin to the reset synchronizers, and
 the block uses part of it. The longest reset path inside the block is
@@ -776,17 +770,15 @@ The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
 ``signoff/oduxc.sources.toml``. Each of the 22 register-file macros is taken
 at 3 mW and the cells at the activity of the workload run. The block drew
-218.2 mW, 181.9 mW of it in the macros and 13.2 mW in the clock network,
-and dropped 1.58% of the supply on VDD and 1.83% on VSS
-(signoff-13, final-22). Four slices draw about 873 mW
-(signoff-13, final-22). These figures are not yet renewed for ``final-23``,
-and ``signoff-15`` will renew them.
+217.9 mW, 181.9 mW of it in the macros and 12.8 mW in the clock network,
+and dropped 1.58% of the supply on VDD and 1.83% on VSS, both at the egress
+FIFO's first macro (``signoff-15``). Four slices draw about 872 mW.
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
 block's grid, from the M8 crossings down, and 1.0% for the chip's grid, from
 the bumps to the crossings, at the block's currents above. The block's 1.83%
-(signoff-13, final-22) is within its share. The sign-off holds the block to
+(``signoff-15``) is within its share. The sign-off holds the block to
 the full 3% from ideal sources at the crossings, so the 2.0% share is kept
 by this note and the run records, not by the sign-off.
 
@@ -964,19 +956,13 @@ Estimates and what was not checked
 * The GDS has no metal fill, since the kit's platform defines none, and the
   register-file macros are empty in it.
 * The block has no capture-mode constraints.
-* The final stage's timing of ``final-23`` finds no slew, capacitance or
-  fanout violation in either mode at either corner. The sign-off's
-  electrical group has not run on ``final-23``. On ``final-22`` it found no
-  miss either (run ``so-1``, which ran the slack and electrical groups
-  alone). Neither the kit's libraries nor the constraints set a fanout
+* The sign-off's electrical group finds no slew, capacitance or fanout
+  miss on ``final-23`` (``signoff-15``). Neither the kit's libraries nor the constraints set a fanout
   limit, so the fanout check has nothing to test.
 * The shift-mode model at SS fails the model check on three arcs of
   ``final-23`` (section Hand-off views). The model is the stricter on each,
   and the cause is not traced.
-* The power and IR-drop figures are not yet renewed for ``final-23``
-  (signoff-13, final-22). The release's sign-off run ``signoff-15`` will
-  renew them and has not run yet.
 * core_clk's insertion at SS meets the specification's 350 ps on
-  ``final-23``. The block is still not signed off, because sign-off has not
-  run on ``final-23`` and the block's pending list still has open rows,
-  ``model_check`` among them.
+  ``final-23``. The block is still not signed off: ``signoff-15`` gave
+  SIGNOFF OPEN with the mutant score open on its pending row, and the
+  model check is open on its own row.

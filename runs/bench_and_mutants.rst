@@ -550,3 +550,61 @@ So the proof does not call a caught mutant equivalent, but it has not been
 seen to find a difference at the ports for a mutant whose effect is as deep
 as a page of express traffic. Its "equivalent" for 25 and 96 stands on the
 checker's certificate alone, and its "undecided" says nothing either way.
+
+The configuration interface's orders
+------------------------------------
+
+The bench had always sent a write's address and data in the same cycle,
+never held ``bready`` or ``rready`` low and never had a read and a write in
+flight together. The interface specification (section Configuration
+interface) was first made to state what the block does in each of these
+cases: the next write and the next read are taken only after the previous
+response's handshake, a read that clears takes its value before ``rvalid``
+rises, and a read and a write in flight together on one register return
+either value (section Requests that meet). The new cases were then written
+from it, with two new AXI tasks that set the address, data and response
+timing of one transfer and take no lock, so that a case can run a write
+and a read side by side.
+
+============== ==========================================================
+Run            New cases
+============== ==========================================================
+errors         Writes with the address or the data 1, 3 and 6 cfg_clk
+               cycles ahead, two of them refused (SLVERR, nothing
+               changed). Four pairs of writes with the first response held
+               4 to 8 cycles and the second write raised meanwhile, which
+               must not be taken before that handshake. ERRORS and a
+               CLI_STAT overflow bit read with ``rready`` held 100 cycles
+               while new overflows arrive, and a dropped word swept one
+               core cycle at a time from 40 before to 15 after a held read
+               (56 steps for each register), which must count in exactly
+               one of the two reads. Reads and writes in flight together on
+               two registers and on one, at offsets of -6 to +14 core
+               cycles.
+express        SLIPS read with ``rready`` held 400 cycles while repeats go
+               on, then at every cfg_clk phase of a page, the reads adding
+               up to the repeats and discards at the output. MAP and
+               MAP_ACTIVE read and written in flight together.
+============== ==========================================================
+
+All of them pass on the RTL (``signoff run --only bench``, 12 runs in
+6.8 s of simulation where the bar is 40 s) and on both netlists from three
+random starts and all ones (run ``gatesim-1``, 24 of 24, and again in
+``signoff-15``). Each of the 48 new checks was seen to fail once, on a copy
+of the bench with that check inverted by a plusarg, and a copy whose
+second process pulsed ``bready`` or ``rready`` during a held response
+failed with the handshake checks' messages. No copy was committed. The
+coverage stays at 100% of lines and 98.6% of branches, and the mutant draw
+left the same ten survivors (``signoff-15``), so the new cases caught none
+of them.
+
+What the cases do not show: the cycle in which a clear and an event meet
+cannot be seen at the ports, so the sweep shows that the count crosses the
+clear without a loss or a double count (34 words before the clear, 22
+after), not the exact cycle. The order of the address and data is checked
+only for leads of three cycles or more, because a ready one cycle behind
+its valid is normal AXI. Each read and write in flight together is checked
+for its value and response, not for its latency. Both orders of a read and
+a write on one register were seen (6 reads of the old value and 16 of the
+new on CLI_NOM, 4 and 18 on MAP). The resets run ends at 41.8 us against
+its planned 40.6 us, still inside its watchdog.

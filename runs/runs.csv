@@ -137,3 +137,4 @@ route-33,route,core_clk,34.1,,8.5,0,0,,,clock_trunk.rst
 eco-3,clock ECO,core_clk,62.9,,,0,0,,,clock_trunk.rst
 final-23,final,core_clk,62.9,,5.1,0,0,18390,90247,clock_trunk.rst
 gatesim-1,sign-off,,,,,,,,,bench_and_mutants.rst
+signoff-15,sign-off,core_clk,69.1,,5.1,0,0,12214,90247,signoff_15.rst

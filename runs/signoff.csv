@@ -1,16 +1,16 @@
 name,figure,value
 oduxc,bench_cycles,31975
 oduxc,bench_slot_words_per_kcycle,1000
-oduxc,cell_area_um2,12299.7
+oduxc,cell_area_um2,12213.8
 oduxc,core_area_um2,35108.6
 oduxc,die_area_um2,36130.4
 oduxc,excepted_endpoints,198
 oduxc,exceptions,17
-oduxc,hold_slack_ns,0.005033
+oduxc,hold_slack_ns,0.005129
 oduxc,max_delays_ns,1
 oduxc,period_ns,1
-oduxc,power_mw,218.227
-oduxc,setup_slack_ns,0.018481
+oduxc,power_mw,217.914
+oduxc,setup_slack_ns,0.069108
 oduxc,synth_cells,71488
 oduxc,timed_endpoints,72279
-oduxc,wire_length_um,933357
+oduxc,wire_length_um,924904
