@@ -1,3 +1,89 @@
+Release 1.3
+===========
+
+Release 1.3 of the slice is the commit tagged ``v1.3``. Its flow, RTL,
+bench, constraints and views are those of commit 159ada0, on which run
+``signoff-15`` rebuilt the layout ``final-23`` from a clean clone with an
+empty build folder and signed it off (``runs/signoff_15.rst``). The later
+commits add only records, documents, the README and the text of the
+pending rows: ``runs/signoff.csv`` renewed by ``--record``, the sign-off's
+excerpts, this record and the integration notes' sign-off figures.
+
+Verdict
+-------
+
+``signoff-15`` ended in SIGNOFF OPEN: 27 groups passed, and the mutant
+score over all modules (25 of 30 against 26) is open on its pending row,
+marked as a fault of the sign-off command. Of the project's own checks the
+model check is open on its new pending row (three shift-mode arcs at SS
+where the model is the stricter), every other own check passed, the trunk
+report among them, and each refused its bad case. The block is not signed
+off. Release 1.3 is handed off with what stays open (the README).
+
+::
+
+    SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+Closed in this release: core_clk's insertion, 342.0 ps at SS on the
+extraction of record against 350 ps (380.5 ps in release 1.2), with the
+trunk's buffers, the balance pads set again on the routed clock and second
+root buffers for far leaves; the pending row ``clock_report``; the paths
+into the mapper's constants timed after the clock ECO (least 62.9 ps at
+the final stage, 69.1 ps at sign-off); cfg_clk's balance stated in the
+specification and met (means 1.7 ps apart); the configuration interface's
+orders and backpressure in the bench, all passing on the RTL and both
+netlists; the hand-off manifest naming the release's sign-off run.
+
+Open: the mutant score (pending row, with our own proof and the gate probe
+standing in, and the new cases catching no survivor), and the model check
+in shift mode at SS (pending row ``model_check``, cause not traced).
+
+Clock parts before and after
+----------------------------
+
+At SS in func mode on the extraction of record, from the trunk report of
+each release's layout:
+
+=================================== ============ ============ ======
+Part                                ``final-22`` ``final-23`` Budget
+=================================== ============ ============ ======
+Port buffer and scan mux            48.7         48.4         50
+Trunk, three stages                 186.5        168.9        170
+Gate cell, largest                  29.5         37.2         31
+Local tree, largest                 122.1        112.5        85
+core_clk insertion                  380.5        342.0        350
+core_clk skew                       49.9         44.8         80
+Spread of the gates' trunk arrivals 8.0          11.4         20
+cfg_clk insertion                   342.2        334.5        420
+Least enable slack                  254.9        315.6
+=================================== ============ ============ ======
+
+Hand-off folder
+---------------
+
+``make handoff`` in the clone of ``signoff-15`` wrote ``build/handoff``
+with this manifest. The clone held the renewed ``runs/signoff.csv``
+uncommitted, hence ``-dirty``, and no source of the flow differed from
+159ada0::
+
+    Hand-off views of oduxc
+
+    Commit: 159ada0-dirty (git describe)
+    Run: signoff-15, the layout in build/final that every file below comes from
+    Made by: make handoff
+
+    File                         Mode   Corner     Commit         Run        SHA-256           Content
+    oduxc.gds                    -      -          159ada0-dirty  signoff-15 0f5f3093cde05e87  layout with the kit's cells, filler and decap cells; the register-file macros are empty black boxes
+    oduxc.lef                    -      -          159ada0-dirty  signoff-15 d08a40638b0e82f2  abstract: signal pins on M4 (west) and M5 (north, south), outline blocked on M1 to M7, VDD and VSS on M7
+    oduxc.v                      -      -          159ada0-dirty  signoff-15 8ad4321bff32e23d  netlist without fill and tap cells
+    oduxc.spef                   -      slow,fast  159ada0-dirty  signoff-15 0e402a5541fcd2d1  extracted parasitics; the kit's extraction rules hold one model, so both corners read this file
+    oduxc.func_slow.lib          func   slow       159ada0-dirty  signoff-15 a5c90a5c28f6fb83  timing model, one session for its mode and corner
+    oduxc.shift_slow.lib         shift  slow       159ada0-dirty  signoff-15 644d1148f8cfe9d7  timing model, one session for its mode and corner
+    clock_report_func_slow.txt   func   slow       159ada0-dirty  signoff-15 89757ceae1b72a6e  trunk report: arrivals at every gate and leaf, insertion and skew
+
+The manifest's other rows (the fast models, the boundary and flat
+constraints, and the other trunk reports) are left out here.
+
 Release 1.2
 ===========
 
