@@ -38,6 +38,10 @@ Open: the mutant score (pending row, with our own proof and the gate probe
 standing in, and the new cases catching no survivor), and the model check
 in shift mode at SS (pending row ``model_check``, cause not traced).
 
+The landing checks (``.ci/run`` in a clean clone of commit 14d8c15, which
+carries the sign-off's records, with an empty HOME) passed: 5 of 5 steps
+in 962 s, the mutant group open on its pending row as in ``signoff-15``.
+
 Clock parts before and after
 ----------------------------
 
