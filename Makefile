@@ -2,7 +2,6 @@
 
 include flow/config.mk
 
-BUILD := build
 FLOW_DIR := $(BUILD)/flow
 SYNTH_DIR := $(BUILD)/synth
 # Sequential libraries without the clock gates' conditions
@@ -27,7 +26,7 @@ SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route clock-eco eco final picture congestion-map congestion-map-case clock-report clock-report-case clock-report-enable-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-flow ci clean-flow versions FORCE
+.PHONY: synth floorplan place cts route clock-eco eco final picture congestion-map congestion-map-case clock-report clock-report-case clock-report-enable-case layout-figures layout-figures-case ir-sources scan-shift scan-shift-case xcheck xcheck-case gate-probe gate-probe-case signoff early equiv grade-classes check-floorplan mutant-proofs mutant-proofs-case ci-signoff ci-signoff-fast ci-flow ci clean-flow versions FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -143,8 +142,9 @@ $(BUILD)/final/views.sum: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_ALL)
 
 # Layout picture for the README, from the placed design by default
 PICTURE_STAGE ?= place
+PICTURE_PNG ?= doc/images/$(if $(filter fast,$(GRADE)),placement_fast,placement).png
 picture: $(BUILD)/$(PICTURE_STAGE)/$(TOP).odb
-	$(PYTHON) doc/images/placement.py $(PLATFORM_DIR) $(BUILD)/$(PICTURE_STAGE)/$(TOP).def doc/images/placement.png
+	$(PYTHON) doc/images/placement.py $(PLATFORM_DIR) $(BUILD)/$(PICTURE_STAGE)/$(TOP).def $(PICTURE_PNG)
 
 # Congestion map of a routed stage: the first global route's overflowing
 # edges and the detailed router's violations over the macros. Set
@@ -196,6 +196,18 @@ clock-report-enable-case: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 	  test $$? -ne 0 && grep '^FAIL region g[0-9]* takes its enable from flops with different D nets' \
 	    $(BUILD)/$(CLOCK_STAGE)/clock_enable_case.txt && \
 	  echo "clock report refuses tests/cases/clock_enable_second_flop.tcl"
+
+# Setup ends within CLASS_NEAR ps of failing, by class of the speed grade's
+# plan, with each class's worst path in its parts (slow corner, func mode)
+CLASS_STAGE ?= cts
+CLASS_NEAR ?= 100
+grade-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
+	LAYOUT_IN=$< NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) CORNER=slow NEAR_PS=$(CLASS_NEAR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(filter-out floorplan place,$(CLASS_STAGE)),CLOCK_TREE_BUILT=1) \
+	  $(if $(filter route clock_eco eco final,$(CLASS_STAGE)),SPEF=$(BUILD)/$(CLASS_STAGE)/$(TOP).spef) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/grade_classes.tcl > $(BUILD)/$(CLASS_STAGE)/grade_classes.txt 2>&1 \
+	  || { tail -20 $(BUILD)/$(CLASS_STAGE)/grade_classes.txt; exit 1; }
+	@sed -n '/^Classes/,$$p' $(BUILD)/$(CLASS_STAGE)/grade_classes.txt
 
 # Utilization and SLVT share of the final layout
 # The case under tests/cases must make the figures fail on the SLVT share.
@@ -296,7 +308,7 @@ gate-probe-case: $(RTL) $(MODELS) $(GATE_PROBE_BENCH)
 
 # Checks on the placed design
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/oduxc.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
 equiv: $(BUILD)/place/$(TOP).odb
 	$(call run_equivalence,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
@@ -351,17 +363,19 @@ SIGNOFF_ARGS ?=
 # and the checks of its views.
 OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures scan-shift xcheck gate-probe
 OWN_CASES := clock-report-case clock-report-enable-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
-# The release's sign-off run, as runs/signoff.csv names it, which the
-# hand-off manifest carries
-SIGNOFF_RUN ?= signoff-15
+# The release's sign-off run of each grade, as runs/signoff.csv names it,
+# which the hand-off manifest carries
+SIGNOFF_RUN ?= $(if $(filter fast,$(GRADE)),signoff-fast-1,signoff-15)
+# Own checks of the fast grade are listed in signoff/pending under its name
+PENDING_PREFIX := $(if $(filter fast,$(GRADE)),$(GRADE_NAME).)
 signoff: final
 	@status=0; \
 	$(PYTHON) scripts/ir_sources.py $(BUILD)/final/$(TOP).def $(BUILD)/final/sources.toml > /dev/null && \
 	  diff -q -I '^#' $(BUILD)/final/sources.toml signoff/oduxc.sources.toml || \
 	  { echo "=== FAILED: signoff/oduxc.sources.toml differs from this layout's M7 straps: make ir-sources"; status=1; }; \
-	signoff run signoff/oduxc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \
-	  key=$$(echo $$target | tr - _); \
+	  key=$(PENDING_PREFIX)$$(echo $$target | tr - _); \
 	  if $(MAKE) --no-print-directory $$target CLOCK_STAGE=final RUN=$(SIGNOFF_RUN); then echo "=== passed: make $$target"; \
 	  elif grep -q "^$$key " signoff/pending; then echo "=== open: make $$target, listed in signoff/pending"; \
 	  else echo "=== FAILED: make $$target"; status=1; fi; \
@@ -376,10 +390,14 @@ ir-sources: $(BUILD)/final/$(TOP).odb
 	$(PYTHON) scripts/ir_sources.py $(BUILD)/final/$(TOP).def signoff/oduxc.sources.toml
 
 ci-signoff:
-	signoff run signoff/oduxc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/oduxc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The fast grade's configuration and design file
+ci-signoff-fast:
+	signoff run signoff/oduxc_fast.toml --only lock,design --out build/signoff/ci_fast
 
 # Landing checks, each run even when an earlier one fails
-CI_STEPS := ci-signoff place early equiv check-floorplan
+CI_STEPS := ci-signoff ci-signoff-fast place early equiv check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for target in $(CI_STEPS); do \

@@ -37,8 +37,8 @@ handoff: final
 
 # Commit-ready copies of the abstract and the timing models
 views: final
-	mkdir -p views
-	cp $(addprefix $(BUILD)/final/,$(VIEW_FILES)) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(BUILD)/final/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
 # Pins, obstructions and supply pins of the abstract
 # The case under tests/cases must make the check fail on pin_layers.

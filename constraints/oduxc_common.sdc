@@ -17,6 +17,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # Asynchronous resets
 # Each reset is asserted at any time and released through its own
 # synchronizer, so it is bounded to one core period instead of timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cli_rst_n line_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cli_rst_n line_rst_n}]
 # The release is timed by the synchronizer, not by the port's hold.
 set_false_path -hold -from [get_ports {core_rst_n cli_rst_n line_rst_n}]

@@ -2,8 +2,13 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# CORE_PERIOD sets the core period of a grade in ps, and cfg_clk and every
+# crossing bound follow it. The 1.0 GHz build leaves it unset.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}]
+
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 
 # cfg_clk
@@ -71,27 +76,27 @@ set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 # bounded like the other asynchronous inputs. The input delay only gives
 # the paths a start for the timer.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Same inputs, no hold check against an unrelated source.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Crossings between cli_clk and the core clocks
 # Gray pointers, reset releases and the FIFO's held words pass through
 # synchronizers, so the paths are bounded to one core period, not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cli_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cli_clk] -to [get_clocks core_clk]
 # Same crossing, no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks cli_clk] -to [get_clocks core_clk]
 # Credit words and reset releases towards the client side, bounded likewise.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cli_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cli_clk]
 # Same crossing, no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cli_clk]
 
 # Crossings between line_clk and the core clocks
 # Egress Gray pointers and the FIFO's held slot numbers, bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk]
 # Same crossing, no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk]
 # The read pointer and the multiframe strobe's toggle into core_clk, bounded likewise.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks line_clk] -to [get_clocks core_clk]
 # Same crossing, no hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks line_clk] -to [get_clocks core_clk]

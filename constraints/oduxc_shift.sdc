@@ -2,6 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The reset bounds follow the grade's core period, as in functional mode.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}]
+
 # scan_clk
 # The clock muxes select scan_clk at the root of all four trees.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
