@@ -552,6 +552,35 @@ foreach root [lsort -dictionary $roots] {
 }
 
 
+# Express port registers
+# The express budget counts from core_clk's mean arrival at the registers,
+# so the port registers' own arrival is held against a share of the period.
+if {$mode eq "func"} {
+    set core [get_clocks core_clk]
+    set period [get_property $core period]
+    set mean [mean_clock_arrival core_clk $corner]
+    set offsets {}
+    foreach inst [$block getInsts] {
+        if {![string match {u_express_in.in_*} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set value [arrival [$inst findITerm CLK]]
+        if {$value eq ""} {
+            lappend failures "the express port register [$inst getName] has no clock arrival"
+            continue
+        }
+        lappend offsets [expr {$value - $mean}]
+    }
+    lassign [summary $offsets] count low high
+    set limit [expr {$express_offset_share * $period}]
+    puts [format "\nExpress port registers: %d, core_clk mean arrival %.1f ps, offset %.1f to %.1f ps" $count $mean $low $high]
+    if {$count == 0} {
+        lappend failures "no express port register found"
+    } else {
+        check "express register offset from the mean" [expr {max(abs($low), abs($high))}] $limit
+    }
+}
+
 puts ""
 if {[llength $failures]} {
     foreach failure $failures {
