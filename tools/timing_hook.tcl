@@ -1,0 +1,7 @@
+# Timer settings of every layout session
+
+# laypnr times the inputs of a gate that carry one signal as switching
+# together (set_joint_inputs 1, its default), and OpenSTA in sign-off times
+# them one by one. On final-23 that cost core_clk 6.2 ps of setup at SS and
+# some ends up to 28 ps of hold, so every layout session turns it off.
+set_joint_inputs 0
