@@ -22,7 +22,8 @@ $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	! grep -q 'when : "(ENA)' $@.new
 	mv $@.new $@
 
-SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
+# TIMING_HOOK comes from tools/tools.mk, included below
+SETUP = flow/config.mk flow/settings.tcl flow/setup.tcl $(TIMING_HOOK) $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
@@ -114,7 +115,7 @@ final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/views.sum $(BUILD)/final/timing.
 
 # Setup and hold of both modes, one corner a session, on the parasitics of
 # record (sign-off's reading of the wires, written with the database)
-$(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl $(SDC_ALL)
+$(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl $(TIMING_HOOK) $(SDC_ALL)
 	@rm -f $@ $@.new
 	@for mode in func shift; do for corner in slow fast; do \
 	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \

@@ -16,6 +16,12 @@ set report_dir $::env(REPORT_DIR)
 # the placement, and the summary says so.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+    # Each port budget's reference register is picked from the clock
+    # arrivals when the constraints are read, so they are read again on the
+    # extracted wires, as sign-off reads them. Picked before the SPEF, they
+    # read 14.0 ps less on the scan inputs' bound and 2.2 ps more on
+    # line_clk's inputs than sign-off on final-23.
+    read_sdc $::env(SDC)
     set parasitics "from $::env(SPEF)"
 } else {
     estimate_parasitics -placement

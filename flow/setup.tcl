@@ -52,6 +52,10 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 }
 read_sdc $::env(SDC)
 
+# Timer settings kept with the tools (tools/), which make sets for every
+# layout session
+source $::env(TIMING_HOOK)
+
 source $platform_dir/setRC.tcl
 if {[info exists ::env(LAYOUT_IN)]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
