@@ -5,8 +5,8 @@ LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# Timer settings, sourced by flow/setup.tcl in every layout session
-export TIMING_HOOK := $(abspath tools/timing_hook.tcl)
+# Timer settings of the reporting sessions, which flow/setup.tcl sources
+TIMING_HOOK := tools/timing_hook.tcl
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
