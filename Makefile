@@ -22,8 +22,7 @@ $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	! grep -q 'when : "(ENA)' $@.new
 	mv $@.new $@
 
-# TIMING_HOOK comes from tools/tools.mk, included below
-SETUP = flow/config.mk flow/settings.tcl flow/setup.tcl $(TIMING_HOOK) $(SDC_ALL) $(SEQ_LIBS)
+SETUP := flow/config.mk flow/settings.tcl flow/setup.tcl $(SDC_ALL) $(SEQ_LIBS)
 
 include tools/tools.mk
 
@@ -68,17 +67,22 @@ $(BUILD)/cts/$(TOP).odb: $(FLOW_DIR)/cts.sum
 cts: $(BUILD)/cts/$(TOP).odb
 
 # Routing
-# Detailed routing starts only from a global route without overflow: the
-# stage stops on an overflowing edge in the router's report, and the table
-# of every global routing call in its log must show none.
+# Detailed routing starts only from a global route without overflow beyond
+# the M2 reserve: the stage stops on an edge over by more than one track, or
+# on more than ROUTE_RESERVE_EDGES edges over by one, and the table of every
+# global routing call in its log must show no more, each with free tracks
+# by the router's note (flow/settings.tcl, route_reserve_overflow_limit).
+ROUTE_RESERVE_EDGES := 2
 $(FLOW_DIR)/route.sum: $(BUILD)/cts/$(TOP).odb $(SETUP) flow/route.tcl FORCE
 	$(content_stamp)
 $(BUILD)/route/$(TOP).odb: $(FLOW_DIR)/route.sum
 	$(call run_layout,route,$(BUILD)/cts/$(TOP).odb,$@)
-	@awk '/^Total .*%/ { tables++; if ($$NF != 0) over++ } /GRT-9010/ { over++ } END { \
+	@awk '/^Total .*%/ { tables++; if ($$NF > $(ROUTE_RESERVE_EDGES)) over++; else if ($$NF != 0) within++ } \
+	  /GRT-9010/ && !/all have free tracks/ { over++ } END { \
 	  if (!tables) { print "route: no congestion table of the global router in the log"; exit 1 } \
 	  if (over) { print "route: global routing overflowed in " over " of " tables " calls"; exit 1 } \
-	  print "Route: " tables " global routing calls, none overflowing" }' $(BUILD)/route/route.log || { rm -f $@; exit 1; }
+	  print "Route: " tables " global routing calls, " (within ? within " over on at most $(ROUTE_RESERVE_EDGES) edges with free tracks" : "none overflowing") }' \
+	  $(BUILD)/route/route.log || { rm -f $@; exit 1; }
 route: $(BUILD)/route/$(TOP).odb
 
 # Balance pads of core_clk and cfg_clk set again on the routed clock, read
@@ -119,7 +123,7 @@ $(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl $(TIM
 	@rm -f $@ $@.new
 	@for mode in func shift; do for corner in slow fast; do \
 	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \
-	  REPORT_DIR=$(BUILD)/final NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=constraints/oduxc_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_HOOK=$(TIMING_HOOK) REPORT_DIR=$(BUILD)/final NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=constraints/oduxc_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/final_timing.tcl \
 	    > $(BUILD)/final/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep '^Timing:' $(BUILD)/final/timing_$${mode}_$$corner.log >> $@.new || { echo "no timing figures in mode $$mode at $$corner"; exit 1; }; \
@@ -129,12 +133,12 @@ $(BUILD)/final/timing.sum: $(BUILD)/final/$(TOP).odb flow/final_timing.tcl $(TIM
 # Timing views and constraints, one mode and corner per session
 # The views are written from copies of the constraints without the ports'
 # driving cell, which would count into every arc of the model.
-$(BUILD)/final/views.sum: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_ALL)
+$(BUILD)/final/views.sum: $(BUILD)/final/$(TOP).odb flow/views.tcl $(TIMING_HOOK) $(SDC_ALL)
 	grep -v '^set_driving_cell' constraints/oduxc_common.sdc > $(BUILD)/final/view_common.sdc
 	@for mode in func shift; do \
 	  sed 's|constraints/oduxc_common.sdc|$(BUILD)/final/view_common.sdc|' constraints/oduxc_$$mode.sdc > $(BUILD)/final/view_$$mode.sdc; \
 	  for corner in slow fast; do \
-	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode \
+	  LAYOUT_IN=$(BUILD)/final/$(TOP).odb CLOCK_TREE_BUILT=1 CORNER=$$corner MODE=$$mode TIMING_HOOK=$(TIMING_HOOK) \
 	  NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(BUILD)/final/view_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl \
 	    > $(BUILD)/final/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/views_$${mode}_$$corner.log; exit 1; }; \
@@ -171,7 +175,7 @@ congestion-map-case: $(BUILD)/$(CONGESTION_STAGE)/$(TOP).odb
 # the report carries its table of pads.
 CLOCK_STAGE ?= cts
 ROUTED_STAGES := route clock_eco final
-CLOCK_REPORT = LAYOUT_IN=$(BUILD)/$(CLOCK_STAGE)/$(TOP).odb CLOCK_TREE_BUILT=1 NETLIST=$(SYNTH_DIR)/$(TOP).v \
+CLOCK_REPORT = LAYOUT_IN=$(BUILD)/$(CLOCK_STAGE)/$(TOP).odb CLOCK_TREE_BUILT=1 NETLIST=$(SYNTH_DIR)/$(TOP).v TIMING_HOOK=$(TIMING_HOOK) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter $(ROUTED_STAGES),$(CLOCK_STAGE)),SPEF=$(BUILD)/$(CLOCK_STAGE)/$(TOP).spef) \
 	$(if $(filter clock_eco final,$(CLOCK_STAGE)),CLOCK_PADS=$(BUILD)/clock_eco/clock_pads.rpt) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/clock_report.tcl
@@ -203,7 +207,7 @@ clock-report-enable-case: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 CLASS_STAGE ?= cts
 CLASS_NEAR ?= 100
 grade-classes: $(BUILD)/$(CLASS_STAGE)/$(TOP).odb
-	LAYOUT_IN=$< NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) CORNER=slow NEAR_PS=$(CLASS_NEAR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_IN=$< NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) CORNER=slow NEAR_PS=$(CLASS_NEAR) PLATFORM_DIR=$(PLATFORM_DIR) TIMING_HOOK=$(TIMING_HOOK) \
 	  $(if $(filter-out floorplan place,$(CLASS_STAGE)),CLOCK_TREE_BUILT=1) \
 	  $(if $(filter route clock_eco eco final,$(CLASS_STAGE)),SPEF=$(BUILD)/$(CLASS_STAGE)/$(TOP).spef) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/grade_classes.tcl > $(BUILD)/$(CLASS_STAGE)/grade_classes.txt 2>&1 \

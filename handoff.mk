@@ -59,7 +59,7 @@ lef-check-case:
 # Each timing model against flat timing of the routed block on extracted
 # wires, in its mode and corner. Each case under tests/cases must make the
 # check fail on the arc that it changes.
-MODEL_CHECK = LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 \
+MODEL_CHECK = LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 TIMING_HOOK=$(TIMING_HOOK) \
 	NETLIST=$(SYNTH_DIR)/$(TOP).v PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/model_check.tcl
 model-check:
@@ -108,7 +108,7 @@ read-in-case:
 	  echo "read-in refuses tests/cases/model_cfg_phase_untimed.tcl"
 
 # Figures of the integration notes, one corner a session
-INTEGRATION_FIGURES = LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 \
+INTEGRATION_FIGURES = LAYOUT_IN=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_TREE_BUILT=1 TIMING_HOOK=$(TIMING_HOOK) \
 	NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=constraints/oduxc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit scripts/integration_figures.tcl
 integration-figures: final

@@ -5,6 +5,7 @@
 # and -15.9 ps of shift hold at FF, where the sign-off read +12.3 ps and
 # +2.2 ps; on this reading the final stage gives +12.3 ps too.
 set clock_tree_built 1
+set reporting_session 1
 source flow/setup.tcl
 
 set corner [lindex [dict keys $corners] 0]

@@ -39,7 +39,7 @@ foreach layer {M2 M3} {
 # The router writes its congestion report again on each incremental call,
 # so each call's report is kept under a name of its own.
 proc check_congestion {copy} {
-    global route_overflow_limit
+    global route_overflow_limit route_reserve_overflow_limit
     set path $::env(REPORT_DIR)/congestion.rpt
     # The router writes the report only where an edge overflows; its own
     # table of the call then shows none, which the make rule checks in the
@@ -50,10 +50,18 @@ proc check_congestion {copy} {
     }
     file copy -force $path $::env(REPORT_DIR)/$copy
     set report [open $path]
-    set overflow [regexp -all {violation type:} [read $report]]
+    set text [read $report]
     close $report
-    puts "Route: global routing overflows on $overflow gcell edges ($copy)"
-    if {$overflow > $route_overflow_limit} {
+    set overflow [regexp -all {violation type:} $text]
+    set within 0
+    foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        incr within [expr {$usage - $capacity <= 1}]
+    }
+    if {[regexp -all {comment: capacity:} $text] != $overflow} {
+        error "Route: an overflowing edge in $copy has no capacity and usage"
+    }
+    puts "Route: global routing overflows on $overflow gcell edges, $within of them by one track ($copy)"
+    if {$overflow - $within > $route_overflow_limit || $within > $route_reserve_overflow_limit} {
         error "Route: global routing overflows on $overflow gcell edges; see $copy"
     }
 }

@@ -167,6 +167,12 @@ set route_thread_count 8
 # the south macros, and the router then left 1,369 violations for the
 # repair stage (about 100 minutes of it).
 set route_overflow_limit 0
+# Edges over by one track are taken up to this count. Every such edge in
+# the first routes of release 1.4 lay above the switch's south corner, over
+# the M2 reserve above with free tracks (the router's own note), and the
+# overflow moved along the south row with the placement draw (run record
+# "The switch's south corner").
+set route_reserve_overflow_limit 2
 
 # ECO on the routed database
 # The repair stage times on sign-off's own reading of the wires

@@ -52,9 +52,15 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 }
 read_sdc $::env(SDC)
 
-# Timer settings kept with the tools (tools/), which make sets for every
-# layout session
-source $::env(TIMING_HOOK)
+# Timer settings of the reporting sessions, kept with the tools (tools/)
+# The layout stages keep the layout tool's defaults, which read setup and
+# hold a few ps more pessimistically than sign-off. A report, a view or a
+# model check without these settings stops.
+if {[info exists ::env(TIMING_HOOK)]} {
+    source $::env(TIMING_HOOK)
+} elseif {[info exists ::reporting_session]} {
+    error "the timer settings of the reporting sessions (TIMING_HOOK) are not given"
+}
 
 source $platform_dir/setRC.tcl
 if {[info exists ::env(LAYOUT_IN)]} {

@@ -1,5 +1,6 @@
 # Timing view and constraints of one mode at one corner, from the final database
 
+set reporting_session 1
 source flow/setup.tcl
 
 set corner [lindex [dict keys $corners] 0]

@@ -1,5 +1,6 @@
 # Trunk report, insertion delay and skew of each clock tree in one mode and corner
 
+set reporting_session 1
 source flow/setup.tcl
 source $::env(CLOCK_TARGETS)
 

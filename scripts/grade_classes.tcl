@@ -1,5 +1,6 @@
 # Setup paths of one database by class of the speed grade's plan
 
+set reporting_session 1
 source flow/setup.tcl
 set clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
 

@@ -1,5 +1,6 @@
 # Figures of the integration notes from flat timing of the routed block, one corner
 
+set reporting_session 1
 source flow/setup.tcl
 
 set corner [lindex [dict keys $corners] 0]

@@ -1,5 +1,6 @@
 # Liberty model of one mode and corner against flat timing of the routed block
 
+set reporting_session 1
 source flow/setup.tcl
 source scripts/liberty_model.tcl
 
