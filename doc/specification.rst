@@ -1454,6 +1454,62 @@ cells. The macro clock pins are balanced with the register leaves and count
 in the skew, with no intentional lead.
 
 
+Speed grade at 1.1 GHz
+----------------------
+
+The block has a second speed grade, ``oduxc_fast``, for chips whose core
+clock, shared with other blocks on the chip PLL, runs at 1.1 GHz. It is the
+same RTL, outline, floorplan, trunk and scripts, hardened again with
+core_clk at 909.091 ps. ``make GRADE=fast`` builds it in its own build and
+hand-off folders, and ``signoff/oduxc_fast.toml`` signs it off against the
+grade's limits.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - 1.0 GHz build
+     - 1.1 GHz grade
+     - Note
+   * - core_clk
+     - 1,000 ps
+     - 909.091 ps
+     - from the constraints' ``CORE_PERIOD``
+   * - cfg_clk
+     - 2,000 ps
+     - 1,818.182 ps
+     - still core_clk / 2 at the trunk root
+   * - cli_clk, line_clk, scan_clk
+     - 1,142.857, 1,176.471, 10,000 ps
+     - the same
+     - set by the framers and the tester
+
+Everything else is kept in ps: the uncertainties, every port budget (the
+neighbours' launch and wire delays do not shrink with our clock), the
+350 ps insertion limits and 420 ps on cfg_clk, 80 ps of skew, 20 ps between
+the gates' trunk arrivals, the gate enables with no exception, SLVT at most
+35% of cells, 52% utilization in the frozen outline, M1 to M7 and the
+block's 2.0% share of the IR drop. The crossings, the asynchronous inputs
+and the resets are bounded at one core period, 909.091 ps. A cfg_clk launch
+is captured at the next core_clk edge and a core_clk launch at the next
+cfg_clk edge after it, so paths between the two clocks have 909.091 ps, with
+cfg_clk's 60 ps of uncertainty where it captures.
+
+The port budgets leave less inside the block. The express inputs keep
+500 ps, so the path from ``exp_*`` into its port registers has
+909.1 - 500 - 30 = 379 ps, where it had 470 ps. Their registers' clock
+offset from core_clk's mean arrival is reported against 5% of the period,
+45.5 ps. The AXI, client and line budgets are on cfg_clk, cli_clk and
+line_clk, whose periods do not change, apart from cfg_clk's 182 ps.
+
+Throughput per core cycle is unchanged, one slot-word a cycle, but the
+traffic per second does not grow. The egress side takes one slot-word per
+line_clk cycle, 850 million a second in both grades, and the core waits for
+it. The bench runs every case at the grade's core period, which the
+sign-off configuration passes to it, and the power workload runs at that
+period too.
+
 Test plan
 ---------
 

@@ -290,3 +290,92 @@ sign-off command, with our own proof and the gate probe standing in
 
 The CI part (``.ci/run``) passed on a clean clone of commit 4733dbc with an
 empty HOME: 5 passed, 0 failed, in 840 s.
+
+Inputs that switch together (runs ``timing-3`` and ``model-1``)
+---------------------------------------------------------------
+
+Release 1.3 left two gaps between our timing and sign-off's on the same
+layout, ``final-23``. The final stage's summary read core_clk's least setup
+at func SS as +62.9 ps where ``signoff-15`` read +69.1 ps, from a
+neighbouring start point. The model check failed on the shift-mode model at
+SS on three falling-input arcs, the model stricter than flat timing by 5.3
+to 12.6 ps. Both come from one default of the layout tool's timer, which
+times the inputs of a gate that carry one signal as switching together and
+adds a term to each such arc. Sign-off's timer has no such term. The
+layout tool's name and its command stay in tools/ (tools README, "Notes
+from the logs").
+
+``timing-3`` compared the worst path into ``step_rest_jc[13]`` in both
+readings. The SPEF bodies are byte-identical apart from their date line, and
+the derates, CRPR, propagated clocks and the sequential library copies
+agree. The data arrived 10.2 ps later in the layout tool's session:
+
+======================== ============== ===================
+Cell on the path          Layout tool    Sign-off's reading
+======================== ============== ===================
+``_082600_`` OAI22xp33    34.2 ps        32.2 ps
+``_082602_`` OAI321xp33   39.2 ps        31.8 ps
+``_082603_`` OAI221xp5    28.2 ps        27.5 ps
+Data arrival              1195.4 ps      1185.4 ps
+Slack                     62.9 ps        73.1 ps
+======================== ============== ===================
+
+Over every func-mode end under 200 ps of slack the term only took slack
+away, up to 13.8 ps of setup and 28.5 ps of hold at SS and 17.4 ps of hold
+at FF. It changed neither corner's least hold. A second, smaller difference
+lay in the constraints' port budgets. Each budget's reference register is
+picked from the clock arrivals when the constraints are read, and the final
+stage read them before the SPEF, so it picked other registers than sign-off
+did. That cost the scan inputs' bound 14.0 ps and gave line_clk's inputs
+2.2 ps that sign-off does not give.
+
+``model-1`` read the three failing arcs of the shift model at SS. The check
+takes each table's first entry at a slew of 0, and the view constraints set
+no input slew, so the figures compare like with like. A sweep of the input
+slew moved flat timing and the table by the same slope, so the gap was a
+fixed offset. With the term turned off, the model writer and flat timing
+agree, and a separate OpenROAD session of the same netlist, SPEF and
+constraints agrees within 1 ps:
+
+============================ ========== ========== ============ ============ ==========
+Arc, shift at SS              Model      Flat       Model, off   Flat, off    OpenROAD
+============================ ========== ========== ============ ============ ==========
+``line_ready`` setup rise     150.9      147.3      141.4        141.4        141.5
+``line_ready`` setup fall     177.7      165.1      165.1        165.1        165.3
+``line_ready`` hold rise      213.5      213.5      203.4        203.4        203.6
+``line_ready`` hold fall      189.0      183.7      183.5        183.5        183.7
+``axi_awvalid`` hold fall     119.2      109.9      109.9        109.9        110.8
+============================ ========== ========== ============ ============ ==========
+
+The model writer applied the term on falling inputs of these cones, where
+the tool's own path timing applied it to rising ones only. Which gate it
+takes on the falls was not found.
+
+The final stage's timing, the timing models, the model check, the trunk
+report, the class report and the integration figures now source a timer
+settings file kept with the tools, which turns the term off, and the final
+stage reads the constraints again after the SPEF. The layout stages keep
+the tool's default, which reads a few ps more pessimistically than
+sign-off: with the settings in every stage as well, the first global
+routes of both grades overflowed (run ``route-34``, run record "The
+switch's south corner"). On ``final-23``'s database, with only the summary
+rebuilt, the final stage read:
+
+================= ========= ============ ========== ============
+Group at SS        Check     Before       After      signoff-15
+================= ========= ============ ========== ============
+core_clk (least)   setup     62.9 ps      69.1 ps    69.1 ps
+line_clk           setup     114.8 ps     113.0 ps   112.6 ps
+scan_in bound      setup     270.4 ps     284.8 ps   284.4 ps
+func FF (least)    hold      5.1 ps       5.1 ps     5.1 ps
+================= ========= ============ ========== ============
+
+The model check then passed on all four views of ``final-23``: shift at SS
+with a largest difference of 1.1 ps, where it had failed on 3 of 2,101
+arcs. The same check run on the old shift model at SS fails on 9 arcs, and
+the bad cases are still refused. The timing models change with the term
+off, on 63 to 81 arcs per view, all towards less strict values (the
+largest ``axi_araddr[6]`` hold fall, 20.1 ps at SS). Residual differences that
+were seen and left: port budgets 0.2 to 1.0 ps apart where the two timers
+pick different registers near the same mean arrival, and shift-mode
+scan_out about 50 ps more pessimistic in our summary, at a 10 ns period.
