@@ -457,3 +457,82 @@ check and the runs that cover it, with what they measured.
        SS on ``final-23``, so none was fixed. A pad that trial ``eco-1`` put
        on cfg_clk's branch left a cfg_clk path into the constants 15.3 ps
        short, so cfg_clk's branch never gains a pad on the routed clock.
+
+Review of the speed grade at 1.1 GHz
+------------------------------------
+
+After release 1.3 the plan gained a second speed grade of the same RTL and
+floorplan, ``oduxc_fast``, with core_clk at 909.091 ps and every other
+target unchanged in ps (specification, "Speed grade at 1.1 GHz"). A review
+read the requirements, the plan and the grade's draft limits, looked up
+figures in the run records, the RTL and the constraints, and worked the
+cross-domain, port, power and throughput cases by hand. It found the five
+faults below. Rows S1 to S5 of this table belong to this review and are
+not those of the first table.
+
+.. list-table:: Findings on the speed grade at 1.1 GHz
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A cfg_clk launch is captured at the next core_clk edge, 909.1 ps
+       later. ``job_client`` to ``cm_cur`` had +23.6 ps at 1.0 GHz on one
+       trial, so -67.3 ps at 1.1 GHz. The flush job's registers also drive
+       ``cli_drop`` and the clear compare in the west half through logic
+       with no register, so moving them beside the constants only moves
+       the long path.
+     - high
+     - Copy the registers beside each load group with one D net, so the
+       long wire lies on cfg_clk to cfg_clk paths, and time ``clear_ack``
+       and ``grant_ack`` in the trial.
+     - The grade's placed trial timed by class (``make grade-classes``,
+       runs ``place-fast-1`` and ``cts-fast-1``): the flush job's worst
+       path reads +68.7 ps on the clock stage's estimate, and the
+       acknowledge paths have none within 100 ps, so no copy was made. The
+       grade's sign-off slack group judges the routed paths.
+   * - S2
+     - The express budget stays 500 ps, so the path from ``exp_*`` into
+       the port registers has 909.1 - 500 - 30 = 379 ps against 470 ps,
+       and the read-ins of ``final-18`` and ``final-21`` (+39.3 and
+       +42.6 ps) become about -50 ps.
+     - high
+     - A class of its own in the trial, fixed by SLVT and sizing of the
+       strip's input buffers and port flops, with the port registers'
+       clock offset from the mean reported against 5% of the period.
+     - The trunk report's new row on the port registers' offset (26.4 to
+       37.8 ps on ``final-23`` against 50 ps), the trial (no express path
+       within 100 ps of failing at ``cts-fast-1``), and the read-in of the
+       grade's views.
+   * - S3
+     - The bench sets a 1.0 ns core period unless told otherwise, so the
+       grade's bench, power and IR-drop checks would run at 1.0 GHz.
+     - medium
+     - The grade's design file gives core_clk at 0.909091 ns, which the
+       sign-off passes to every bench run.
+     - ``design_fast.json``, the grade's bench, power and IR-drop groups.
+       At that period 17 of the 18 bench items pass; ``reset_sweep`` with
+       seed 5 fails on a check window of the locked bench (``bench-fast-1``,
+       listed under ``oduxc_fast`` in the open items).
+   * - S4
+     - The egress side takes one slot-word per line_clk cycle, 850 million
+       a second in both grades, so a claim of 10% more traffic would be
+       false.
+     - medium
+     - State that throughput per core cycle is unchanged and that traffic
+       per second is still set by the line.
+     - The specification's grade section, the integration notes and the
+       capacity run's figure per 1,000 core cycles (1000 in both grades).
+   * - S5
+     - An SDC rounded to 909.1 ps exceeds the locked 0.909091 ns, and the
+       constraints hard-coded a 1,000 ps period and its bounds.
+     - medium
+     - One variable per grade, ``CORE_PERIOD`` in ps (909.091 for the
+       grade, 1000 by default), sets core_clk and every bound, and cfg_clk
+       follows as core_clk / 2.
+     - The grade's sdc group, and the 1.0 GHz build's synthesis netlist
+       and DEF compared by SHA-256 with ``final-23``'s.

@@ -85,9 +85,18 @@ ends and its channel mouths with the draw.
 Fix
 ---
 
-The route stage now holds back 10% of M2 instead of 15% (M3 keeps 15%),
-since every edge that failed in these runs was over the reserve with free
-tracks. The cause in the floorplan, the south row's crossing by the mapped
-banks' and the express input's wires, stays: a real fix moves the express
-input's logic or the switch's read side against that row, and it is not
-made in this release.
+Lowering the M2 reserve to 10% (``route-38``, ``route-39``) only moved the
+edge: with the timer settings in every layout stage the grade routed clean
+and the 1.0 GHz build kept one edge over, and with the settings in the
+reporting sessions alone it was the other way round. The route stage
+therefore keeps the 15% reserve and its stop on any edge over by more than
+one track, and takes up to two edges over by one track, the router's note
+for each call having to say that all such edges have free tracks. The
+detailed router must still end without a violation. With the timer
+settings in the reporting sessions alone, the 1.0 GHz build's layout is
+that of ``final-23``.
+
+The cause in the floorplan, the south row's crossing by the mapped banks'
+and the express input's wires, stays. A real fix moves the express input's
+logic or the switch's read side against that row and is judged over
+several placement draws, and it is not made in this release.
