@@ -138,3 +138,14 @@ eco-3,clock ECO,core_clk,62.9,,,0,0,,,clock_trunk.rst
 final-23,final,core_clk,62.9,,5.1,0,0,18390,90247,clock_trunk.rst
 gatesim-1,sign-off,,,,,,,,,bench_and_mutants.rst
 signoff-15,sign-off,core_clk,69.1,,5.1,0,0,12214,90247,signoff_15.rst
+place-fast-1,placement,core_clk,56.4,0,,,,,,speed_grade.rst
+cts-fast-1,clock tree,core_clk,-6.8,-6.8,,,,,,speed_grade.rst
+route-fast-1,route,core_clk,,,,1,,,,south_corner.rst
+route-34,route,core_clk,,,,1,,,,south_corner.rst
+route-35,route,core_clk,,,,134,,,,south_corner.rst
+route-36,route,core_clk,,,,40,,,,south_corner.rst
+route-37,route,core_clk,,,,1,,,,south_corner.rst
+route-38,route,core_clk,,,,1,,,,south_corner.rst
+route-39,route,core_clk,34.1,,8.5,0,0,,,south_corner.rst
+route-fast-2,route,core_clk,-60.8,,-11.6,1,1043,,,speed_grade.rst
+final-fast-1,final,core_clk,9.8,,5.6,0,0,18403,89284,speed_grade.rst
