@@ -913,29 +913,14 @@ routed block in the same mode and corner, and ``make read-in`` places the
 block in a small top from ``build/handoff`` alone. The run record Hand-off
 views and their checks gives their results.
 
-On ``final-23`` the model check fails in shift mode at SS. Three of that
-model's 2,101 arcs differ from flat timing by more than the 5.0 ps that the
-check allows on them. The model is the stricter on each, so a chip that
-times with it loses margin but gets no false pass. The functional models at
-both corners and the shift model at FF pass. The cause is not traced, and
-the block's pending list carries the failure as row ``model_check``.
-
-.. list-table:: Model check failures, shift mode at SS (final-23)
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Arc, data falling, scan_clk rising
-     - Model
-     - Flat timing
-   * - ``line_ready`` setup
-     - 177.7 ps
-     - 165.1 ps
-   * - ``line_ready`` hold
-     - 189.0 ps
-     - 183.7 ps
-   * - ``axi_awvalid`` hold
-     - 119.2 ps
-     - 109.9 ps
+The model writer and flat timing are both read with the timer settings of
+the reporting sessions, which time each gate input alone as sign-off's
+timer does. With the layout tool's default, which adds a term for inputs
+that switch together, the shift model at SS of release 1.3 was stricter
+than flat timing on three falling-input arcs (``line_ready`` setup 177.7
+against 165.1 ps). With the settings, every model of ``final-23`` and of
+``final-fast-1`` passes the check (run record "Timing as sign-off reads
+it", section "Inputs that switch together").
 
 
 Estimates and what was not checked
@@ -946,7 +931,8 @@ Estimates and what was not checked
   notes that rests on them, is an estimate.
 * The model check compares each arc at one point, with no slew at the pins
   and 4 fF on the outputs. Other entries of the tables are not compared.
-* The reset bound of 1.0 ns is not in the models. The chip must keep its part
+* The reset bound of one core period (1.0 ns, or 909.091 ps in the 1.1 GHz
+  grade) is not in the models. The chip must keep its part
   by its own constraint.
 * The boundary constraints count budgets from the mean arrival at each
   corner, while the block's own constraints use the register nearest that
@@ -959,10 +945,56 @@ Estimates and what was not checked
 * The sign-off's electrical group finds no slew, capacitance or fanout
   miss on ``final-23`` (``signoff-15``). Neither the kit's libraries nor the constraints set a fanout
   limit, so the fanout check has nothing to test.
-* The shift-mode model at SS fails the model check on three arcs of
-  ``final-23`` (section Hand-off views). The model is the stricter on each,
-  and the cause is not traced.
 * core_clk's insertion at SS meets the specification's 350 ps on
   ``final-23``. The block is still not signed off: ``signoff-15`` gave
-  SIGNOFF OPEN with the mutant score open on its pending row, and the
-  model check is open on its own row.
+  SIGNOFF OPEN with the mutant score open on its pending row. Release 1.4's
+  sign-off runs are named in the section on the speed grade.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The slice also comes as ``oduxc_fast``, the same RTL, outline, floorplan,
+pins and trunk hardened with core_clk at 909.091 ps and cfg_clk at
+1,818.182 ps, for chips whose core clock runs at 1.1 GHz. ``make GRADE=fast
+handoff`` fills ``build/fast/handoff`` with its GDS, LEF, netlist, SPEF,
+constraints at the grade's period, timing models of both modes at SS and FF
+and trunk report, and its views are committed under ``views/fast``. Every
+other figure of these notes that is given in ps holds for the grade as
+well: the port budgets, the uncertainties, the insertion limits and the
+pin map. The crossings and the reset bound are one core period,
+909.091 ps.
+
+Throughput per core cycle is unchanged, one slot-word a cycle, and the
+capacity run gives 1000 slot-words per 1,000 core cycles in both grades.
+The traffic per second does not grow with the core clock: the egress side
+takes one slot-word per line_clk cycle, 850 million a second in both
+grades, and the core waits for it. A chip should not plan on more client
+traffic from the faster grade.
+
+.. list-table:: The grade against the 1.0 GHz build, SS, sign-off's extraction
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 GHz, ``final-fast-1``
+     - 1.0 GHz, ``final-23``
+   * - core_clk insertion
+     - 346.8 ps
+     - 342.0 ps
+   * - cfg_clk insertion
+     - 344.7 ps
+     - 334.5 ps
+   * - Express port registers after the mean
+     - up to 33.6 ps, limit 45.5 ps
+     - up to 37.8 ps, limit 50 ps
+   * - Read-in, worst setup at the ports
+     - +36.4 ps, ``exp_data[69]``
+     - +42.6 ps, ``exp_data[91]`` (``final-21``)
+   * - Least setup inside the block
+     - +9.8 ps, express input
+     - +69.1 ps, mapper's constants
+
+The express inputs are the grade's tightest paths: the path inside the
+block has 909.1 - 500 - 30 = 379 ps, and a chip that adds skew at the
+express port, or delay beyond the 500 ps budget, must recheck it.
+
