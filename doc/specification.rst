@@ -1510,6 +1510,14 @@ it. The bench runs every case at the grade's core period, which the
 sign-off configuration passes to it, and the power workload runs at that
 period too.
 
+In the layout nothing is drawn differently for the grade. Synthesis,
+placement, the clock tree, routing, the clock ECO and the repair stage run
+the same scripts against the shorter period, so the repair stage picks the
+threshold and size of each cell on the paths that need them, and hold is
+repaired at FF after every setup step. The whole library stays in use for
+both grades. On ``final-fast-1`` this left 7.4% of the cells in SLVT at
+52.4% utilization, and the tightest paths are the express inputs.
+
 Test plan
 ---------
 
