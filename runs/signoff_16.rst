@@ -1,0 +1,121 @@
+Sign-off runs signoff-16 and signoff-fast-1
+===========================================
+
+Release 1.4 signs off both grades from commit bf03d31, each from a clean
+clone with an empty build folder: ``make signoff SIGNOFF_ARGS=--record``
+for the 1.0 GHz build (``signoff-16``) and ``make GRADE=fast signoff
+SIGNOFF_ARGS=--record`` for the 1.1 GHz grade (``signoff-fast-1``). The
+later commits add only records, documents and the README.
+
+Both runs were first started side by side. Each built its layout from the
+sources, and then the machine's 47 GB of memory ran out: the kernel ended
+the sign-off command of the 1.0 GHz run after its grid group (that attempt
+ran 25 minutes in all), and later that of the grade after its power group
+(48 minutes in all). The own checks of both first attempts passed and
+refused their bad cases. Each
+command was then run again in its own clone, one after the other, on the
+layout that the clone had built. Only the sign-off and the own checks ran
+again, since every stage's inputs were unchanged.
+
+signoff-16, 1.0 GHz
+-------------------
+
+The layout is ``final-23`` again: its DEF equals, by SHA-256 (61560e87),
+that of ``final-23``, so the timer settings of the reporting sessions and
+the constraints' period variable do not move it. The run took 56 minutes
+with six groups at a time, its own checks included, and ``--record`` left
+``runs/signoff.csv`` unchanged. The lines below are the run's own, with
+their notes and the lock group's line left out::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  crossings    10 of 10 items passed, 277 s
+    PASS  lvs          7 of 7 items passed, 277 s
+    PASS  coverage     3 of 3 items passed, 701 s
+    PASS  macros       11 of 11 items passed, 1014 s
+    PASS  bench        18 of 18 items passed, 1179 s
+    PASS  parasitics   3 of 3 items passed, 1212 s
+    PASS  electrical   13 of 13 items passed, 1212 s
+    PASS  slack        42 of 42 items passed, 1217 s
+    PASS  corners      11 of 11 items passed, 1217 s
+    PASS  power        6 of 6 items passed, 1390 s
+    PASS  routing      6 of 6 items passed, 1414 s
+    PASS  equiv        6 of 6 items passed, 1672 s
+    PASS  ir           2 of 2 items passed, 1993 s
+    PASS  drc          3 of 3 items passed, 2456 s
+    PASS  gatesim      24 of 24 items passed, 2520 s
+    OPEN  mutants      1 of 2 items passed, 2778 s
+    PASS  rtl          7 of 7 items passed, 2950 s
+    PASS  exceptions   3 of 3 items passed, 3088 s
+    PASS  constrained  19 of 19 items passed, 3089 s
+    PASS  clocks       19 of 19 items passed, 3089 s
+    PASS  sdc          25 of 25 items passed, 3090 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    PASS clock targets, mode func, corner slow
+    PASS clock targets, mode func, corner fast
+    PASS clock targets, mode shift, corner slow
+    PASS clock targets, mode shift, corner fast
+    PASS obstructions     outline blocked on M1 to M7; open: ; obstructions above: 
+    PASS model check, mode func, corner slow
+    PASS model check, mode func, corner fast
+    PASS model check, mode shift, corner slow
+    PASS model check, mode shift, corner fast
+    PASS utilization  52.4% of the core: cells 12213.8, taps 183.5, macros 5992.4 um2 (target 52% within 1 point)
+    PASS chain 0: expected 2403 flops inverted, found 2403 flops inverted, first known bit after 2403 shifts, 0 unknown and 0 wrong of 580 bits after filling
+    PASS chain 1: expected 640 flops true, found 640 flops true, first known bit after 640 shifts, 0 unknown and 0 wrong of 2343 bits after filling
+    PASS chain 2: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 3: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 4: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 5: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 6: expected 2723 flops inverted, found 2723 flops inverted, first known bit after 2723 shifts, 0 unknown and 0 wrong of 260 bits after filling
+    PASS chain 7: expected 458 flops true, found 458 flops true, first known bit after 458 shifts, 0 unknown and 0 wrong of 2525 bits after filling
+
+    SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+Its figures equal those of ``signoff-15``: setup +69.1 ps at func SS
+(``step_divisor[0]`` to ``step_rest_jc[13]``), hold +5.1 ps at FF in both
+modes, no slew, capacitance or fanout miss, IR drop 1.58% on VDD and 1.83%
+on VSS, 217.9 mW on the workload run, coverage 100% of lines and 98.6% of
+branches, gatesim 24 of 24, the mutant score 25 of 30 (open on its row) and
+15 of 20 in control logic. The final stage's own summary now reads the same
++69.1 ps.
+
+Every own check passed, and each refused its bad case::
+
+    === passed: make clock-report
+    === passed: make handoff
+    === passed: make lef-check
+    === passed: make model-check
+    === passed: make read-in
+    === passed: make layout-figures
+    === passed: make scan-shift
+    === passed: make xcheck
+    === passed: make gate-probe
+    === refused as it should: make clock-report-case
+    === refused as it should: make clock-report-enable-case
+    === refused as it should: make lef-check-case
+    === refused as it should: make model-check-case
+    === refused as it should: make read-in-case
+    === refused as it should: make layout-figures-case
+    === refused as it should: make scan-shift-case
+    === refused as it should: make xcheck-case
+    === refused as it should: make gate-probe-case
+
+The model check passed on all four views, where signoff-15 found three
+shift-mode arcs at SS over their tolerance::
+
+      core_clk late insertion in the model 333.0 ps, latest sink of core_clk 333.0 ps, of cfg_clk 325.3 ps
+    PASS model check, mode func, corner slow
+      core_clk late insertion in the model 241.2 ps, latest sink of core_clk 241.2 ps, of cfg_clk 218.5 ps
+    PASS model check, mode func, corner fast
+    PASS model check, mode shift, corner slow
+    PASS model check, mode shift, corner fast
