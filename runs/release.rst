@@ -1,3 +1,54 @@
+Release 1.4
+===========
+
+Release 1.4 is the commit tagged ``v1.4``. It holds two grades of the slice
+from one RTL, floorplan and set of scripts: the 1.0 GHz build and the
+1.1 GHz grade ``oduxc_fast``. Their flow, RTL, bench, constraints and views
+are those of commit bf03d31, on which ``signoff-16`` and
+``signoff-fast-1`` rebuilt each layout from a clean clone with an empty
+build folder and signed it off (``runs/signoff_16.rst``). The later
+commits add only records, documents and the README.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+Neither grade is signed off. The 1.0 GHz build's only open group is the
+mutant score, on its "tool:" row, and every own check passed, the model
+check among them, where release 1.3 left it open. The grade's run ``signoff-fast-1`` is recorded in ``runs/signoff_16.rst`` once it ends.
+
+What changed from 1.3:
+
+- The grade: ``CORE_PERIOD`` in the constraints (1000 ps unless set,
+  909.091 ps in the grade) sets core_clk and every crossing and reset
+  bound; the grade has its own design file (core_clk at 0.909091 ns, which
+  the sign-off passes to every bench run and the power workload), sign-off
+  configuration, build and hand-off folders, views and picture. The
+  sign-off's macros, scan ports, allowances and crossings moved to one file
+  that both configurations include. CI adds the grade's lock and design
+  groups.
+- The timer settings of the reporting sessions (tools/): the final
+  stage's summary, the views, the model check and the trunk report read
+  each gate input alone as sign-off does. This closed the 6.2 ps gap in
+  the summary's setup and the model check's three shift-mode arcs.
+- The route stage takes up to two global routing edges over by one track,
+  within the M2 reserve.
+- The trunk report's row on the express port registers' offset from the
+  mean, and the class report (``make grade-classes``).
+- Design review rows S1 to S5, the specification's and integration
+  notes' sections on the grade, and the records of the grade, the reading
+  and the switch's south corner.
+
+The 1.0 GHz build's DEF is that of ``final-23`` by SHA-256, so that layout
+did not move in this release, and its sign-off figures equal
+``signoff-15``'s.
+
+The landing checks (``.ci/run`` in a clean clone of commit 2f8f32b with an
+empty HOME) passed: 6 of 6 steps in 1,082 s, beside the grade's sign-off run, with the mutant group open on its pending row as in ``signoff-16``.
+
 Release 1.3
 ===========
 
