@@ -119,3 +119,95 @@ shift-mode arcs at SS over their tolerance::
     PASS model check, mode func, corner fast
     PASS model check, mode shift, corner slow
     PASS model check, mode shift, corner fast
+
+signoff-fast-1, 1.1 GHz
+-----------------------
+
+The grade's layout is ``final-fast-1``: its DEF equals, by SHA-256
+(07fc82cd), that of ``final-fast-1`` built in the project's own build
+folder. The run took 56 minutes with six groups at a time, its own checks
+included, and ended in SIGNOFF FAIL::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 81 s
+    PASS  lvs          7 of 7 items passed, 503 s
+    PASS  electrical   13 of 13 items passed, 636 s
+    PASS  parasitics   3 of 3 items passed, 639 s
+    PASS  slack        42 of 42 items passed, 643 s
+    PASS  corners      11 of 11 items passed, 643 s
+    PASS  macros       11 of 11 items passed, 750 s
+    PASS  crossings    10 of 10 items passed, 803 s
+    PASS  power        6 of 6 items passed, 1118 s
+    OPEN  bench        17 of 18 items passed, 1382 s
+    PASS  ir           2 of 2 items passed, 1658 s
+    PASS  routing      6 of 6 items passed, 2470 s
+    PASS  drc          3 of 3 items passed, 2721 s
+    OPEN  gatesim      22 of 24 items passed, 2732 s
+    PASS  equiv        6 of 6 items passed, 2747 s
+    PASS  exceptions   3 of 3 items passed, 3117 s
+    PASS  constrained  19 of 19 items passed, 3117 s
+    PASS  clocks       19 of 19 items passed, 3118 s
+    PASS  sdc          25 of 25 items passed, 3118 s
+    PASS  rtl          7 of 7 items passed, 3195 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    PASS clock targets, mode func, corner slow
+    PASS clock targets, mode func, corner fast
+    PASS clock targets, mode shift, corner slow
+    PASS clock targets, mode shift, corner fast
+    PASS obstructions     outline blocked on M1 to M7; open: ; obstructions above: 
+    PASS model check, mode func, corner slow
+    PASS model check, mode func, corner fast
+    PASS model check, mode shift, corner slow
+    PASS model check, mode shift, corner fast
+    PASS utilization  52.4% of the core: cells 12226.6, taps 183.5, macros 5992.4 um2 (target 52% within 1 point)
+    PASS chain 0: expected 2403 flops inverted, found 2403 flops inverted, first known bit after 2403 shifts, 0 unknown and 0 wrong of 580 bits after filling
+    PASS chain 1: expected 640 flops true, found 640 flops true, first known bit after 640 shifts, 0 unknown and 0 wrong of 2343 bits after filling
+    PASS chain 2: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 3: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 4: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 5: expected 2727 flops inverted, found 2727 flops inverted, first known bit after 2727 shifts, 0 unknown and 0 wrong of 256 bits after filling
+    PASS chain 6: expected 2723 flops inverted, found 2723 flops inverted, first known bit after 2723 shifts, 0 unknown and 0 wrong of 260 bits after filling
+    PASS chain 7: expected 458 flops true, found 458 flops true, first known bit after 458 shifts, 0 unknown and 0 wrong of 2525 bits after filling
+
+    SIGNOFF FAIL oduxc_fast (not signed off): 24 passed; failed: coverage, mutants; open: bench, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
+
+The bench and gatesim groups are open on their rows: the locked bench's
+``reset_sweep`` with seed 5 fails at 0.909091 ns on the RTL and on both
+netlists, on its check window after the core sweep (design review S3, the
+grade's record). The coverage and mutant groups failed with an error of
+the same run::
+
+    coverage  run   error  run test=reset_sweep,seed=5 of oduxc_tb does not pass: BENCH FAIL, after: 55380892 FAIL after the core sweep: client 0 is not being checked (state SEARCH, ...
+    mutants   run   error  with no mutant on, run test=reset_sweep,seed=5 of oduxc_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, ...
+
+Neither group measures while a bench run fails, so the grade's coverage
+and mutant score were not measured. Both now stand on pending rows under
+``oduxc_fast`` with that cause, and the grade's mutant row, under which
+nothing had failed, was removed (commit df4ca4b). The grade's other
+figures at sign-off:
+
+- setup +9.0 ps at func SS (``exp_data[69]`` into
+  ``u_express_in.in_data[69]``), hold +5.0 ps at shift FF (``scan_in[3]``)
+  and +6.7 ps at func FF, no slew, capacitance or fanout miss;
+- power 231.5 mW on the workload run at core_clk 0.91 ns, against
+  217.9 mW at 1.0 GHz (6.2% more);
+- IR drop 1.63% on VDD and 1.89% on VSS, within the block's 2.0% share;
+- 17 of 18 bench items and 22 of 24 gatesim items, the misses being the
+  run above; throughput 1000 slot-words per 1,000 core cycles;
+- routing, DRC, LVS, equivalence, crossings, clocks and the sdc group
+  pass, the sdc group with core_clk at 909.091 ps.
+
+Every own check passed and refused its bad case: the trunk report (core_clk
+346.8 ps, the express registers up to 33.6 ps from the mean against
+45.5 ps), the hand-off folder, the LEF check, the model check on all four
+views, the read-in, the layout figures (52.4%, SLVT 7.4%), the scan shift,
+the four-state check and the gate probe.
