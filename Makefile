@@ -370,7 +370,7 @@ OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures 
 OWN_CASES := clock-report-case clock-report-enable-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
 # The release's sign-off run of each grade, as runs/signoff.csv names it,
 # which the hand-off manifest carries
-SIGNOFF_RUN ?= $(if $(filter fast,$(GRADE)),signoff-fast-1,signoff-16)
+SIGNOFF_RUN ?= $(if $(filter fast,$(GRADE)),signoff-fast-2,signoff-16)
 # Own checks of the fast grade are listed in signoff/pending under its name
 PENDING_PREFIX := $(if $(filter fast,$(GRADE)),$(GRADE_NAME).)
 signoff: final

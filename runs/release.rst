@@ -4,9 +4,11 @@ Release 1.4
 Release 1.4 is the commit tagged ``v1.4``. It holds two grades of the slice
 from one RTL, floorplan and set of scripts: the 1.0 GHz build and the
 1.1 GHz grade ``oduxc_fast``. Their flow, RTL, bench, constraints and views
-are those of commit bf03d31, on which ``signoff-16`` and
-``signoff-fast-1`` rebuilt each layout from a clean clone with an empty
-build folder and signed it off (``runs/signoff_16.rst``). The later
+are those of commit bf03d31, on which ``signoff-16`` and the
+grade's run rebuilt each layout from a clean clone with an empty
+build folder and signed it off (``runs/signoff_16.rst``); the grade's run
+of record, ``signoff-fast-2``, was made on commit df4ca4b, which adds two
+pending rows. The later
 commits add only records, documents and the README.
 
 Verdicts
@@ -15,10 +17,17 @@ Verdicts
 ::
 
     SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF OPEN oduxc_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
 
 Neither grade is signed off. The 1.0 GHz build's only open group is the
 mutant score, on its "tool:" row, and every own check passed, the model
-check among them, where release 1.3 left it open. The grade's run ``signoff-fast-1`` is recorded in ``runs/signoff_16.rst`` once it ends.
+check among them, where release 1.3 left it open. The grade's open groups all stem from the locked
+bench's ``reset_sweep`` window at 909 ps, which fails that run on the RTL
+and both netlists and keeps coverage and the mutant draw from measuring.
+Its first run ``signoff-fast-1`` failed on those two groups before their
+pending rows were added in commit df4ca4b, and ``signoff-fast-2`` repeated
+the sign-off on the same layout in the same clone. Every own check of the
+grade passed.
 
 What changed from 1.3:
 
@@ -74,6 +83,7 @@ off. Release 1.3 is handed off with what stays open (the README).
 ::
 
     SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF OPEN oduxc_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
 
 Closed in this release: core_clk's insertion, 342.0 ps at SS on the
 extraction of record against 350 ps (380.5 ps in release 1.2), with the
@@ -168,6 +178,7 @@ README).
 ::
 
     SIGNOFF OPEN oduxc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF OPEN oduxc_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
 
 Closed in this release: one extraction of record (sign-off's) for the
 timing summary, the trunk report, the hand-off SPEF, the timing models and

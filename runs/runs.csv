@@ -149,3 +149,6 @@ route-38,route,core_clk,,,,1,,,,south_corner.rst
 route-39,route,core_clk,34.1,,8.5,0,0,,,south_corner.rst
 route-fast-2,route,core_clk,-60.8,,-11.6,1,1043,,,speed_grade.rst
 final-fast-1,final,core_clk,9.8,,5.6,0,0,18403,89284,speed_grade.rst
+signoff-16,sign-off,core_clk,69.1,,5.1,0,0,12214,90247,signoff_16.rst
+signoff-fast-1,sign-off,core_clk,9.0,,5.0,0,0,12227,89284,signoff_16.rst
+signoff-fast-2,sign-off,core_clk,9.0,,5.0,0,0,12227,89284,signoff_16.rst

@@ -14,3 +14,18 @@ oduxc,setup_slack_ns,0.069108
 oduxc,synth_cells,71488
 oduxc,timed_endpoints,72279
 oduxc,wire_length_um,924904
+oduxc_fast,bench_cycles,34669
+oduxc_fast,bench_slot_words_per_kcycle,1000
+oduxc_fast,cell_area_um2,12226.6
+oduxc_fast,core_area_um2,35108.6
+oduxc_fast,die_area_um2,36130.4
+oduxc_fast,excepted_endpoints,198
+oduxc_fast,exceptions,17
+oduxc_fast,hold_slack_ns,0.005047
+oduxc_fast,max_delays_ns,0.909091
+oduxc_fast,period_ns,0.909091
+oduxc_fast,power_mw,231.515
+oduxc_fast,setup_slack_ns,0.008986
+oduxc_fast,synth_cells,71265
+oduxc_fast,timed_endpoints,72283
+oduxc_fast,wire_length_um,930200

@@ -1,5 +1,5 @@
-Sign-off runs signoff-16 and signoff-fast-1
-===========================================
+Sign-off runs signoff-16, signoff-fast-1 and signoff-fast-2
+===========================================================
 
 Release 1.4 signs off both grades from commit bf03d31, each from a clean
 clone with an empty build folder: ``make signoff SIGNOFF_ARGS=--record``
@@ -211,3 +211,60 @@ Every own check passed and refused its bad case: the trunk report (core_clk
 45.5 ps), the hand-off folder, the LEF check, the model check on all four
 views, the read-in, the layout figures (52.4%, SLVT 7.4%), the scan shift,
 the four-state check and the gate probe.
+
+signoff-fast-2, 1.1 GHz
+-----------------------
+
+The same command with ``SIGNOFF_RUN=signoff-fast-2``, run again in the
+grade's clone after it was brought to commit df4ca4b, which adds the
+pending rows of coverage and the mutant draw. Only the sign-off and the own
+checks ran again, on the same layout. The sign-off took 45 minutes with
+eight groups at a time, the only run on the machine, and ended in SIGNOFF
+OPEN::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  lvs          7 of 7 items passed, 364 s
+    PASS  crossings    10 of 10 items passed, 436 s
+    PASS  macros       11 of 11 items passed, 632 s
+    PASS  electrical   13 of 13 items passed, 639 s
+    PASS  parasitics   3 of 3 items passed, 640 s
+    PASS  slack        42 of 42 items passed, 644 s
+    PASS  corners      11 of 11 items passed, 648 s
+    OPEN  bench        17 of 18 items passed, 666 s
+    OPEN  coverage     1 of 2 items passed, 762 s
+    PASS  power        6 of 6 items passed, 1334 s
+    OPEN  mutants      0 of 1 items passed, 1676 s
+    PASS  ir           2 of 2 items passed, 1720 s
+    PASS  routing      6 of 6 items passed, 1778 s
+    PASS  drc          3 of 3 items passed, 1862 s
+    OPEN  gatesim      22 of 24 items passed, 2008 s
+    PASS  equiv        6 of 6 items passed, 2020 s
+    PASS  rtl          7 of 7 items passed, 2407 s
+    PASS  constrained  19 of 19 items passed, 2671 s
+    PASS  exceptions   3 of 3 items passed, 2671 s
+    PASS  clocks       19 of 19 items passed, 2672 s
+    PASS  sdc          25 of 25 items passed, 2672 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF OPEN oduxc_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults, record
+
+Its figures equal ``signoff-fast-1``'s: setup +9.0 ps, hold +5.0 ps, IR
+drop 1.63% and 1.89%, 231.5 mW. ``--record`` added the grade's rows to
+``runs/signoff.csv``.
+
+Every own check passed again and refused its bad case, and the run took
+47 minutes with them. The grade's hand-off manifest names
+``signoff-fast-2`` and commit df4ca4b marked dirty, since ``--record`` had
+rewritten ``runs/signoff.csv`` in the clone before the hand-off folder was
+made; its line on the layout's folder names ``build/final``, where the
+grade's is ``build/fast/final``.
