@@ -20,14 +20,24 @@ last macro of the switch's south row (x 268.7 to 277.1 um, top at
 clock gate cell or trunk lies there (the trunk runs at 47.5 um). The cells
 in the box are not crowded:
 
-========================================== ======= =======
-Figure (final-23's flow, place and cts)     place   cts
-========================================== ======= =======
-Box, cell area over row area                0.462   0.481
-Design average                              0.457   0.468
-Box bins, pins per um2 of row               15.9 to 20.9  16.5 to 21.3
-Design average, pins per um2                13.5    13.7
-========================================== ======= =======
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final-23's flow, place and cts)
+     - place
+     - cts
+   * - Box, cell area over row area
+     - 0.462
+     - 0.481
+   * - Design average
+     - 0.457
+     - 0.468
+   * - Box bins, pins per um2 of row
+     - 15.9 to
+     - 20.9  16.5 to 21.3
+   * - Design average, pins per um2
+     - 13.5
+     - 13.7
 
 Its 194 cells are small read logic (INVx1, NOR2xp33, AOI22xp33 and the
 like) of ``u_measure`` (66), ``u_axi_regs`` (59), ``u_elastic_buffer``
@@ -54,27 +64,32 @@ pin access, not over M2's tracks.
 Attempts
 --------
 
-=================================================== ================================================
-Attempt                                              Result
-=================================================== ================================================
-Timer settings in every layout stage (``route-34``)  1.0 GHz: 1 edge; 1.1 GHz: 2 edges, at the corner
-Density limit of 30% at the corner (``cluster-3``)   placement stopped: the legalizer takes a partial
-                                                     blockage over the rows' end and tap cells as an
-                                                     error
-The same limit in global placement only, both        1.1 GHz: 2 edges, still at the corner; 1.0 GHz:
-grades (``route-35``)                                134 edges at the measurement macro's corner
-Soft keep-out at the corner, 16 x 6 um                clean on 3 of 9 placement draws against 2 of 9
-(``cluster-5``, ``cluster-13``)                       without it; seed 1: 4 edges elsewhere on the row
-Keep-outs at channel mouths, row ends, along the      no fewer overflowing edges
-row top (``cluster-7`` to ``cluster-10``)
-Switch rows swapped as the plan's macro table has     15 edges, 23% of the die above 100%
-them (``cluster-12``)
-No M2 reserve in every macro's halo (``route-36``)    31 and 40 edges
-100 global routing rounds (``route-37``)              the router still ends after 21 to 26 rounds with
-                                                     the same edges
-M2 reserve 10%, timer settings in every layout        1.1 GHz: no overflow; 1.0 GHz: 1 edge at 276 um,
-stage (``route-38``)                                 45 um, usage 21 of 21
-=================================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Attempt
+     - Result
+   * - Timer settings in every layout stage (``route-34``)
+     - 1.0 GHz: 1 edge; 1.1 GHz: 2 edges, at the corner
+   * - Density limit of 30% at the corner (``cluster-3``)
+     - placement stopped: the legalizer takes a partial blockage over the rows' end and tap cells as an error
+   * - The same limit in global placement only, both grades (``route-35``)
+     - 1.1 GHz: 2 edges, still at the corner; 1.0 GHz: 134 edges at the measurement macro's corner
+   * - Soft keep-out at the corner, 16 x 6 um (``cluster-5``, ``cluster-13``)
+     - clean on 3 of 9 placement draws against 2 of 9 without it; seed 1: 4 edges elsewhere on the row
+   * - Keep-outs at channel mouths, row ends, along the row top (``cluster-7`` to ``cluster-10``)
+     - no fewer overflowing edges
+   * - Switch rows swapped as the specification's macro table has them (``cluster-12``)
+     - 15 edges, 23% of the die above 100%
+   * - No M2 reserve in every macro's halo (``route-36``)
+     - 31 and 40 edges
+   * - 100 global routing rounds (``route-37``)
+     - the router still ends after 21 to 26 rounds with the same edges
+   * - M2 reserve 10%, timer settings in every layout stage (``route-38``)
+     - 1.1 GHz: no overflow; 1.0 GHz: 1 edge at 276 um, 45 um, usage 21 of 21
+   * - M2 reserve 10%, timer settings in the reporting sessions only (``route-39``)
+     - 1.0 GHz: no overflow; 1.1 GHz: 1 edge over by one track
 
 Every draw of the floorplan overflows somewhere along the south row by a
 few edges, each within the M2 reserve: 7 of 9 placement seeds of the

@@ -53,21 +53,45 @@ rounds, and the clock ECO's two routing calls ended with none.
 Layout ``final-fast-1``
 -----------------------
 
-======================================== ====================== =====================
-Figure                                    ``final-fast-1``       ``final-23`` (1.0 GHz)
-======================================== ====================== =====================
-Setup, func at SS (final stage)           +9.8 ps                +69.1 ps
-Hold, least (final stage)                 +5.6 ps (shift FF)     +5.1 ps (func FF)
-core_clk insertion at SS                  346.8 ps               342.0 ps
-cfg_clk insertion at SS                   344.7 ps               334.5 ps
-core_clk skew                             46.0 ps                44.8 ps
-Gate cells' trunk arrivals                within 10.4 ps         within 11.4 ps
-Least enable slack                        122.1 ps (G2)          315.6 ps
-Express port registers from the mean      up to 33.6 ps (45.5)   up to 37.8 ps (50)
-Utilization                               52.4%                  52.4%
-SLVT share                                7.4% of 89,284 cells   6.4% of 90,247 cells
-Read-in, worst setup at the ports (SS)    +36.4 ps, exp_data[69] +42.6 ps (final-21)
-======================================== ====================== =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final-fast-1``
+     - ``final-23`` (1.0 GHz)
+   * - Setup, func at SS (final stage)
+     - +9.8 ps
+     - +69.1 ps
+   * - Hold, least (final stage)
+     - +5.6 ps (shift FF)
+     - +5.1 ps (func FF)
+   * - core_clk insertion at SS
+     - 346.8 ps
+     - 342.0 ps
+   * - cfg_clk insertion at SS
+     - 344.7 ps
+     - 334.5 ps
+   * - core_clk skew
+     - 46.0 ps
+     - 44.8 ps
+   * - Gate cells' trunk arrivals
+     - within 10.4 ps
+     - within 11.4 ps
+   * - Least enable slack
+     - 122.1 ps (G2)
+     - 315.6 ps
+   * - Express port registers from the mean
+     - up to 33.6 ps (45.5)
+     - up to 37.8 ps (50)
+   * - Utilization
+     - 52.4%
+     - 52.4%
+   * - SLVT share
+     - 7.4% of 89,284 cells
+     - 6.4% of 90,247 cells
+   * - Read-in, worst setup at the ports (SS)
+     - +36.4 ps, exp_data[69]
+     - +42.6 ps (final-21)
 
 The least setup path is the express input, ``exp_data[69]`` into
 ``u_express_in.in_data[69]``, with 295.6 ps of cells from the port to the
