@@ -414,9 +414,11 @@ insertion delay is capped.
    order and does not check it.
 #. A slot-0 word with ``exp_mfs`` at 1 sets the express page number to 0. Any
    other slot-0 word advances it by one, modulo 8. ``exp_mfs`` is ignored with
-   other slots.
+   other slots. The number is 0 after a core reset and while G3 is stopped, so
+   a first slot-0 word without ``exp_mfs`` gives page 1.
 #. Words are ignored while G3 is stopped and before the first slot-0 word
-   after a core reset or after G3 is started.
+   after a core reset or after G3 is started. Stopping G3 drops the complete
+   pages that the reader has not taken.
 #. A page that finds no free page in the three-page express ring at its slot 0
    is discarded whole and counted in SLIPS. When the reader finds no complete
    unread express page, it reads the last one again and counts a repeat.
@@ -429,8 +431,9 @@ Line stream
    ``line_ready`` are both 1. While ``line_out_valid`` is 1 and
    ``line_ready`` is 0, the data, slot and page hold, and ``line_out_valid``
    stays 1.
-#. The slots of each page follow in order 0 to 79. After a line reset the
-   first slot-word may have any slot number, and the order goes on from it.
+#. The slots of each page follow in order 0 to 79. After a core reset the
+   stream starts at slot 0. After a line reset the first slot-word may have
+   any slot number, and the order goes on from it.
 #. ``line_out_page`` is the multiframe page number of the page that the
    slot-word was read from. For an express slot-word it is the express page's
    number. For a mapped or empty slot-word it is the mapper's page count of
@@ -817,7 +820,8 @@ The block relies on these rules and does not check them.
   client, write CLI_CFG with enable 0, change its calendar entries, then write
   CLI_CFG with enable 1 and the new s and b. If the flush of the first write
   is still running, the last write takes effect when it ends.
-* Write CLI_NOM before enabling the client.
+* Write CLI_NOM before enabling the client. It is at most P = 128 s - 6 for
+  the slot count that the client is enabled with, also after a resize.
 * Map rows name rows 0 to 79. Write MAP only while STATUS bit 0 is 0. After a
   commit the edited half holds the map that was active before it. Software
   therefore rewrites the entries that the last commit changed, or all 80.
@@ -881,7 +885,8 @@ allowed here.
        had not gone out still drains and clears its client. No credit moves
        while ``cli_cr_reset`` is 1.
    * - A client enabled while ``cli_cr_reset`` is 1
-     - The client is granted once, when ``cli_cr_reset`` falls.
+     - The client is granted once, when ``cli_cr_reset`` falls. Until its
+       grant, CLI_STAT bit 16 and STATUS bit 3 read 1.
    * - A credit-clear and arriving words (drain)
      - Words for the client that arrive during the drain are dropped and
        counted as overflows, whether the framer sent them before or after it
@@ -948,5 +953,8 @@ No port accepts a transfer while the logic behind it is in reset.
        is in reset. A transaction in progress when ``core_rst_n`` asserts is
        lost. The first cfg_clk cycle after the cfg reset synchronizer
        releases can carry a new address.
+   * - Divided clock phase
+     - ``cfg_phase`` is 0 from a few core_clk cycles after ``core_rst_n``
+       falls until a few cycles after it rises.
    * - Scan
      - Used in shift mode only, where the resets play no part.

@@ -273,12 +273,13 @@ Measurement
 The measurement engine counts, per client, the words accepted into the ring
 since the last sweep in an 11-bit counter. The line's multiframe strobe
 ``line_mfs`` is brought into core_clk as a toggle through a synchronizer, and
-each strobe starts a sweep. The sweep visits the enabled clients in order, one
-per cycle. For each it reads the client's row of the measurement macro, reads
-and clears its word counter (a word accepted in that cycle counts into the new
-period), reads its fill and writes back the filtered count. The formulas are
-given in the section on the GMP arithmetic. Disabled clients are skipped and
-their rows are left as they are.
+each strobe starts a sweep. The sweep steps through clients 0 to
+CLIENT_COUNT - 1, one per cycle, and works on the enabled ones. For each it
+reads the client's row of the measurement macro, reads and clears its word
+counter (a word accepted in that cycle counts into the new period), reads its
+fill and writes back the filtered count. The formulas are given in the section
+on the GMP arithmetic. Disabled clients are skipped and their rows are left as
+they are.
 
 
 Memories
@@ -562,8 +563,10 @@ A client is mapped from its first JC slot-word at which the divider has its
 constants and its ring has been at least half full (48 s bytes) once since its
 clear. Until then its slot-words are all zero, and its first mapped period
 uses the nominal Cm. Without the half-full condition the first page after an
-enable underflows. The first sweep after an enable or a flush initialises the
-client's row and discards the partial count of that period.
+enable underflows. The first sweep after an enable or a flush sets
+``cm_filt`` to the nominal Cm << 8 and discards the partial count of that
+period. Cm_meas and the remainder keep the nominal Cm and 0 until the next
+sweep.
 
 After a reset of either side the grants arrive in a burst and are counted as
 arrivals, so ``cm_filt`` overshoots and Cm can stand at P for some periods.
@@ -605,8 +608,8 @@ Swaps and early start
 
 At the end of each of its pages the reader swaps. The mapped pages A and B
 change places when the mapper has finished writing its page, if G2 runs.
-Otherwise they change places at once. The reader, not the writers, decides
-the swap, and a stopped region cannot hold it up.
+Otherwise the reader keeps its mapped page and does not wait. The reader,
+not the writers, decides the swap, and a stopped region cannot hold it up.
 
 The mapper is faster than the line, and it waits for the reader. To keep one
 slot-word per cycle across the mapper's pipeline, the switch raises
@@ -720,11 +723,14 @@ base block, the block flushes c:
    from the nominal value.
 
 CLI_STAT bit 16 is 1 while c is being flushed, and STATUS bit 3 while any
-client is. A CLI_CFG write to a client that is being flushed is stored and
-takes effect when the flush ends. Enabling a disabled client that is not being
-flushed clears its state in the same way and grants its credit at once. The
-block does not check that the calendar names a client on s slots, nor
-that the rings of enabled clients do not overlap. Software keeps both.
+client is. Flushes run one at a time, lowest client first. A disable or resize
+takes about 140 core cycles after its write, and an enable of an idle client a
+few. A flush also waits for those queued before it, and a grant waits while
+``cli_cr_reset`` is 1. A CLI_CFG write to a client that is being flushed is
+stored and takes effect when the flush ends. Enabling a disabled client that
+is not being flushed clears its state in the same way and grants its credit at
+once. The block does not check that the calendar names a client on s slots,
+nor that the rings of enabled clients do not overlap. Software keeps both.
 
 Reset of the credit state
 ~~~~~~~~~~~~~~~~~~~~~~~~~
