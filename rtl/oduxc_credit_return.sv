@@ -248,7 +248,9 @@ module oduxc_credit_return #(
         cli_cr_reset <= 1'b0;
       end
     end
-    cli_cr_tag <= pop_token[6:0];
+    if (pop) begin
+      cli_cr_tag <= pop_token[6:0];
+    end
     cli_cr_clear <= pop && pop_token[7];
   end
 

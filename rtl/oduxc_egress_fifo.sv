@@ -137,7 +137,9 @@ module oduxc_egress_fifo (
         read_gray <= read_count_next ^ (read_count_next >> 1);
       end
     end
-    fetched_label <= labels[read_count[5:0]];
+    if (fetch) begin
+      fetched_label <= labels[read_count[5:0]];
+    end
   end
 
   // Output queue

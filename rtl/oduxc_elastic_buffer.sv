@@ -57,6 +57,8 @@ module oduxc_elastic_buffer #(
   // Fill is signed: an underflowing client is still mapped at its full rate,
   // so the mapper's pointer can run ahead of the written words until they
   // arrive.
+  localparam logic signed [15:0] FILL_FLOOR = -16'sd16384;
+
   logic signed [14:0] fill [CLIENT_COUNT];
   logic [8:0]         write_word [CLIENT_COUNT];
   logic [CLIENT_COUNT-1:0] sticky_underflow;
@@ -96,6 +98,8 @@ module oduxc_elastic_buffer #(
   logic               same_client;
   logic signed [14:0] write_fill;
   logic signed [14:0] consume_fill;
+  logic signed [15:0] write_fill_sum;
+  logic signed [15:0] consume_fill_sum;
   logic signed [14:0] write_fill_next;
   logic signed [14:0] consume_fill_next;
   logic signed [14:0] consume_amount;
@@ -186,8 +190,14 @@ module oduxc_elastic_buffer #(
   assign write_fill = fill[write_client];
   assign consume_fill = fill[consume_client];
   assign consume_amount = 15'(consume_bytes);
-  assign write_fill_next = write_fill + 15'sd16 - (same_client ? consume_amount : 15'sd0);
-  assign consume_fill_next = consume_fill - consume_amount;
+  assign write_fill_sum = 16'(write_fill) + 16'sd16 - (same_client ? 16'(consume_amount) : 16'sd0);
+  assign consume_fill_sum = 16'(consume_fill) - 16'(consume_amount);
+
+  // A deficit beyond the fill's range holds it at its lowest value rather
+  // than wrapping it positive. The client is then out of step until it is
+  // flushed, but it is never freed a word that the ring does not hold.
+  assign write_fill_next = (write_fill_sum < FILL_FLOOR) ? 15'(FILL_FLOOR) : 15'(write_fill_sum);
+  assign consume_fill_next = (consume_fill_sum < FILL_FLOOR) ? 15'(FILL_FLOOR) : 15'(consume_fill_sum);
   assign underflow = consume_valid && !ring_clear_all && consume_fill < consume_amount;
 
   always_ff @(posedge clk) begin

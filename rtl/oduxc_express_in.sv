@@ -49,6 +49,9 @@ module oduxc_express_in (
   logic         write;
   logic         complete;
   logic [7:0]   page_base;
+  logic         staged_valid;
+  logic [7:0]   staged_row;
+  logic [127:0] staged_data;
 
   // Port register
   // It is cleared while G3 is stopped too: the gate stops the clock one cycle
@@ -67,15 +70,17 @@ module oduxc_express_in (
 
   // Free ring pages
   // At a slot 0 the page still open is given up, so only queued pages and the
-  // page the reader holds are busy. A full queue takes no third page.
+  // page the reader holds are busy. A full queue takes no third page. In a
+  // take the reader gives up its page and the queue's head leaves, so that
+  // page is free and the queue has room in the same cycle.
   for (genvar r = 0; r < 3; r++) begin : g_free
     assign free[r] = !(queued != 2'd0 && queue[0] == 2'(r))
                      && !(queued == 2'd2 && queue[1] == 2'(r))
-                     && !(reader_page_valid && reader_page == 2'(r));
+                     && !(reader_page_valid && reader_page == 2'(r) && !take);
   end
 
   assign page_start = in_valid && in_slot == 7'd0;
-  assign found = |free && queued != 2'd2;
+  assign found = |free && (queued != 2'd2 || take);
   assign chosen = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
   assign number_next = in_mfs ? 3'd0 : number + 3'd1;
 
@@ -93,14 +98,22 @@ module oduxc_express_in (
     endcase
   end
 
+  // The reader's last read of a page that it gives up at a take can reach
+  // the macro in the cycle after the take. Writes therefore go out two
+  // cycles after their decision, so that a slot-0 word written into that
+  // page never meets that read on one row.
   always_ff @(posedge clk) begin
     if (reset || !run) begin
+      staged_valid <= 1'b0;
       ew_valid <= 1'b0;
     end else begin
-      ew_valid <= write;
+      staged_valid <= write;
+      ew_valid <= staged_valid;
     end
-    ew_row <= page_base + {1'b0, in_slot};
-    ew_data <= in_data;
+    staged_row <= page_base + {1'b0, in_slot};
+    staged_data <= in_data;
+    ew_row <= staged_row;
+    ew_data <= staged_data;
   end
 
   // Page state

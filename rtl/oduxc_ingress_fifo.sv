@@ -126,7 +126,9 @@ module oduxc_ingress_fifo (
     end else begin
       word_valid <= pop;
     end
-    word_tag <= tags[read_count[5:0]];
+    if (pop) begin
+      word_tag <= tags[read_count[5:0]];
+    end
   end
 
 endmodule
