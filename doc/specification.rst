@@ -264,8 +264,9 @@ arrive make up the deficit, and their bytes are skipped because the positions
 that should have carried them have gone out with other data. After that the
 client's stream is in step again, with the deficit's bytes replaced by stale
 ring data. The fill counter, 15 bits with its sign, covers a deficit of a full
-ring (96 s bytes). A client that runs further below empty stays out of step
-until it is flushed.
+ring (96 s bytes) and stops at -16,384 bytes rather than wrapping. A client
+that runs further below empty stays out of step until it is flushed, and no
+word is freed for it that the ring does not hold.
 
 Measurement
 ~~~~~~~~~~~
@@ -624,8 +625,12 @@ Express ring and slips
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Express traffic has no backpressure, and its pages cannot follow the reader's
-swaps. The express ring has three pages. A page is free
-when it is neither being written, nor complete and unread, nor being read.
+swaps. The express ring has three pages. A page is free when it is neither
+being written, nor complete and unread, nor being read. The page that the
+reader gives up when it takes a new one is free in the cycle of the take, and
+the queue of complete pages has room in that cycle. A write reaches the macro
+two cycles after the page decision, so that a slot-0 word written into the
+page just given up comes after the reader's last read of it.
 
 * A slot-0 word starts a new page in a free page. The page is complete when
   its slot 79 has been written.
