@@ -361,6 +361,100 @@ if {$step in {route close}} {
     # stands beside the net's first load.
     set lost {}
 
+    # Far roots over the insertion limit
+    # The clock stage puts a far root at the centre of its far leaves. Where
+    # those lie on two sides of the gate cell, the root stands between them
+    # and every far leaf hangs on one long wire: on final-24 the east free
+    # branch's latest leaf, a switch macro's clock pin 50 um north of its
+    # far root, read 352.0 ps against the 350 ps insertion limit, and as
+    # the latest bare branch it set the goal of every pad. A bare branch
+    # past the limit has its far leaves cut into two groups by their
+    # positions, and each group gets a far root at its centre, fed by the
+    # gate cell. The rounds of pads below then read the new tree extracted.
+    proc load_points {net} {
+        set dbu [[ord::get_db_block] getDefUnits]
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        return $points
+    }
+    proc points_centre {points} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 1]}]
+            set sum_y [expr {$sum_y + [lindex $point 2]}]
+        }
+        return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    proc cut_points {points} {
+        # Two groups, seeded by the extreme loads across the longer side of
+        # the spread and settled by the nearer centre
+        set xs [lsort -real [lmap point $points {lindex $point 1}]]
+        set ys [lsort -real [lmap point $points {lindex $point 2}]]
+        set axis [expr {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0] ? 2 : 1}]
+        set sorted [lsort -real -index $axis $points]
+        set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+        for {set pass 0} {$pass < 20} {incr pass} {
+            set groups [list {} {}]
+            foreach point $sorted {
+                set distances [lmap centre $centres {
+                    expr {abs([lindex $point 1] - [lindex $centre 0]) + abs([lindex $point 2] - [lindex $centre 1])}
+                }]
+                set index [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+                lset groups $index [concat [lindex $groups $index] [list $point]]
+            }
+            if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
+            set next [list [points_centre [lindex $groups 0]] [points_centre [lindex $groups 1]]]
+            if {$next eq $centres} break
+            set centres $next
+        }
+        return $groups
+    }
+    set split_done 0
+    foreach driver [lrange $drivers 0 end-1] {
+        lassign [dict get $first [$driver getName]] gate root latest pads
+        if {$pads || $latest eq "" || $latest <= $clock_insertion_limit} continue
+        set far [$block findInst clock_local_[$driver getName]_far]
+        if {$far eq "NULL"} {
+            puts [format "ECO: clock %s is past the insertion limit at %.1f ps and has no far root" [$driver getName] $latest]
+            continue
+        }
+        set far_net [[$far findITerm Y] getNet]
+        set gate_net [[$far findITerm A] getNet]
+        lassign [cut_points [load_points $far_net]] kept moved
+        if {[llength $kept] < 1 || [llength $moved] < 1} continue
+        lassign [points_centre $kept] x y
+        $far setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $far setPlacementStatus PLACED
+        set name clock_local_[$driver getName]_far_2
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$far getMaster] getName]] $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $gate_net
+        [$inst findITerm Y] connect $net
+        lassign [points_centre $moved] x y
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        foreach point $moved {
+            [lindex $point 0] disconnect
+            [lindex $point 0] connect $net
+        }
+        assign_ndr -ndr trunk -net [$net getName]
+        lappend held [$inst getName]
+        lappend changed_nets $gate_net $far_net $net
+        puts [format "ECO: clock %s at %.1f ps past the %.1f ps limit, far leaves cut into %d and %d" \
+            [$driver getName] $latest $clock_insertion_limit [llength $kept] [llength $moved]]
+        set split_done 1
+    }
+    if {$split_done} {
+        finish_round $before $changed_nets
+        extract_wires
+    }
+
     for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
         set figures [branch_figures $drivers]
         set goal ""
@@ -379,7 +473,7 @@ if {$step in {route close}} {
             set slowest $clock_pad_default
         }
         puts [format "ECO: clock round %d, goal %.1f ps, slowest pad %.1f ps" $round $goal $slowest]
-        if {$round > 1} {
+        if {$round > 1 || $split_done} {
             remove_fillers
             set before [cell_places]
             global_route -start_incremental

@@ -143,6 +143,9 @@ set clock_balance_tolerance 5
 # Rounds of pads on the routed clock, and a pad's delay where none stands
 set clock_eco_rounds 3
 set clock_pad_default 15.0
+# core_clk's insertion limit at SS, in ps, past which a bare branch's far
+# leaves are split on the routed clock
+set clock_insertion_limit 350.0
 set scan_feeder_reach 60
 # Feeders of the scan clock and of the other clocks take the trunk's wide
 # wire, on which 150 um cost about 8 ps, so a repeater every 150 um.
