@@ -428,8 +428,8 @@ if {$step in {route close}} {
         lassign [cut_points [load_points $far_net]] kept moved
         if {[llength $kept] < 1 || [llength $moved] < 1} continue
         lassign [points_centre $kept] x y
-        $far setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $far setPlacementStatus PLACED
+        $far setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         set name clock_local_[$driver getName]_far_2
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$far getMaster] getName]] $name]
         set net [odb::dbNet_create $block ${name}_out]
