@@ -273,12 +273,15 @@ xcheck-case: $(BUILD)/$(XCHECK_STAGE)/$(TOP).v
 	  test $$? -ne 0 && grep -E '^cli_cr_valid .* FAIL$$' $(GLS_DIR)/xcheck_case/xcheck.log && \
 	  echo "four-state check refuses tests/cases/xcheck_credit_valid_loop.txt"
 
-# Region clocks on the RTL
+# Region clocks and FIFO capture registers on the RTL
 # The probe wraps the slice testbench and watches clk_g1, clk_g2 and clk_g3
 # through the runs that stop regions and assert resets (a run's seed after
 # the colon, as in design.json). Each quiet, reset or run window that it can
-# judge is counted, and a region with none of any kind fails. The case under
-# tests/cases must make the probe fail on G3's quiet windows.
+# judge is counted, and a region with none of any kind fails. It also checks
+# that the ingress FIFO's word_tag and the egress FIFO's fetched_label load
+# only with a pop or a fetch, and fails where the runs show no load or no idle
+# cycle of either. The case under tests/cases must make the probe fail on G3's
+# quiet windows.
 GATE_PROBE_RUNS := gating resets:3 reset_sweep:5 provisioning express
 GATE_PROBE_BENCH := model/oduxc_model_pkg.sv tb/oduxc_tb.sv tb/gate/oduxc_gate_probe_tb.sv
 GATE_PROBE_DIR := $(GLS_DIR)/gate_probe
@@ -370,7 +373,7 @@ OWN_CHECKS := clock-report handoff lef-check model-check read-in layout-figures 
 OWN_CASES := clock-report-case clock-report-enable-case lef-check-case model-check-case read-in-case layout-figures-case scan-shift-case xcheck-case gate-probe-case
 # The release's sign-off run of each grade, as runs/signoff.csv names it,
 # which the hand-off manifest carries
-SIGNOFF_RUN ?= $(if $(filter fast,$(GRADE)),signoff-fast-2,signoff-16)
+SIGNOFF_RUN ?= $(if $(filter fast,$(GRADE)),signoff-fast-3,signoff-17)
 # Own checks of the fast grade are listed in signoff/pending under its name
 PENDING_PREFIX := $(if $(filter fast,$(GRADE)),$(GRADE_NAME).)
 signoff: final

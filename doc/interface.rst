@@ -254,7 +254,9 @@ VSS are pins on M7 and are not part of the port list.
      - cli_clk
      - North, west half
      - 515 ps
-     - Client of the credit or clear
+     - Client of the credit or clear. Outside a credit reset it changes only
+       in a cycle with ``cli_cr_valid`` at 1, and it holds while
+       ``cli_cr_valid`` is 0.
    * - ``cli_cr_clear``
      - out
      - 1

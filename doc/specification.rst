@@ -1632,6 +1632,26 @@ state, as in gate-level simulation.
        settles for 200 pages after the client-side reset. Then all 48
        clients are flushed and enabled again from Cm 0, each with exactly
        its ring's credit and its first byte known.
+   * - deep_underflow
+     - An ODUflex on all 80 slots whose framer sends on every credit and
+       then stops, while the mapper runs the ring more than 16,384 bytes
+       below empty and goes on for 3 us beyond. The framer never holds more
+       than 6 s credits, CLI_STAT reads a fill of 0 while the ring is below
+       empty, and a flush brings the client back from the first byte sent
+       after it, with no overflow or underflow.
+   * - express_phases
+     - Express alone at exactly the line's rate, with its pages moved one
+       core cycle later against the reader's after every seven pages, over
+       a little more than one page of phases. SLIPS counts no discard,
+       and the repeats are reported.
+
+The sign-off's bench check takes at most twelve runs, so deep_underflow and
+express_phases run as a second bench of the same top in the sign-off
+configuration, where coverage and the mutant draw use them at each grade's
+period. Every run also checks that ``cli_cr_tag`` holds while
+``cli_cr_valid`` is 0, and the gate probe checks on the RTL that the flops
+after the ingress tag array and the egress label array load only with a pop
+or a fetch.
 
 R9 and R10 concern the clock tree and are covered by the trunk report, the
 skew measurement in both modes and fast-corner hold in sign-off, as the design

@@ -20,7 +20,7 @@ class oduxc_credit_model;
   int clears[128];
   int late_sent[128];
   bit in_reset;
-  // credits may exceed the ring for a while after an underflow
+  // credit windows are judged only while set
   bit strict;
   int late_words[128];
   longint late_until[128];
@@ -100,7 +100,7 @@ class oduxc_credit_model;
       words_at_grant[tag] = words_sent[tag];
     credits_since_grant[tag]++;
     grants_after_reset[tag]++;
-    if (strict && held[tag] > ring_words(tag))
+    if (held[tag] > ring_words(tag))
       error($sformatf("client %0d holds %0d credits for a ring of %0d words", tag, held[tag], ring_words(tag)));
   endfunction
 

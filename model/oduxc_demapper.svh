@@ -42,6 +42,8 @@ class oduxc_demapper;
   int last_cm[128];
   int last_cm_current[128];
   int cm_log[128][$];
+  // Cm of the first mapped period after a start from a known byte with a nominal Cm, else 0
+  int first_cm[128];
   // the first JC bytes after a start
   bit first_jc_seen[128];
   int first_jc_cm[128];
@@ -109,6 +111,7 @@ class oduxc_demapper;
   // The client joins running traffic, so we find its stream position by search
   function void start_search(int client, int client_slots);
     disabled[client] = 0;
+    first_cm[client] = 0;
     first_jc_seen[client] = 0;
     slots[client] = client_slots;
     state[client] = WAIT_JC;
@@ -116,11 +119,13 @@ class oduxc_demapper;
     expected_offset[client] = -1;
   endfunction
 
-  // As above, where the first byte mapped is known
-  function void start_at(int client, int client_slots, longint offset);
+  // As above, where the first byte mapped is known. A client with a nominal Cm maps its first period with it,
+  // and the JC slot-words before that period are all zero.
+  function void start_at(int client, int client_slots, longint offset, int nominal = 0);
     start_search(client, client_slots);
     verified_floor[client] = offset;
     expected_offset[client] = offset;
+    first_cm[client] = nominal;
   endfunction
 
   // Checking stops; the client may still be mapped
@@ -233,13 +238,25 @@ class oduxc_demapper;
           first_jc_cm[c] = jc_cm;
           first_jc_remainder[c] = remainder;
         end
-        if (jc_word && jc_problem == "") begin
-          cm_pending[c] = jc_cm;
-          expected_page[c] = 1;
-          current_page[c] = 0;
-          state[c] = PRIME;
+        if (first_cm[c] == 0) begin
+          if (jc_word && jc_problem == "") begin
+            cm_pending[c] = jc_cm;
+            expected_page[c] = 1;
+            current_page[c] = 0;
+            state[c] = PRIME;
+          end
+          return;
         end
-        return;
+
+        // the first JC slot-word with a Cm starts the first mapped period, which uses the nominal Cm
+        if (!jc_word || jc_problem != "" || jc_cm == 0)
+          return;
+        cm_pending[c] = first_cm[c];
+        first_cm[c] = 0;
+        expected_page[c] = 0;
+        accumulator[c] = 0;
+        search_buffer[c].delete();
+        state[c] = SEARCH;
       end
 
       PRIME: begin

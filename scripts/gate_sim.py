@@ -309,6 +309,7 @@ def command_rtl_case(args):
 
 PROBE_COUNT = re.compile(r"^Gate probe count (G[123]) (quiet|reset|run) windows (\d+) cycles (\d+) failures (\d+)$")
 PROBE_RUN = re.compile(r"^Gate probe run (\S+) (PASS|FAIL)")
+PROBE_CAPTURE = re.compile(r"^Gate probe capture (word_tag|fetched_label) loads (\d+) idle (\d+) failures (\d+)$")
 
 
 def command_probe_summary(args):
@@ -316,6 +317,8 @@ def command_probe_summary(args):
     regions = ("G1", "G2", "G3")
     kinds = ("quiet", "reset", "run")
     totals = {(region, kind): [0, 0, 0] for region in regions for kind in kinds}
+    registers = ("word_tag", "fetched_label")
+    capture_totals = {register: [0, 0, 0] for register in registers}
     problems = []
     print(f"{'run':<16} {'bench':<6} {'probe':<6}  " + "  ".join(f"{region} quiet/reset/run windows" for region in regions))
     for path in args.logs:
@@ -333,6 +336,15 @@ def command_probe_summary(args):
                 counts[(match.group(1), match.group(2))] = [int(match.group(number)) for number in (3, 4, 5)]
         if len(counts) != len(totals):
             problems.append(f"run {name}: {len(counts)} of {len(totals)} count lines")
+        captures = {}
+        for match in map(PROBE_CAPTURE.match, lines):
+            if match:
+                captures[match.group(1)] = [int(match.group(number)) for number in (2, 3, 4)]
+        if len(captures) != len(registers):
+            problems.append(f"run {name}: {len(captures)} of {len(registers)} capture lines")
+        for register, values in captures.items():
+            for index in range(3):
+                capture_totals[register][index] += values[index]
         if bench != "PASS":
             problems.append(f"run {name}: the bench did not pass")
         if probe != "PASS":
@@ -353,6 +365,15 @@ def command_probe_summary(args):
                 problems.append(f"{region} has no {kind} window over the runs")
             if failures:
                 problems.append(f"{region} failed in {failures} {kind} cycles")
+    print()
+    print(f"{'register':<14} {'loads':>9} {'idle':>9} {'failures':>9}")
+    for register in registers:
+        loads, idle, failures = capture_totals[register]
+        print(f"{register:<14} {loads:>9} {idle:>9} {failures:>9}")
+        if loads == 0 or idle == 0:
+            problems.append(f"{register} has {loads} loads and {idle} idle cycles over the runs")
+        if failures:
+            problems.append(f"{register} changed in {failures} cycles without a load")
     for problem in problems:
         print("FAIL " + problem)
     if problems:

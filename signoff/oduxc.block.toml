@@ -76,3 +76,12 @@ scheme = "qualified"
 from = ["u_credit_return.tokens"]
 to = ["u_credit_return.cli_cr_clear", "u_credit_return.cli_cr_tag"]
 reason = "credit words held in the credit FIFO's flops, read only behind the synchronized write pointer"
+
+# Runs beyond the twelve that design.json may list: the same testbench, at each
+# grade's core period, for coverage and the mutant draw
+[[extra_bench]]
+top = "oduxc_tb"
+files = ["model/oduxc_model_pkg.sv", "tb/oduxc_tb.sv"]
+inc = ["model", "tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=deep_underflow", "+test=express_phases"]

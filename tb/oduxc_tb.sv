@@ -153,6 +153,9 @@ module oduxc_tb;
   real express_phase;
   int unsigned express_serial;
   int express_slot;
+  // With wait_every at N, the source waits one core cycle after every N pages
+  int express_wait_every;
+  int express_waits;
 
   initial begin
     real period;
@@ -792,6 +795,10 @@ module oduxc_tb;
         if (express_slot == 80) begin
           express_slot = 0;
           express_serial++;
+          if (express_wait_every > 0 && express_serial % express_wait_every == 0) begin
+            express_phase -= express_rate;
+            express_waits++;
+          end
         end
       end
     end
@@ -935,6 +942,26 @@ module oduxc_tb;
         fail("line_out_valid unknown out of reset");
       line_port_reported = 1;
     end
+  end
+
+  // cli_cr_tag holds while cli_cr_valid is 0, from the fall of cli_cr_reset on
+  logic [6:0] credit_tag_before;
+  bit credit_tag_judged;
+  int credit_tag_moves;
+
+  always @(negedge cli_clk) begin
+    bit judged;
+    judged = powered && cli_rst_n && cli_cr_reset === 1'b0;
+    if (judged && credit_tag_judged && cli_cr_valid !== 1'b1 && cli_cr_tag !== credit_tag_before) begin
+      credit_tag_moves++;
+      if (credit_tag_moves <= 5)
+        fail($sformatf("cli_cr_tag changed from %0d to %0d with cli_cr_valid at %b", credit_tag_before, cli_cr_tag,
+                       cli_cr_valid));
+      else
+        failures++;
+    end
+    credit_tag_judged = judged;
+    credit_tag_before = cli_cr_tag;
   end
 
   // Credit window check, sampled every 100 ns and judged 600 ns later
@@ -1169,6 +1196,8 @@ module oduxc_tb;
     $display("run %s: %0d client periods checked, %0d of them with a new Cm from the JC slot-word before",
              test_name, demapper.period_total, demapper.cm_changes);
     $display("run %s: %0d credit windows checked", test_name, credit_windows);
+    if (credit_tag_moves > 0)
+      $display("run %s: cli_cr_tag changed %0d times with cli_cr_valid at 0", test_name, credit_tag_moves);
     $display("run %s: demapper %0d errors, express %0d errors, credit %0d errors, %0d client streams found",
              test_name, demapper.errors, express.errors, framer.errors, demapper.syncs);
     $display("run %s: ended at %.1f us, planned %.1f us, watchdog %.1f us", test_name, $realtime / 1000.0,
@@ -1220,6 +1249,8 @@ module oduxc_tb;
       "errors": run_errors();
       "provisioning": run_provisioning();
       "g3_restart": run_g3_restart();
+      "deep_underflow": run_deep_underflow();
+      "express_phases": run_express_phases();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -2228,3 +2228,213 @@
     check_credit_ceiling("provisioning end");
     expect_no_errors("provisioning end");
   endtask
+
+  // Bytes mapped for one client from the Cm of its JC slot-words, which the line output shows on output
+  // slot 0 in page 0 while the client owns tributary slot 0 and the map is straight
+  int deficit_client = -1;
+  int deficit_cm[$];
+  int deficit_from;
+  longint deficit_mapped;
+
+  always @(negedge line_clk) begin
+    int cm;
+    int k;
+    bit [7:0] remainder;
+    if (deficit_client >= 0 && powered && line_rst_n && line_out_valid === 1'b1 && line_ready
+        && line_out_slot == 7'd0 && line_out_page == 3'd0) begin
+      void'(oduxc_gmp_reference::jc_error(line_out_data[47:0],
+                                          oduxc_gmp_reference::payload_positions(client_slots[deficit_client]), cm,
+                                          remainder));
+      deficit_cm.push_back(cm);
+      // the period that ends here used the Cm sent one JC slot-word earlier
+      k = deficit_cm.size() - 1;
+      if (deficit_from >= 0 && k > deficit_from && k >= 2)
+        deficit_mapped += deficit_cm[k - 2];
+    end
+  end
+
+  localparam int DEFICIT_CLIENT = 3;
+  // Reach of the 15-bit fill counter below empty
+  localparam int DEFICIT_BYTES = 16384;
+  localparam int DEFICIT_PAUSE_PAGES = 90;
+  localparam real DEFICIT_BEYOND_NS = 3000.0;
+
+  // An ODUflex on all 80 slots whose framer sends on every credit and then stops, while the mapper goes on at
+  // its Cm until the ring is further below empty than the fill counter reaches. The framer's count must never
+  // pass the grant, CLI_STAT shows no fill while the ring is below empty, and a flush brings the client back
+  // with its stream from the first byte sent after it.
+  task automatic run_deep_underflow();
+    logic [31:0] value;
+    int c;
+    int ring;
+    int overflows;
+    int underflows;
+    int guard;
+    bit underflow_seen;
+    int fill_reads;
+    int worst_fill;
+    real pause_ns;
+    real grant_back_ns;
+    real passed_ns;
+    longint deficit_low;
+    longint restart_offset;
+    c = DEFICIT_CLIENT;
+    add_client(c, 0, 80, 1, oduxc_gmp_reference::payload_positions(80), oduxc_gmp_reference::payload_positions(80));
+    map_mixed(1);
+    ring = 6 * client_slots[c];
+    // the ring passes the counter's reach about 30 pages into the pause
+    plan_run(power_on_ns() + provision_ns() + axi_ns(3) + pages_ns(60 + 35 + 40) + DEFICIT_BEYOND_NS + flushes_ns(1)
+             + axi_ns(6));
+    power_on();
+    provision();
+    set_ctrl(1, 1, 1);
+    framer.strict = 1;
+    deficit_client = c;
+    deficit_from = -1;
+
+    // from the first byte, at the full rate of the ingress
+    demapper.start_at(c, client_slots[c], 0, client_nominal[c]);
+    framer.slots[c] = client_slots[c];
+    framer.rate[c] = 16.0;
+    framer.backlog[c] = 16.0;
+    framer.source_on[c] = 1;
+    framer.enabled[c] = 1;
+    write_ok(client_address(c, 0), client_config(c, 1));
+    wait_pages(60);
+    expect_tracking("deep underflow, before the pause");
+    expect_no_errors("deep underflow, before the pause");
+
+    // the framer stops, and its count comes back to the grant
+    framer.hold[c] = 1;
+    demapper.stop(c);
+    deficit_from = deficit_cm.size();
+    pause_ns = $realtime;
+    grant_back_ns = -1.0;
+    passed_ns = -1.0;
+    underflow_seen = 0;
+    fill_reads = 0;
+    worst_fill = 0;
+    while ((passed_ns < 0.0 || $realtime - passed_ns < DEFICIT_BEYOND_NS)
+           && $realtime - pause_ns < pages_ns(DEFICIT_PAUSE_PAGES)) begin
+      core_wait(200);
+      if (grant_back_ns < 0.0 && framer.held[c] == ring)
+        grant_back_ns = $realtime;
+      deficit_low = deficit_mapped - 16 * ring;
+      if (passed_ns < 0.0 && deficit_low > DEFICIT_BYTES) begin
+        passed_ns = $realtime;
+        $display("%t deep underflow: the ring is more than %0d bytes below empty, %.2f us into the pause", $realtime,
+                 DEFICIT_BYTES, (passed_ns - pause_ns) / 1000.0);
+      end
+
+      // the fill reads 0 from the read after the first that shows the underflow
+      read_ok(client_address(c, 12), value);
+      if (underflow_seen) begin
+        fill_reads++;
+        if (value[12:0] > worst_fill)
+          worst_fill = value[12:0];
+        check(value[12:0] == 0,
+              $sformatf("CLI_STAT[%0d] reads %08h, a fill of %0d bytes, %.2f us into the pause with the ring below empty",
+                        c, value, value[12:0], ($realtime - pause_ns) / 1000.0));
+      end
+      underflow_seen |= value[17];
+    end
+    check(grant_back_ns >= 0.0, $sformatf("client %0d holds %0d credits in the pause, its grant is %0d", c,
+                                          framer.held[c], ring));
+    check(passed_ns >= 0.0 && $realtime - passed_ns >= DEFICIT_BEYOND_NS,
+          $sformatf("the ring came no further than %0d bytes below empty in %0d pages of the pause, Cm %p", deficit_low,
+                    DEFICIT_PAUSE_PAGES, deficit_cm[deficit_from - 1:$]));
+    check(fill_reads > 0, "no CLI_STAT read with the ring below empty");
+    $display("%t deep underflow: credits back at the grant %.2f us into the pause, %0d bytes below empty at least, %0d fill reads below empty, largest %0d",
+             $realtime, (grant_back_ns - pause_ns) / 1000.0, deficit_low, fill_reads, worst_fill);
+    $display("deep underflow: Cm sent %p", deficit_cm[deficit_from - 1:$]);
+
+    // flush, and the client again from the next byte sent
+    framer.enabled[c] = 0;
+    write_ok(client_address(c, 0), client_config(c, 0));
+    guard = 0;
+    do begin
+      read_ok(client_address(c, 12), value);
+      guard++;
+    end while (value[16] && guard < 500);
+    check(!value[16], $sformatf("client %0d flush never ended", c));
+    check(framer.clears[c] == 1 && framer.held[c] == 0,
+          $sformatf("client %0d got %0d credit clears and holds %0d credits after its flush", c, framer.clears[c],
+                    framer.held[c]));
+    read_errors(overflows, underflows);
+    read_ok(client_address(c, 12), value);
+    restart_offset = 16 * framer.words_sent[c];
+    demapper.start_at(c, client_slots[c], restart_offset, client_nominal[c]);
+    framer.hold[c] = 0;
+    framer.enabled[c] = 1;
+    write_ok(client_address(c, 0), client_config(c, 1));
+    wait_pages(40);
+    expect_tracking("deep underflow, after the flush");
+    expect_no_errors("deep underflow, after the flush");
+    read_ok(client_address(c, 12), value);
+    check(value[18] == 0 && value[17] == 0, $sformatf("CLI_STAT[%0d] reads %08h after the flush", c, value));
+    check(framer.credits_since_grant[c] >= ring,
+          $sformatf("client %0d got %0d credits after its flush, ring of %0d", c, framer.credits_since_grant[c], ring));
+    $display("deep underflow: after the flush the stream restarts at byte %0d, %0d bytes checked since", restart_offset,
+             demapper.consumed[c] - restart_offset);
+    deficit_client = -1;
+  endtask
+
+  // Express at exactly the line's rate, its pages moved one core cycle later against the reader's after every
+  // PHASE_PAGES pages, through more than a whole page of phases. A page that completes at a reader page end
+  // may be repeated, but none may be lost.
+  localparam int PHASE_PAGES = 7;
+
+  function automatic int phase_steps();
+    return int'($ceil(pages_ns(1) / core_period)) + 2;
+  endfunction
+
+  task automatic run_express_phases();
+    int discards;
+    int repeats;
+    int discards_before;
+    int repeats_before;
+    string repeat_steps;
+    for (int k = 0; k < 80; k++) begin
+      map_valid[k] = 1;
+      map_express[k] = 1;
+      map_row[k] = k;
+    end
+    plan_run(power_on_ns() + provision_ns() + axi_ns(1) + pages_ns(12) + 2 * slips_ns()
+             + pages_ns(PHASE_PAGES * phase_steps() + 4) + axi_ns(1));
+    power_on();
+    demapper.mapped_stopped = 1;
+    provision();
+    start_express();
+    set_ctrl(0, 0, 1);
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    wait_pages(12);
+    clear_slips();
+
+    // one core cycle per step
+    discards_before = express.discards;
+    repeats_before = express.repeats;
+    repeat_steps = "";
+    express_waits = 0;
+    express_wait_every = PHASE_PAGES;
+    while (express_waits < phase_steps()) begin
+      core_wait(20);
+      if (express.repeats != repeats_before) begin
+        repeat_steps = $sformatf("%s %0d", repeat_steps, express_waits);
+        repeats_before = express.repeats;
+      end
+      if (express.discards != discards_before) begin
+        fail($sformatf("%0d express pages discarded at equal rates, phase step %0d of %0d", express.discards
+                       - discards_before, express_waits, phase_steps()));
+        discards_before = express.discards;
+      end
+    end
+    express_wait_every = 0;
+    wait_pages(4);
+    compare_slips("express phase sweep", discards, repeats);
+    check(discards == 0, $sformatf("SLIPS counts %0d express pages discarded at equal rates over %0d phase steps",
+                                   discards, phase_steps()));
+    $display("express phase sweep: %0d steps of one core cycle, %0d pages each, %0d repeats (at steps%s), %0d discards",
+             phase_steps(), PHASE_PAGES, repeats, repeat_steps, discards);
+    expect_no_errors("express phase sweep");
+  endtask

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Region clocks of the RTL against provisioning and resets, around a run of the slice testbench
+// Region clocks and FIFO capture registers of the RTL, around a run of the slice testbench
 module oduxc_gate_probe_tb;
 
   // Margins, in core cycles
@@ -281,6 +281,52 @@ module oduxc_gate_probe_tb;
     end
   end
 
+  // FIFO capture registers
+  // The flops after the ingress tag array and the egress label array may load only with a pop or a fetch, since
+  // an entry away from the synchronized pointer can be one that the other clock is writing. word_valid and
+  // fetched show the pop and the fetch of the edge before each sample. Cycles around a reset of the side are
+  // not judged.
+  logic [6:0] word_tag_before;
+  logic [9:0] label_before;
+  bit word_tag_judged;
+  bit label_judged;
+  longint capture_loads[2];
+  longint capture_idle[2];
+  int capture_failures[2];
+
+  task automatic judge_capture(int index, string name, bit judged, bit judged_last, bit loaded, bit changed);
+    if (!judged || !judged_last)
+      return;
+    if (loaded) begin
+      capture_loads[index] += changed;
+    end else begin
+      capture_idle[index]++;
+      if (changed) begin
+        capture_failures[index]++;
+        if (capture_failures[index] <= REPORTED)
+          $display("FAIL %s changed at %.1f ns without a %s", name, $realtime, index == 0 ? "pop" : "fetch");
+      end
+    end
+  endtask
+
+  always @(negedge bench.core_clk) begin
+    bit judged;
+    judged = bench.scan_mode === 1'b0 && bench.dut.u_ingress_fifo.core_reset === 1'b0;
+    judge_capture(0, "u_ingress_fifo.word_tag", judged, word_tag_judged, bench.dut.u_ingress_fifo.word_valid === 1'b1,
+                  bench.dut.u_ingress_fifo.word_tag !== word_tag_before);
+    word_tag_judged = judged;
+    word_tag_before = bench.dut.u_ingress_fifo.word_tag;
+  end
+
+  always @(negedge bench.line_clk) begin
+    bit judged;
+    judged = bench.scan_mode === 1'b0 && bench.dut.u_egress_fifo.line_reset === 1'b0;
+    judge_capture(1, "u_egress_fifo.fetched_label", judged, label_judged, bench.dut.u_egress_fifo.fetched === 1'b1,
+                  bench.dut.u_egress_fifo.fetched_label !== label_before);
+    label_judged = judged;
+    label_before = bench.dut.u_egress_fifo.fetched_label;
+  end
+
   final begin
     int failures;
     failures = 0;
@@ -294,6 +340,11 @@ module oduxc_gate_probe_tb;
                run_cycles[region], run_failures[region]);
       failures += quiet_failures[region] + reset_failures[region] + run_failures[region];
     end
+    $display("Gate probe capture word_tag loads %0d idle %0d failures %0d", capture_loads[0], capture_idle[0],
+             capture_failures[0]);
+    $display("Gate probe capture fetched_label loads %0d idle %0d failures %0d", capture_loads[1], capture_idle[1],
+             capture_failures[1]);
+    failures += capture_failures[0] + capture_failures[1];
     if (failures != 0) begin
       $error("gate probe: %0d cycles failed", failures);
       $display("Gate probe run %s FAIL: %0d cycles", bench.test_name, failures);
