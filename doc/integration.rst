@@ -7,17 +7,16 @@ north and its line framer to the south. These notes give what the chip must
 provide to each slice and what it gets from it. The ports, their meaning and
 their budgets are in the interface specification.
 
-The layout figures below come from the layout run ``final-23``, which the
-release's sign-off run ``signoff-15`` rebuilt from a clean clone of commit
-159ada0 (its hand-off manifest names that run). Its timing and clock figures are all read on sign-off's
-extraction, which is also the SPEF of the hand-off. The clock figures come
-from its trunk report (``make clock-report CLOCK_STAGE=final``), the
-express and ``cfg_phase`` timing and the reset paths from ``make
-integration-figures``, and the model figures from ``make model-check``, all
-on ``final-23``. The pin map is read from the LEF abstract of ``final-23``.
-The scan chains were last listed on ``final-18``, and ``final-23``'s
-placement stage gives the same chain lengths. The power and IR-drop
-figures come from ``signoff-15``.
+The layout figures below come from the layout run ``final-25``, built from
+commit 1886ce0 in a clean clone with an empty build folder. Its timing and
+clock figures are all read on sign-off's extraction, which is also the SPEF
+of the hand-off. The clock figures come from its trunk report (``make
+clock-report CLOCK_STAGE=final``), the express and ``cfg_phase`` timing and
+the reset paths from ``make integration-figures``, the model figures from
+``make model-check``, the pin map from its LEF abstract and the scan chains
+from ``make scan-shift`` on its netlist, all on ``final-25``. The sign-off
+timing, power and IR-drop figures come from ``signoff-17``, the release's
+sign-off run, which ran on the same DEF (7a708458).
 
 The timing models count the clock gates' registers in shift mode since
 ``final-21``: the kit's clock-gate cells carry a condition that the timer
@@ -72,7 +71,7 @@ edges. Each pin is 0.024 um wide. The positions below are pin centres,
 measured from the south-west corner of the die, along the edge (``make
 lef-check``).
 
-.. list-table:: Pin map (final-23)
+.. list-table:: Pin map (final-25)
    :header-rows: 1
    :widths: 28 10 8 8 23 23
 
@@ -98,8 +97,8 @@ lef-check``).
      - North
      - M5
      - 148
-     - 25.644 um
-     - 182.412 um
+     - 24.588 um
+     - 153.132 um
    * - Express stream
      - South
      - M5
@@ -113,19 +112,21 @@ lef-check``).
      - 281.388 um
      - 372.492 um
 
-The clock pins are ``core_clk`` at 60.972 um and ``scan_clk`` at 9.324 um on
-the west edge, ``cli_clk`` at 79.596 um on the north edge, and ``line_clk``
-at 281.388 um on the south edge (the LEF abstract of ``final-23``). The
-floorplan did not change after ``final-22``, and ``final-23``'s spans and
-clock pins are those of ``final-22``. The client pins and the
-``core_clk``, ``scan_clk`` and ``cli_clk`` pins moved with ``final-22``'s
-floorplan (``final-18`` had the client pins from 25.740 to 170.124 um,
-``core_clk`` at 54.636 um, ``scan_clk`` at 8.556 um and ``cli_clk`` at
-65.004 um), so a pin map taken from a layout before ``final-22`` does not
-hold. Each interface keeps to the span of its edge that the floorplan gives
-it, from 0.10 to 0.90 of the west edge for configuration, 0.05 to 0.10 for
-scan, 0.02 to 0.48 of the north edge for the client side, 0.33 to 0.52 of
-the south edge for express and 0.74 to 0.98 for the line side.
+The clock pins are ``core_clk`` at 53.964 um and ``scan_clk`` at 9.324 um on
+the west edge, ``cli_clk`` at 66.540 um on the north edge, and ``line_clk``
+at 281.388 um on the south edge (the LEF abstract of ``final-25``). Each
+interface keeps to the span of its edge that the floorplan gives it, from
+0.10 to 0.90 of the west edge for configuration, 0.05 to 0.10 for scan, 0.02
+to 0.48 of the north edge for the client side, 0.33 to 0.52 of the south
+edge for express and 0.74 to 0.98 for the line side. Within its span each
+pin is placed by the floorplan stage from the netlist, so the positions can
+change with each synthesis, and a pin map holds only for the abstract that
+it was read from.
+
+The 1.1 GHz grade's abstract (``final-fast-2``) has the same edges, layers,
+pin counts and spans, except that its client pins run from 25.068 to
+151.116 um. Its clock pins are ``core_clk`` at 30.348 um, ``scan_clk`` at
+8.940 um, ``cli_clk`` at 71.436 um and ``line_clk`` at 281.388 um.
 
 
 Clocks
@@ -139,7 +140,7 @@ extraction. The port budgets count from the mean arrival at the block's
 registers, taken midway between early and late, without the driver. The
 header of each corner's boundary constraints gives these mean arrivals.
 
-.. list-table:: Clock arrivals at SS (final-23)
+.. list-table:: Clock arrivals at SS (final-25)
    :header-rows: 1
    :widths: 13 25 12 13 11 13 13
 
@@ -153,63 +154,65 @@ header of each corner's boundary constraints gives these mean arrivals.
    * - ``core_clk``
      - Chip PLL
      - 1.000 ns
-     - 342.0 ps
-     - 44.8 ps
+     - 348.0 ps
+     - 42.3 ps
      - 350 ps
      - 80 ps
    * - ``cfg_clk``
      - core_clk / 2 in the block
      - 2.000 ns
-     - 334.5 ps
-     - 14.2 ps
+     - 341.1 ps
+     - 12.0 ps
      - 420 ps
      - 80 ps
    * - ``cli_clk``
      - Client framer cluster
      - 1.142857 ns
-     - 186.4 ps
-     - 11.3 ps
+     - 137.5 ps
+     - 6.0 ps
      - 350 ps
      - 80 ps
    * - ``line_clk``
      - Line transmit PLL
      - 1.176471 ns
-     - 146.8 ps
-     - 5.9 ps
+     - 146.3 ps
+     - 6.1 ps
      - 350 ps
      - 80 ps
 
-At FF core_clk's insertion is 245.5 ps. The other clocks' figures at FF, and
+At FF core_clk's insertion is 249.9 ps. The other clocks' figures at FF, and
 scan_clk's (10 ns, from the tester in shift mode only), are in the trunk
 reports of the hand-off and are not repeated here.
 
-On ``final-23`` every clock meets its insertion and skew targets at SS.
-core_clk's latest leaf, a register of the elastic buffers
-(``u_elastic_buffer.fill[37][12]``) below G1's cell
-``clock_gate_g1_node2_3`` at node 2, sees 342.0 ps, within the
-specification's 350 ps. ``final-22`` missed the target with 380.5 ps, and
-that miss is no longer on the block's pending list (run record core_clk
-trunk, section Release 1.3). The total meets with little to spare. Of the
-budget's parts at SS the largest gate cell (37.2 ps against 31 ps) and the
-largest local tree (112.5 ps against 85 ps) are over their rows, and 8.0 ps
-of the 14 ps margin is left. A chip that balances its own trees to the
-block must allow for 342.0 ps, and a weaker driver or a slower edge at the
-pin than the stated ``BUFx2_ASAP7_75t_R`` adds to it. cfg_clk's insertion
-of 334.5 ps is well within its 420 ps. cli_clk and line_clk are
-asynchronous to core_clk and to each other, and the block synchronizes
-every crossing, so the chip has no phase to keep between them.
+On ``final-25`` every clock meets its insertion and skew targets at SS.
+core_clk's latest leaf, a register of the egress FIFO's label array
+(``u_egress_fifo.labels[56][3]``) below the ungated cell
+``clock_gate_free_node4_1`` at node 4, sees 348.0 ps, within the
+specification's 350 ps. The total meets with little to spare. Of the
+budget's parts at SS the largest gate cell (43.3 ps against 31 ps,
+``clock_gate_free_node4_1``) and the largest local tree (120.7 ps against
+85 ps, below ``clock_gate_free_node4_2``) are over their rows, and 2.0 ps of
+the 14 ps margin is left. The port buffer and scan mux (47.1 ps against
+50 ps) and the trunk (168.2 ps against 170 ps) are within theirs. A chip
+that balances its own trees to the block must allow for 348.0 ps, and a
+weaker driver or a slower edge at the pin than the stated
+``BUFx2_ASAP7_75t_R`` adds to it. cfg_clk's insertion of 341.1 ps is well
+within its 420 ps. cli_clk and line_clk are asynchronous to core_clk and to
+each other, and the block synchronizes every crossing, so the chip has no
+phase to keep between them.
 
 The timing models count insertion from an ideal edge at the clock pin. A
 model has one clock pin for core_clk and none for cfg_clk, because cfg_clk
 is divided from core_clk inside the block. cfg_clk's registers, the AXI
-registers among them, are therefore sinks of the core_clk pin, and the
-model gives that pin the latest arrival at any of its sinks, of either
-clock. On ``final-23`` that is core_clk's own latest sink. The functional
-model at SS gives the pin a late insertion of 333.0 ps, where cfg_clk's
-latest sink is at 325.3 ps, and at FF 241.2 ps against 218.5 ps. The SS
-figure lies below the trunk report's 342.0 ps. On ``final-18``
-cfg_clk's sinks were the later ones, so a top that compares models of two
-layouts may see the pin's figure come from the other clock. We leave the
+registers among them, are therefore sinks of the core_clk pin, and the model
+gives that pin the latest arrival at any of its sinks, of either clock. On
+``final-25`` that is core_clk's own latest sink. The functional model at SS
+gives the pin a late insertion of 338.8 ps, where cfg_clk's latest sink is
+at 331.9 ps, and at FF 245.6 ps against 217.7 ps. The SS figure lies below
+the trunk report's 348.0 ps. In the 1.1 GHz grade (``final-fast-2``)
+cfg_clk's sinks are the later ones at SS, 360.8 ps against core_clk's
+337.2 ps, so a top that compares the models of the two grades, or of two
+layouts, may see the pin's figure come from the other clock. We leave the
 figure as the model writes it, because it is the true latest arrival behind
 the pin, and a top that needs cfg_clk's own insertion takes it from the
 table above. ``make model-check`` prints the model's figure next to flat
@@ -220,33 +223,36 @@ core_clk runs from its pin through the port buffer and scan mux to a trunk
 along the block's length. A buffer at the root drives the wire to the
 centre, a BUFx16f buffer there drives the quarter points, and a BUFx16f at
 each quarter point drives two nodes at the eighth points of the core's
-width. Up to ``final-22`` the centre and quarter cells were clock
-inverters. At each node the sinks of a region in the node's quarter are cut
-into parts of about 500 sinks that stand close together, and each part has
-an ICGx4 gate cell of its own at the node. The ungated sinks hang on cells of
+width. At each node the sinks of a region in the node's quarter are cut into
+parts of about 500 sinks that stand close together, and each part has an
+ICGx4 gate cell of its own at the node. The ungated sinks hang on cells of
 the same kind with their enable tied high. All cells of a region take the
 same enable. Below each gate cell a root buffer beside the cell drives leaf
 buffers over groups of about 32 sinks. Leaf buffers more than 35 um from
 that root buffer may get a second root buffer among them, fed by the gate
-cell. ``final-23`` has 37 ICGx4 gate cells, as ``final-22`` had, and the
-trunk reaches them between 205.9 and 217.3 ps at SS, within 11.4 ps of each
-other against the specification's 20 ps. The cells of node 4 are reached
-first.
+cell. ``final-25`` has 39 ICGx4 gate cells, and the trunk reaches them
+between 203.9 and 215.3 ps at SS, within 11.4 ps of each other against the
+specification's 20 ps. The cells of node 4 are reached first.
 
 Each part is padded with BUFx2 cells below its gate cell to meet the latest
 leaf. The clock ECO stage (``make clock-eco``) sets these pads again on the
-routed clock from sign-off's extraction. On ``final-23`` it took one pad
-off each of nine padded branches, against a goal of 342.0 ps, the latest
-leaf of the branches without a pad. The trunk report of the hand-off lists
-each branch's pads and arrivals before and after.
+routed clock from sign-off's extraction. On ``final-25`` it first found the
+ungated branch ``clock_gate_free_node4_1``, which carries no pad, at
+351.9 ps, past the 350 ps limit. It cut the leaf buffers on that branch's
+second root buffer into groups of 21 and 11, each with a root buffer of its
+own at its centre (``clock_local_clock_gate_free_node4_1_far`` and
+``clock_local_clock_gate_free_node4_1_far_2``). It then took one pad off
+each of 26 padded branches, against a goal of 348.0 ps, the latest leaf of
+the branches without a pad. The trunk report of the hand-off lists each
+branch's pads and arrivals before and after.
 
-The table below is from ``final-23``'s trunk report on sign-off's
+The table below is from ``final-25``'s trunk report on sign-off's
 extraction, which is in the hand-off. All figures are in ps at SS from the
 core_clk pin. Trunk is the arrival at the cell's clock pin and gate the
 arrival at its output, and the leaf columns give the earliest and latest
 register or macro clock pin below it.
 
-.. list-table:: Gate cells on the core_clk trunk (final-23)
+.. list-table:: Gate cells on the core_clk trunk (final-25)
    :header-rows: 1
    :widths: 28 9 7 8 9 9 10 10 10
 
@@ -259,350 +265,368 @@ register or macro clock pin below it.
      - Leaf min
      - Leaf max
      - Enable slack
-   * - ``clock_gate_g1_node1_1``
-     - G1
-     - 1
-     - 469
-     - 211.9
-     - 247.0
-     - 317.8
-     - 338.0
-     - 413.3
    * - ``clock_gate_g1_node1_2``
      - G1
      - 1
-     - 470
-     - 212.6
-     - 249.6
-     - 322.6
-     - 334.9
-     - 413.4
+     - 398
+     - 212.1
+     - 236.1
+     - 327.4
+     - 341.3
+     - 205.2
+   * - ``clock_gate_g1_node1_3``
+     - G1
+     - 1
+     - 399
+     - 211.3
+     - 249.0
+     - 314.2
+     - 338.7
+     - 205.1
+   * - ``u_g1_gate.u_icg``
+     - G1
+     - 1
+     - 398
+     - 211.5
+     - 239.3
+     - 307.4
+     - 332.4
+     - 205.1
    * - ``clock_gate_g2_node1_1``
      - G2
      - 1
-     - 458
-     - 211.6
-     - 239.7
-     - 317.1
-     - 326.0
-     - 315.7
+     - 418
+     - 212.3
+     - 236.3
+     - 338.2
+     - 342.1
+     - 237.5
    * - ``clock_gate_g2_node1_2``
      - G2
      - 1
-     - 459
-     - 212.7
-     - 240.4
-     - 307.5
-     - 322.4
-     - 315.6
+     - 418
+     - 210.6
+     - 234.5
+     - 331.5
+     - 335.2
+     - 237.5
    * - ``clock_gate_g2_node1_3``
      - G2
      - 1
-     - 459
-     - 211.4
-     - 235.0
-     - 327.3
-     - 333.6
-     - 315.7
+     - 418
+     - 212.4
+     - 236.4
+     - 342.6
+     - 346.1
+     - 237.5
    * - ``clock_gate_g2_node1_4``
      - G2
      - 1
-     - 458
-     - 212.9
-     - 236.7
-     - 326.1
-     - 335.6
-     - 315.7
+     - 418
+     - 210.2
+     - 234.1
+     - 328.7
+     - 340.1
+     - 237.8
    * - ``clock_gate_g2_node1_5``
      - G2
      - 1
-     - 459
-     - 211.0
-     - 234.6
-     - 323.9
-     - 332.1
-     - 315.8
+     - 418
+     - 212.4
+     - 236.5
+     - 321.1
+     - 332.3
+     - 237.5
    * - ``clock_gate_g2_node1_6``
      - G2
      - 1
-     - 459
-     - 213.0
-     - 240.6
-     - 315.9
-     - 330.0
-     - 315.6
+     - 419
+     - 209.9
+     - 233.8
+     - 322.4
+     - 336.7
+     - 238.1
    * - ``clock_gate_free_node1_1``
      - Ungated
      - 1
-     - 7
-     - 212.3
-     - 236.0
-     - 328.6
-     - 335.0
+     - 5
+     - 211.7
+     - 235.7
+     - 337.8
+     - 338.1
      - tied high
+   * - ``clock_gate_g1_node2_1``
+     - G1
+     - 2
+     - 374
+     - 214.4
+     - 243.5
+     - 312.6
+     - 333.5
+     - 265.3
    * - ``clock_gate_g1_node2_2``
      - G1
      - 2
-     - 431
-     - 216.1
-     - 245.8
-     - 324.0
-     - 332.4
-     - 452.3
+     - 375
+     - 213.8
+     - 251.2
+     - 313.3
+     - 334.5
+     - 258.8
    * - ``clock_gate_g1_node2_3``
      - G1
      - 2
-     - 432
-     - 216.9
-     - 254.1
-     - 323.3
-     - 342.0
-     - 458.7
-   * - ``u_g1_gate.u_icg``
-     - G1
-     - 2
-     - 431
-     - 216.6
-     - 245.3
-     - 322.7
-     - 333.9
-     - 455.6
+     - 375
+     - 214.6
+     - 243.2
+     - 305.7
+     - 327.6
+     - 386.3
    * - ``clock_gate_g2_node2_2``
      - G2
      - 2
-     - 492
-     - 217.1
-     - 244.7
-     - 314.6
-     - 325.1
-     - 445.4
+     - 461
+     - 214.8
+     - 239.1
+     - 327.6
+     - 336.6
+     - 409.7
    * - ``clock_gate_g2_node2_3``
      - G2
      - 2
-     - 492
-     - 214.4
-     - 249.8
-     - 314.0
-     - 326.0
-     - 435.7
+     - 460
+     - 212.7
+     - 241.4
+     - 322.6
+     - 328.5
+     - 354.0
    * - ``clock_gate_g2_node2_4``
      - G2
      - 2
-     - 491
-     - 217.2
-     - 245.3
-     - 323.2
-     - 328.8
-     - 447.0
+     - 461
+     - 215.1
+     - 239.4
+     - 335.4
+     - 340.1
+     - 410.1
    * - ``clock_gate_g2_node2_5``
      - G2
      - 2
-     - 492
-     - 214.0
-     - 242.3
-     - 318.7
-     - 324.4
-     - 434.0
+     - 460
+     - 212.4
+     - 236.5
+     - 321.8
+     - 341.4
+     - 353.5
    * - ``clock_gate_g2_node2_6``
      - G2
      - 2
-     - 492
-     - 217.2
-     - 245.9
-     - 317.2
-     - 323.6
-     - 448.0
+     - 461
+     - 215.2
+     - 239.5
+     - 328.2
+     - 337.3
+     - 410.5
    * - ``clock_gate_g2_node2_7``
      - G2
      - 2
-     - 492
-     - 213.5
-     - 241.5
-     - 329.4
-     - 335.8
-     - 432.6
+     - 461
+     - 211.7
+     - 235.8
+     - 337.8
+     - 343.1
+     - 353.0
+   * - ``clock_gate_g2_node2_8``
+     - G2
+     - 2
+     - 461
+     - 215.3
+     - 239.6
+     - 340.2
+     - 347.2
+     - 410.7
    * - ``u_g2_gate.u_icg``
      - G2
      - 2
-     - 491
-     - 215.2
-     - 243.5
-     - 314.9
-     - 335.9
-     - 437.8
+     - 460
+     - 213.9
+     - 251.4
+     - 317.7
+     - 339.4
+     - 408.7
    * - ``clock_gate_g3_node2_1``
      - G3
      - 2
      - 46
-     - 217.3
-     - 241.5
-     - 330.8
-     - 332.8
-     - 411.3
+     - 211.2
+     - 235.1
+     - 330.3
+     - 332.1
+     - 386.5
    * - ``clock_gate_free_node2_1``
      - Ungated
      - 2
-     - 9
-     - 216.3
-     - 240.5
-     - 331.7
-     - 332.3
+     - 19
+     - 214.1
+     - 238.3
+     - 332.1
+     - 335.6
      - tied high
    * - ``clock_gate_g1_node3_1``
      - G1
      - 3
-     - 13
-     - 209.6
-     - 232.8
-     - 330.5
-     - 337.8
-     - 603.6
+     - 21
+     - 207.2
+     - 230.4
+     - 332.8
+     - 336.5
+     - 542.0
    * - ``clock_gate_g2_node3_1``
      - G2
      - 3
-     - 448
-     - 210.0
-     - 238.0
-     - 316.8
-     - 331.3
-     - 459.2
+     - 417
+     - 207.9
+     - 236.5
+     - 314.7
+     - 328.6
+     - 537.1
    * - ``clock_gate_g2_node3_2``
      - G2
      - 3
-     - 448
-     - 209.3
-     - 238.6
-     - 314.0
-     - 322.3
-     - 459.7
+     - 417
+     - 206.6
+     - 229.6
+     - 335.1
+     - 340.0
+     - 574.2
    * - ``clock_gate_g2_node3_3``
      - G2
      - 3
-     - 448
-     - 210.1
-     - 238.3
-     - 320.3
-     - 326.2
-     - 459.1
+     - 418
+     - 208.1
+     - 231.4
+     - 341.5
+     - 347.5
+     - 537.1
    * - ``clock_gate_g2_node3_4``
      - G2
      - 3
-     - 448
-     - 209.1
-     - 232.1
-     - 324.2
-     - 339.2
-     - 460.0
+     - 417
+     - 206.3
+     - 229.3
+     - 324.4
+     - 336.8
+     - 574.5
    * - ``clock_gate_g2_node3_5``
      - G2
      - 3
-     - 448
-     - 210.3
-     - 233.5
-     - 326.5
-     - 336.2
-     - 459.2
+     - 418
+     - 208.2
+     - 231.5
+     - 323.4
+     - 332.0
+     - 458.7
    * - ``clock_gate_g2_node3_6``
      - G2
      - 3
-     - 449
-     - 208.7
-     - 231.7
-     - 322.2
-     - 336.7
-     - 460.2
+     - 418
+     - 206.0
+     - 229.0
+     - 324.2
+     - 340.9
+     - 574.6
    * - ``clock_gate_g3_node3_1``
      - G3
      - 3
-     - 97
-     - 210.4
-     - 233.7
-     - 328.8
-     - 340.2
-     - 445.1
+     - 108
+     - 208.3
+     - 231.6
+     - 329.0
+     - 345.0
+     - 525.7
    * - ``clock_gate_free_node3_1``
      - Ungated
      - 3
-     - 108
-     - 209.8
-     - 243.7
-     - 309.9
-     - 327.4
+     - 111
+     - 207.5
+     - 242.8
+     - 308.2
+     - 330.4
      - tied high
    * - ``clock_gate_g1_node4_1``
      - G1
      - 4
-     - 313
-     - 207.0
-     - 240.0
-     - 307.9
-     - 322.8
-     - 599.0
+     - 266
+     - 204.1
+     - 226.7
+     - 324.4
+     - 341.7
+     - 648.6
    * - ``clock_gate_g1_node4_2``
      - G1
      - 4
-     - 314
-     - 206.2
-     - 228.8
-     - 322.9
-     - 326.7
-     - 598.8
+     - 267
+     - 204.6
+     - 227.3
+     - 331.9
+     - 336.1
+     - 648.6
    * - ``clock_gate_g2_node4_1``
      - G2
      - 4
-     - 489
-     - 207.1
-     - 243.3
-     - 297.2
-     - 334.9
-     - 562.4
+     - 336
+     - 203.9
+     - 226.6
+     - 326.9
+     - 332.1
+     - 572.3
+   * - ``clock_gate_g2_node4_2``
+     - G2
+     - 4
+     - 337
+     - 204.6
+     - 227.4
+     - 329.8
+     - 341.3
+     - 572.3
    * - ``u_g3_gate.u_icg``
      - G3
      - 4
-     - 154
-     - 205.9
-     - 228.4
-     - 319.6
-     - 325.7
-     - 598.7
+     - 280
+     - 204.0
+     - 226.7
+     - 319.3
+     - 335.6
+     - 649.6
    * - ``clock_gate_free_node4_1``
      - Ungated
      - 4
-     - 336
-     - 206.7
-     - 233.5
-     - 311.5
-     - 333.7
+     - 499
+     - 204.2
+     - 247.5
+     - 321.6
+     - 348.0
      - tied high
    * - ``clock_gate_free_node4_2``
      - Ungated
      - 4
-     - 337
-     - 206.9
-     - 229.5
-     - 338.4
-     - 341.9
-     - tied high
-   * - ``clock_gate_free_node4_3``
-     - Ungated
-     - 4
-     - 337
-     - 206.4
-     - 228.9
-     - 326.1
-     - 329.9
+     - 500
+     - 204.4
+     - 227.1
+     - 343.3
+     - 347.8
      - tied high
 
-The nodes hold 3,698, 4,791, 2,907 and 2,280 sinks from west to east,
-13,676 in all. Every enable meets timing at its own gate cell's arrival with
-no timing exception. The least enable slack is 315.6 ps, at G2's cells of
+The nodes hold 3,709, 4,874, 2,745 and 2,485 sinks from west to east,
+13,813 in all. Every enable meets timing at its own gate cell's arrival with
+no timing exception. The least enable slack is 205.1 ps, at G1's cells of
 node 1.
 
 The express stream is timed against the south neighbour's own core_clk tree.
 Its budget counts from core_clk's mean arrival, but the 137 express input
 registers themselves sit on G3's cells at nodes 2 and 3, and get core_clk at
-328.8 to 340.2 ps at SS (latest) and 198.4 to 205.9 ps at FF (earliest), in
-flat timing of ``final-23`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The
+330.3 to 345.0 ps at SS (latest) and 197.7 to 209.4 ps at FF (earliest), in
+flat timing of ``final-25`` from a pin driven by ``BUFx2_ASAP7_75t_R``. The
 neighbour's tree must be balanced to this arrival. At SS it stays below the
 350 ps that the specification assumed. The timing models carry it in the
 express inputs' setup and hold arcs.
@@ -612,14 +636,14 @@ cfg_clk is not a pin. It rises on every second core_clk edge, and
 AXI master runs on core_clk, aligns its transfers to ``cfg_phase``, and has
 two core_clk cycles for each AXI path. The models relate the AXI ports to
 core_clk, and the boundary constraints give those paths the two cycles.
-In flat timing of ``final-23`` ``cfg_phase`` leaves the block 496.4 ps after
-a core_clk edge at the pin at SS (late) and 263.0 ps after it at FF (early),
+In flat timing of ``final-25`` ``cfg_phase`` leaves the block 551.3 ps after
+a core_clk edge at the pin at SS (late) and 285.2 ps after it at FF (early),
 into 4 fF.
 
 In shift mode scan_clk passes the clock muxes at the roots of all four
-trees. The shift-mode trunk reports of ``final-23`` give its skew tree by
-tree. At SS the core tree has both the largest skew, 44.8 ps, and the latest
-leaf, at 370.5 ps. The specification sets scan_clk no insertion target.
+trees. The shift-mode trunk reports of ``final-25`` give its skew tree by
+tree. At SS the core tree has both the largest skew, 42.3 ps, and the latest
+leaf, at 389.5 ps. The specification sets scan_clk no insertion target.
 
 
 Interfaces
@@ -684,27 +708,25 @@ that mean arrival.
      - (asynchronous)
 
 With these budgets as input and output delays, a small top that holds only
-the block's timing model meets setup by 121.6 ps (``line_ready`` at SS)
-and hold by 31.5 ps (``exp_data[36]`` at FF) in functional mode, and hold
-by 23.2 ps (``scan_in[2]`` at FF) in shift mode (``make read-in`` on the
-views of ``final-23``). A chip that adds
+the block's timing model meets setup by 120.2 ps (``exp_data[72]`` at SS)
+and hold by 27.4 ps (``cli_in_valid`` at FF) in functional mode, and hold
+by 26.6 ps (``scan_in[4]`` at FF) in shift mode (``make read-in`` on the
+views of ``final-25``). A chip that adds
 skew on a clock's way to the block takes it from these margins.
 
-On ``final-22`` flat timing of the block left less at one of these ports:
-sign-off's least hold was 5.0 ps in shift mode at FF, from ``scan_in[2]``
-through two hold buffers to a scan flip-flop of the elastic buffers (run
-``so-1``). On ``final-23`` the sign-off's least setup is 69.1 ps (func
-mode, SS) and its least hold 5.1 ps at FF in both modes, both inside the
-mapper's constants (hold from ``u_mapper.u_constants.step_divisor[44]`` to
-``step_divisor[30]``), so no port path is the least (``signoff-15``).
+On ``final-25`` the sign-off's least setup is 59.1 ps (func mode, SS), into
+the mapper's constants (from ``u_axi_regs.job_client[0]`` to
+``u_mapper.u_constants.cm_sent[7][5]``), and its least hold is 5.5 ps at FF
+in both modes, from ``u_switch.out_data[46]`` to the write data of the egress
+FIFO's first macro. No port path is the least (``signoff-17``).
 
 The reset bound of 1.0 ns runs from the pin to the reset synchronizers, and
 the block uses part of it. The longest reset path inside the block is
-666.3 ps at SS (337.4 ps at FF), from ``core_rst_n`` on the west edge to the
-line_clk reset synchronizers at the east end. ``cli_rst_n`` takes 72.3 ps
-and ``line_rst_n`` 141.2 ps (``final-23``, flat timing from the pin at SS,
+755.1 ps at SS (380.7 ps at FF), from ``core_rst_n`` on the west edge to the
+line_clk reset synchronizers at the east end. ``cli_rst_n`` takes 225.6 ps
+and ``line_rst_n`` 208.2 ps (``final-25``, flat timing from the pin at SS,
 ``make integration-figures``). The chip's own reset paths must stay within
-the rest, which for ``core_rst_n`` is what the 666.3 ps above leave of the
+the rest, which for ``core_rst_n`` is what the 755.1 ps above leave of the
 1.0 ns. The timing models cannot carry this bound, because a Liberty check
 counts from the clock arrival.
 
@@ -764,21 +786,21 @@ and VSS straps at 16.2, 37.8, 59.4 and 81.0 um. Each crossing of an M8 strap
 with an M7 strap of the same net needs a via stack, 175 for VDD and 140 for
 VSS in each slice. ``make lef-check`` checks that every crossing lies on a
 supply pin of its net and that every supply pin is crossed, and it passes on
-``final-23``'s abstract.
+``final-25``'s abstract.
 
 The sign-off's static IR drop is fed at exactly those crossings.
 ``scripts/ir_sources.py`` writes them from the final layout into
 ``signoff/oduxc.sources.toml``. Each of the 22 register-file macros is taken
 at 3 mW and the cells at the activity of the workload run. The block drew
-217.9 mW, 181.9 mW of it in the macros and 12.8 mW in the clock network,
-and dropped 1.58% of the supply on VDD and 1.83% on VSS, both at the egress
-FIFO's first macro (``signoff-15``). Four slices draw about 872 mW.
+218.3 mW, 181.9 mW of it in the macros and 12.9 mW in the clock network,
+and dropped 1.59% of the supply on VDD and 1.84% on VSS, both at the egress
+FIFO's first macro (``signoff-17``). Four slices draw about 873 mW.
 
 The specification's 3% per rail covers the whole drop from the chip's bumps
 to the cells, and the drops of the two grids add. We share it as 2.0% for the
 block's grid, from the M8 crossings down, and 1.0% for the chip's grid, from
-the bumps to the crossings, at the block's currents above. The block's 1.83%
-(``signoff-15``) is within its share. The sign-off holds the block to
+the bumps to the crossings, at the block's currents above. The block's 1.84%
+(``signoff-17``) is within its share. The sign-off holds the block to
 the full 3% from ideal sources at the crossings, so the 2.0% share is kept
 by this note and the run records, not by the sign-off.
 
@@ -818,7 +840,7 @@ cfg_clk divider ahead of the muxes. Every data port then has 2 ns in and out
 on scan_clk. The eight chains each lie inside one tree. ASAP7's scan flop has
 only an inverted output, so a chain inverts its pattern once per flop.
 
-.. list-table:: Scan chains (final-18)
+.. list-table:: Scan chains (final-25)
    :header-rows: 1
    :widths: 15 35 20 30
 
@@ -836,12 +858,12 @@ only an inverted output, so a chain inverts its pattern once per flop.
      - true
    * - 2 to 5
      - core_clk
-     - 2,727 each
-     - inverted
+     - 2,754 each
+     - true
    * - 6
      - core_clk
-     - 2,723
-     - inverted
+     - 2,752
+     - true
    * - 7
      - line_clk
      - 458
@@ -897,7 +919,7 @@ extraction serves the slow and the fast corner, and ``oduxc.spef`` is read
 for both. It is the extraction that sign-off makes (the open extractor with
 the kit's rules and the platform's via resistances), and the final stage's
 timing, the trunk reports, the models and the timing figures of
-``final-23`` in these notes are read on it. No figure here comes from the
+``final-25`` in these notes are read on it. No figure here comes from the
 layout tool's own extraction.
 
 The boundary constraints are those of the flat netlist, with two changes for
@@ -918,8 +940,8 @@ the reporting sessions, which time each gate input alone as sign-off's
 timer does. With the layout tool's default, which adds a term for inputs
 that switch together, the shift model at SS of release 1.3 was stricter
 than flat timing on three falling-input arcs (``line_ready`` setup 177.7
-against 165.1 ps). With the settings, every model of ``final-23`` and of
-``final-fast-1`` passes the check (run record "Timing as sign-off reads
+against 165.1 ps). With the settings, every model of ``final-25`` and of
+``final-fast-2`` passes the check (run record "Timing as sign-off reads
 it", section "Inputs that switch together").
 
 
@@ -943,26 +965,27 @@ Estimates and what was not checked
   register-file macros are empty in it.
 * The block has no capture-mode constraints.
 * The sign-off's electrical group finds no slew, capacitance or fanout
-  miss on ``final-23`` (``signoff-15``). Neither the kit's libraries nor the constraints set a fanout
-  limit, so the fanout check has nothing to test.
+  miss on ``final-25`` (``signoff-17``). Neither the kit's libraries nor the
+  constraints set a fanout limit, so the fanout check has nothing to test.
 * core_clk's insertion at SS meets the specification's 350 ps on
-  ``final-23``. The block is still not signed off: ``signoff-15`` gave
-  SIGNOFF OPEN with the mutant score open on its pending row. Release 1.4's
+  ``final-25``, with 348.0 ps. The block is still not signed off:
+  ``signoff-17`` gave SIGNOFF OPEN with the mutant score open on its pending
+  row (25 of 30 mutants caught, against at least 85%). Release 1.4's
   sign-off runs are named in the section on the speed grade.
 
 Speed grade at 1.1 GHz
 ----------------------
 
-The slice also comes as ``oduxc_fast``, the same RTL, outline, floorplan,
-pins and trunk hardened with core_clk at 909.091 ps and cfg_clk at
+The slice also comes as ``oduxc_fast``, the same RTL, outline, floorplan
+and trunk hardened with core_clk at 909.091 ps and cfg_clk at
 1,818.182 ps, for chips whose core clock runs at 1.1 GHz. ``make GRADE=fast
 handoff`` fills ``build/fast/handoff`` with its GDS, LEF, netlist, SPEF,
 constraints at the grade's period, timing models of both modes at SS and FF
 and trunk report, and its views are committed under ``views/fast``. Every
 other figure of these notes that is given in ps holds for the grade as
-well: the port budgets, the uncertainties, the insertion limits and the
-pin map. The crossings and the reset bound are one core period,
-909.091 ps.
+well: the port budgets, the uncertainties and the insertion limits. The
+grade's pin map is its own (section Pins). The crossings and the reset bound
+are one core period, 909.091 ps.
 
 Throughput per core cycle is unchanged, one slot-word a cycle, and the
 capacity run gives 1000 slot-words per 1,000 core cycles in both grades.
@@ -976,23 +999,23 @@ traffic from the faster grade.
    :widths: 40 30 30
 
    * - Figure
-     - 1.1 GHz, ``final-fast-1``
-     - 1.0 GHz, ``final-23``
+     - 1.1 GHz, ``final-fast-2``
+     - 1.0 GHz, ``final-25``
    * - core_clk insertion
-     - 346.8 ps
-     - 342.0 ps
+     - 346.1 ps
+     - 348.0 ps
    * - cfg_clk insertion
-     - 344.7 ps
-     - 334.5 ps
+     - 369.7 ps
+     - 341.1 ps
    * - Express port registers after the mean
-     - up to 33.6 ps, limit 45.5 ps
-     - up to 37.8 ps, limit 50 ps
+     - up to 29.7 ps, limit 45.5 ps
+     - up to 36.5 ps, limit 50 ps
    * - Read-in, worst setup at the ports
-     - +36.4 ps, ``exp_data[69]``
-     - +42.6 ps, ``exp_data[91]`` (``final-21``)
+     - +40.1 ps, ``exp_data[106]``
+     - +120.2 ps, ``exp_data[72]``
    * - Least setup inside the block
-     - +9.8 ps, express input
-     - +69.1 ps, mapper's constants
+     - +13.4 ps, express input
+     - +60.1 ps, mapper's constants
 
 The express inputs are the grade's tightest paths: the path inside the
 block has 909.1 - 500 - 30 = 379 ps, and a chip that adds skew at the

@@ -824,7 +824,9 @@ aims cfg_clk's latest leaf at core_clk's latest leaf, from below and short
 of it by less than one balance pad (about 25 ps). On the routed clock
 cfg_clk's tree only loses pads, never gains one, because a later cfg_clk
 launch shortens its long paths into the mapper's constants, which cross
-the core. The block drives
+the core. A bare cfg_clk tree that is later than core_clk's stays later:
+on ``final-fast-2`` cfg_clk's latest leaf is 369.7 ps against core_clk's
+346.1 ps at SS, within its 420 ps target. The block drives
 ``cfg_phase``, a registered core_clk output that is high in the core cycle
 that ends on a cfg_clk rising edge, which lets the AXI master align to the
 divided clock.
@@ -900,15 +902,26 @@ it and keeps the tree whose latest leaf is earlier, and the wire to the
 second root counts in the part's tree. The trunk report counts, per node
 and region, the sinks more than 57 um from their gate cell.
 
+A second root stands at the middle of its leaves, so where those lie on two
+sides of the gate cell it stands between them and every far leaf hangs on
+one long wire. The clock ECO stage therefore reads each bare branch on the
+extraction of record first, and a branch whose latest leaf is past the
+350 ps insertion target has its far leaves cut into two groups by position,
+each with a second root at its middle, fed by the gate cell. On
+``final-25`` this cut the east free branch at node 4 into groups of 21 and
+11 leaf buffers and took its latest leaf from 351.9 to 347.9 ps, and the
+gate cell, which then drives three roots, became the largest one.
+
 Each part is padded below its gate cell with BUFx2 cells so that its latest
-leaf meets the latest one. The clock stage sets the pads on estimated
-wires, which read some branches up to 19 ps early. The clock ECO stage
-sets them again on the routed database from the extraction of record. The
-goal is the latest leaf of the branches that carry no pad, and no branch is
-padded beyond it. A padded branch past the goal loses pads, a branch more
-than 5 ps early gains as many as fit, the changed nets alone are routed
-again, and the next round reads them extracted. The last round only takes
-pads out, so every pad that stays has been read on the extraction.
+leaf meets the latest one. The clock stage sets the pads on estimated wires,
+which on ``final-25`` read some branches up to 9.6 ps early (12.6 ps on
+``final-fast-2``). The clock ECO stage sets them again on the routed
+database from the extraction of record. The goal is the latest leaf of the
+branches that carry no pad, and no branch is padded beyond it. A padded
+branch past the goal loses pads, a branch more than 5 ps early gains as many
+as fit, the changed nets alone are routed again, and the next round reads
+them extracted. The last round only takes pads out, so every pad that stays
+has been read on the extraction.
 
 .. list-table:: Regional gates
    :header-rows: 1
@@ -953,15 +966,16 @@ of record.
        quarter points to the nodes 47 um. A minimum-width M6 wire reads
        about 13 ohm and 0.16 fF per um. The root buffer and its wire to the
        centre buffer's 2.3 fF take about 59 ps, and each buffer with its
-       wires 51 to 58 ps. A clock-stage trial with the buffers read 168.9 ps
-       on the extraction of record (``route-33`` after the clock ECO, and
-       ``final-23``), where
-       the inverters had read 186.5 ps (``final-22``). A repeater on the root
-       wire would save about 18 ps of wire but cost a cell of 25 to 30 ps,
-       so there is none
+       wires 51 to 58 ps. With the buffers the trunk reads 168.2 ps on the
+       extraction of record in ``final-25`` and 172.5 ps in
+       ``final-fast-2``, where the inverters had read 186.5 ps
+       (``final-22``). A repeater on the root wire would save about 18 ps of
+       wire but cost a cell of 25 to 30 ps, so there is none
    * - Gate cell
      - 31 ps
-     - An ICGx4 in SLVT takes 23 to 34 ps into 2.5 to 11.5 fF
+     - An ICGx4 in SLVT takes 23 to 34 ps into 2.5 to 11.5 fF. A gate cell
+       that also feeds second roots reads more, 43.3 ps on ``final-25`` and
+       38.8 ps on ``final-fast-2``, over the row
    * - Local tree
      - 85 ps
      - A root buffer and one level of leaf buffers. Three levels took 125 ps
@@ -1526,8 +1540,8 @@ placement, the clock tree, routing, the clock ECO and the repair stage run
 the same scripts against the shorter period, so the repair stage picks the
 threshold and size of each cell on the paths that need them, and hold is
 repaired at FF after every setup step. The whole library stays in use for
-both grades. On ``final-fast-1`` this left 7.4% of the cells in SLVT at
-52.4% utilization, and the tightest paths are the express inputs.
+both grades. On ``final-fast-2`` this left 11.8% of the cells in SLVT at
+52.2% utilization, and the tightest paths are the express inputs.
 
 Test plan
 ---------
