@@ -970,8 +970,8 @@ Estimates and what was not checked
 * core_clk's insertion at SS meets the specification's 350 ps on
   ``final-25``, with 348.0 ps. The block is still not signed off:
   ``signoff-17`` gave SIGNOFF OPEN with the mutant score open on its pending
-  row (25 of 30 mutants caught, against at least 85%). Release 1.4's
-  sign-off runs are named in the section on the speed grade.
+  row (25 of 30 mutants caught, against at least 85%). The grade's run
+  ``signoff-fast-3`` is in the section on the speed grade.
 
 Speed grade at 1.1 GHz
 ----------------------
@@ -1019,5 +1019,10 @@ traffic from the faster grade.
 
 The express inputs are the grade's tightest paths: the path inside the
 block has 909.1 - 500 - 30 = 379 ps, and a chip that adds skew at the
-express port, or delay beyond the 500 ps budget, must recheck it.
+express port, or delay beyond the 500 ps budget, must recheck it. The
+grade's sign-off run ``signoff-fast-3`` reads setup +12.7 ps at
+``exp_data[106]`` and hold +5.2 ps, 232.1 mW on the workload run, and IR
+drop of 1.64% on VDD and 1.89% on VSS. It gave SIGNOFF OPEN with the bench,
+gatesim, coverage and mutant groups open on the bench's ``reset_sweep``
+window at 909 ps.
 

@@ -1,3 +1,51 @@
+Release 1.5
+===========
+
+Release 1.5 is the commit tagged ``v1.5``. It repairs three RTL faults
+(commit 24766d7), adds a test of each to the bench (commit ce5c83d), and
+lays out and signs off both grades again from synthesis
+(``runs/rtl_repairs.rst``). ``signoff-17`` and ``signoff-fast-3`` ran in
+one clean clone with an empty build folder, built at commit 1886ce0 and
+brought to ce5c83d, whose later commits change no stage's input
+(``runs/signoff_17.rst``). The later commits add only records, documents
+and the README.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF OPEN oduxc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN oduxc_fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+
+Neither grade is signed off. The 1.0 GHz build's only open group is the
+mutant score, on its "tool:" row, and every own check passed and refused
+its bad case. The grade's open groups all stem from the bench's
+``reset_sweep`` window at 909 ps, which this release keeps as it is: it
+fails that run on the RTL and both netlists and keeps coverage and the
+mutant draw from measuring. Every own check of the grade passed.
+
+What changed from 1.4:
+
+- RTL: the elastic buffer's fill stops at -16,384 bytes, the express
+  input frees the page that the reader gives up in the cycle of the take
+  and writes a cycle later, and the capture flops after the three FIFOs'
+  side arrays load only with a pop or a fetch (``runs/rtl_freeze.rst``).
+- Bench: the runs ``deep_underflow`` and ``express_phases`` in a second
+  bench of the same top, the credit model's bound always on, the check of
+  ``cli_cr_tag`` in every run, and the gate probe's checks of ``word_tag``
+  and ``fetched_label``.
+- Clock ECO: a bare branch past core_clk's 350 ps target has its far
+  leaves cut into two groups, each with a second root. The first layout
+  of the repaired RTL, ``final-24``, read 352.0 ps; ``final-25`` reads
+  348.0 ps.
+- Documents: ten statements of behaviour added to or corrected in the
+  interface specification and the specification, the repaired behaviour,
+  and every layout figure from this release's layouts.
+
+No ECO patch or metal change was made: both layouts were built anew, and
+no script of an earlier database stays unused in the tree.
+
 Release 1.4
 ===========
 

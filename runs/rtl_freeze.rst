@@ -76,3 +76,36 @@ Changes after the freeze
        its capture waits until that enable is high, so that G1 takes the
        clearing edge (at most two core cycles more). All 12 runs pass on the
        new RTL (run ``bench-10``). The outline stays as frozen.
+   * - 24766d7
+     - Failing test: the run ``deep_underflow`` (run ``bench-11``). With the
+       framer of an 80-slot client stopped and the mapper going on, the
+       signed 15-bit fill passed -16,384 bytes and wrapped to +16,378, and
+       the framer was given a 481st credit for a 480-word ring, against the
+       interface specification's credit sum (client stream and credits)
+       and the specification's rule that an underflow gives no credit for a
+       word that the ring does not hold (frees and the return path).
+     - The fill stops at -16,384 bytes on every update path. The word
+       counter already saturates, and the owed credits stay within 6 s once
+       the fill is right. The outline stays as frozen.
+   * - 24766d7
+     - Failing test: the run ``express_phases`` (run ``bench-11``). At
+       exactly the line's rate, at the phase where an express page's slot
+       79 is written in the cycle of the reader's swap, a repeat was
+       followed by a discarded page, against the specification's express
+       ring (no page lost at equal rates, whatever the phase). In a take
+       cycle the page that the reader gave up still counted as busy, and a
+       full queue refused a slot-0 word although the take emptied its head.
+     - In a take cycle the released page is free and the queue has room.
+       The express writes leave through one more register stage, so that a
+       slot-0 word written into the released page comes a cycle after the
+       reader's last read of it. The outline stays as frozen.
+   * - 24766d7
+     - Failing test: the bench's check that ``cli_cr_tag`` holds while
+       ``cli_cr_valid`` is 0 failed in the ten traffic runs, and the gate
+       probe saw ``word_tag`` and ``fetched_label`` change without a pop or
+       a fetch (run ``bench-11``). Each loaded its side array's entry at
+       every edge, including the entry that the other clock was writing,
+       against the crossing waivers' reason (read only behind the
+       synchronized write pointer).
+     - ``cli_cr_tag`` and ``word_tag`` load only on a pop, and
+       ``fetched_label`` only on a fetch. The outline stays as frozen.

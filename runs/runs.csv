@@ -152,3 +152,11 @@ final-fast-1,final,core_clk,9.8,,5.6,0,0,18403,89284,speed_grade.rst
 signoff-16,sign-off,core_clk,69.1,,5.1,0,0,12214,90247,signoff_16.rst
 signoff-fast-1,sign-off,core_clk,9.0,,5.0,0,0,12227,89284,signoff_16.rst
 signoff-fast-2,sign-off,core_clk,9.0,,5.0,0,0,12227,89284,signoff_16.rst
+synth-6,synthesis,core_clk,3,,,,,15381,71368,rtl_repairs.rst
+synth-fast-1,synthesis,core_clk,2,,,,,15381,71085,rtl_repairs.rst
+final-24,final,core_clk,66.9,,5.9,1,0,18458,90124,rtl_repairs.rst
+final-fast-2,final,core_clk,13.4,,5.2,1,0,18339,88593,rtl_repairs.rst
+final-25,final,core_clk,60.1,,5.6,1,0,18458,90113,rtl_repairs.rst
+bench-11,bench,,,,,,,,,rtl_repairs.rst
+signoff-17,sign-off,core_clk,59.1,,5.5,1,0,12282,90113,signoff_17.rst
+signoff-fast-3,sign-off,core_clk,12.7,,5.2,1,0,12163,88593,signoff_17.rst
