@@ -46,6 +46,10 @@ What changed from 1.4:
 No ECO patch or metal change was made: both layouts were built anew, and
 no script of an earlier database stays unused in the tree.
 
+The landing checks (``.ci/run`` in a clean clone of commit e85e9bf with an
+empty HOME) passed: 6 of 6 steps in 1,346 s, with the mutant group open on
+its pending row as in ``signoff-17``.
+
 Release 1.4
 ===========
 
