@@ -162,11 +162,16 @@
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
+  // A slot-word reaches the line port within the egress FIFO loop of its map read, so each edge of the
+  // window moves the count by less than the reads of one loop.
+  localparam real EGRESS_LOOP_NS = 11.7;
+
   // Line faster than the core, so the mapper and switch set the rate
   task automatic run_capacity();
     longint words;
     longint cycles;
     int figure;
+    int edge_words;
     slot_ns = core_period;
     for (int c = 0; c < 24; c++)
       add_client(c, c, 1, 1, nominal_odu0(), nominal_odu0());
@@ -196,6 +201,12 @@
     figure = int'(1000.0 * real'(words) / real'(cycles));
     $display("capacity: %0d slot-words in %0d core cycles", words, cycles);
     $display("FIGURE slot_words_per_kcycle %0d", figure);
+
+    // one slot-word per core cycle
+    edge_words = int'($ceil(EGRESS_LOOP_NS / core_period));
+    check(words >= cycles - edge_words && words <= cycles + edge_words,
+          $sformatf("capacity: %0d slot-words in %0d core cycles, %0d per 1,000, where one per cycle within %0d words is due",
+                    words, cycles, figure, edge_words));
 
     // Line resets near the end of a reader page, where the mapper has started early into that page. The
     // reads left in it must still go before the mapper's writes, even though the reset takes the room.
