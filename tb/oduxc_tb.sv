@@ -1251,6 +1251,7 @@ module oduxc_tb;
       "g3_restart": run_g3_restart();
       "deep_underflow": run_deep_underflow();
       "express_phases": run_express_phases();
+      "sticky_reset": run_sticky_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -2449,3 +2449,108 @@
              phase_steps(), PHASE_PAGES, repeats, repeat_steps, discards);
     expect_no_errors("express phase sweep");
   endtask
+
+  // Sticky error bits set in several clients, none of them read, when a core reset comes. Clients 0 to 5 run
+  // dry and are then disabled, each with a word dropped after its flush. Client 6 runs dry and is still
+  // mapped short at the reset. Clients 40 to 47 are never enabled and get a dropped word each. Client 0's
+  // status and ERRORS show that the events happened.
+  localparam int STICKY_WITNESS = 0;
+
+  function automatic bit sticky_dry(int c);
+    return c <= 6;
+  endfunction
+
+  function automatic bit sticky_dropped(int c);
+    return c <= 5 || c >= 40;
+  endfunction
+
+  task automatic run_sticky_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    int overflows;
+    int underflows;
+    int dropped;
+    string wrong_bits;
+    reset_traffic_plan();
+    plan_run(power_on_ns() + start_traffic_ns() + pages_ns(8) + axi_ns(2) + pages_ns(24) + axi_ns(7) + flushes_ns(6)
+             + axi_ns(2) + 4 * 14 * cli_period + cycles_ns(200) + axi_ns(3) + 200.0 * line_period + RESET_NS
+             + axi_ns(CLIENTS + 3) + pages_ns(1) + reset_values_ns() + pages_ns(4));
+    power_on();
+    start_express();
+    express_restart();
+    express.source = oduxc_express_checker::RUNNING;
+    start_traffic(1);
+    wait_pages(8);
+    expect_tracking("before the sticky events");
+    expect_no_errors("before the sticky events");
+
+    // framers of clients 0 to 6 stop
+    framer.strict = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      if (sticky_dry(c)) begin
+        framer.source_on[c] = 0;
+        framer.backlog[c] = 0.0;
+        demapper.stop(c);
+      end
+    wait_pages(24);
+    read_errors(overflows, underflows);
+    check(underflows > 0 && overflows == 0,
+          $sformatf("%0d underflows and %0d overflows counted while clients 0 to 6 had no data", underflows, overflows));
+
+    // clients 0 to 5 disabled, then a word each to them and to clients 40 to 47
+    for (int c = 0; c < CLIENTS; c++)
+      if (sticky_dry(c) && sticky_dropped(c)) begin
+        framer.enabled[c] = 0;
+        write_ok(client_address(c, 0), client_config(c, 0));
+      end
+    wait_flushes("sticky clients disabled");
+    read_errors(overflows, underflows);
+    dropped = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      if (sticky_dropped(c)) begin
+        send_stray(c);
+        dropped++;
+      end
+    core_wait(100);
+    read_errors(overflows, underflows);
+    check(overflows == dropped && underflows > 0,
+          $sformatf("%0d overflows counted for %0d dropped words and %0d underflows while client 6 had no data",
+                    overflows, dropped, underflows));
+    read_ok(client_address(STICKY_WITNESS, 12), value);
+    check(value[18:17] == 2'b11, $sformatf("CLI_STAT[%0d] reads %08h, both sticky bits were due", STICKY_WITNESS,
+                                           value));
+    $display("%t sticky events: %0d overflows for %0d dropped words, %0d underflows of client 6, CLI_STAT[%0d] %08h",
+             $realtime, overflows, dropped, underflows, STICKY_WITNESS, value);
+
+    // ERRORS holds counts at the reset too
+    for (int c = 40; c < 44; c++)
+      send_stray(c);
+    core_wait(100);
+
+    // core reset at its minimum length
+    line_wait($urandom_range(200));
+    line_disruption_window(1);
+    core_reset(RESET_NS);
+    for (int c = 0; c < CLIENTS; c++) begin
+      demapper.stop(c);
+      framer.enabled[c] = 0;
+    end
+    express.source = oduxc_express_checker::CHANGING;
+    wrong_bits = "";
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_ok(client_address(c, 12), value);
+      if (value != 0)
+        wrong_bits = $sformatf("%s %0d:%08h", wrong_bits, c, value);
+    end
+    check(wrong_bits == "", $sformatf("after core_rst_n, CLI_STAT off its reset value in clients%s", wrong_bits));
+    wait_pages(1);
+    for (int c = 0; c < CLIENTS; c++)
+      demapper.disabled[c] = 1;
+    axi_read(CTRL, value, response);
+    check(value[2:0] == 3'b000, $sformatf("after core_rst_n: CTRL reads %08h", value));
+    check_reset_values("after core_rst_n");
+    read_ok(SLIPS, value);
+    check(value == 0, $sformatf("after core_rst_n: SLIPS reads %08h", value));
+    line_disruption_window(0);
+    wait_pages(4);
+  endtask
