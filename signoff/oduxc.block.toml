@@ -84,4 +84,4 @@ top = "oduxc_tb"
 files = ["model/oduxc_model_pkg.sv", "tb/oduxc_tb.sv"]
 inc = ["model", "tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=deep_underflow", "+test=express_phases", "+test=sticky_reset"]
+plusargs = ["+test=deep_underflow", "+test=express_phases", "+test=sticky_reset", "+test=fill_term"]

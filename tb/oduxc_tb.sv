@@ -1252,6 +1252,7 @@ module oduxc_tb;
       "deep_underflow": run_deep_underflow();
       "express_phases": run_express_phases();
       "sticky_reset": run_sticky_reset();
+      "fill_term": run_fill_term();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -2554,3 +2554,169 @@
     line_disruption_window(0);
     wait_pages(4);
   endtask
+
+  // Clients that are never mapped, so that their count and fill are known exactly and each sweep's Cm_meas
+  // can be predicted. Silent clients get no word. The others get a few words once, fewer than half their
+  // ring, released just after a strobe so that the next sweep counts them all.
+  localparam int FILL_TERM_CLIENTS = 7;
+  localparam int FILL_TERM_STEPS = 4;
+
+  int fill_term_id[FILL_TERM_CLIENTS];
+  int fill_term_words[FILL_TERM_CLIENTS];
+  int fill_term_step[FILL_TERM_CLIENTS];
+  int fill_term_expected[FILL_TERM_CLIENTS][FILL_TERM_STEPS + 1];
+  int fill_term_position[FILL_TERM_CLIENTS];
+  bit fill_term_reported[FILL_TERM_CLIENTS];
+  int fill_term_strobes;
+  int fill_term_reads;
+
+  // Entry 0 is the nominal Cm, kept through the first sweep, and entry k follows the k-th filter step
+  function automatic void add_fill_term_client(int i, int c, int first, int slots, int nominal, int words, int step);
+    int cm_filt;
+    int fill;
+    add_client(c, first, slots, 1, nominal, 0.0);
+    fill_term_id[i] = c;
+    fill_term_words[i] = words;
+    fill_term_step[i] = step;
+    fill_term_position[i] = 0;
+    cm_filt = nominal << 8;
+    fill = 0;
+    fill_term_expected[i][0] = nominal;
+    for (int k = 1; k <= FILL_TERM_STEPS; k++) begin
+      if (k == step)
+        fill = 16 * words;
+      cm_filt = oduxc_gmp_reference::filter_step(cm_filt, k == step ? 16 * words : 0);
+      fill_term_expected[i][k] = oduxc_gmp_reference::measured_cm(cm_filt, fill, slots);
+    end
+  endfunction
+
+  function automatic string fill_term_sequence(int i);
+    string text;
+    text = "";
+    for (int k = 0; k <= FILL_TERM_STEPS; k++)
+      text = $sformatf("%s %0d", text, fill_term_expected[i][k]);
+    return text;
+  endfunction
+
+  // Each read must match the prediction at the last matched step or a later one, and the last read the
+  // final step
+  task automatic read_fill_term_cm(bit last);
+    logic [31:0] value;
+    int c;
+    int cm;
+    int k;
+    for (int i = 0; i < FILL_TERM_CLIENTS; i++) begin
+      c = fill_term_id[i];
+      read_ok(client_address(c, 8), value);
+      fill_term_reads++;
+      cm = value[29:16];
+      k = fill_term_position[i];
+      while (k <= FILL_TERM_STEPS && fill_term_expected[i][k] != cm)
+        k++;
+      if (last)
+        check(cm == fill_term_expected[i][FILL_TERM_STEPS],
+              $sformatf("client %0d on %0d slots measures Cm %0d after %0d sweeps, expected %0d (sequence%s)", c,
+                        client_slots[c], cm, strobes_sent - fill_term_strobes, fill_term_expected[i][FILL_TERM_STEPS],
+                        fill_term_sequence(i)));
+      else if (k > FILL_TERM_STEPS) begin
+        if (!fill_term_reported[i])
+          fail($sformatf("client %0d on %0d slots measures Cm %0d after %0d sweeps, expected one of%s from step %0d on",
+                         c, client_slots[c], cm, strobes_sent - fill_term_strobes, fill_term_sequence(i),
+                         fill_term_position[i]));
+        fill_term_reported[i] = 1;
+      end
+      else
+        fill_term_position[i] = k;
+    end
+  endtask
+
+  task automatic watch_fill_term(int strobes);
+    do
+      read_fill_term_cm(0);
+    while (strobes_sent - fill_term_strobes < strobes || $realtime - strobe_ns < cycles_ns(100));
+  endtask
+
+  // The words go out on credit already held, and must be in the ring before the next strobe
+  task automatic release_fill_term_words(int step);
+    logic [31:0] value;
+    int c;
+    for (int i = 0; i < FILL_TERM_CLIENTS; i++) begin
+      c = fill_term_id[i];
+      if (fill_term_step[i] != step)
+        continue;
+      check(framer.held[c] == 6 * client_slots[c],
+            $sformatf("client %0d holds %0d credits before its words, ring of %0d", c, framer.held[c],
+                      6 * client_slots[c]));
+      framer.hold[c] = 0;
+    end
+    core_wait(60);
+    for (int i = 0; i < FILL_TERM_CLIENTS; i++) begin
+      c = fill_term_id[i];
+      if (fill_term_step[i] != step)
+        continue;
+      read_ok(client_address(c, 12), value);
+      check(framer.words_sent[c] == fill_term_words[i] && value[12:0] == 16 * fill_term_words[i],
+            $sformatf("client %0d sent %0d of its %0d words and reads a fill of %0d bytes", c, framer.words_sent[c],
+                      fill_term_words[i], value[12:0]));
+    end
+    check(strobes_sent - fill_term_strobes == step,
+          $sformatf("strobe %0d came before the words of step %0d were in the rings", strobes_sent - fill_term_strobes,
+                    step));
+  endtask
+
+  task automatic run_fill_term();
+    logic [31:0] value;
+    int c;
+    add_fill_term_client(0, 47, 0, 48, oduxc_gmp_reference::payload_positions(48), 0, 0);
+    add_fill_term_client(1, 5, 48, 16, 1500, 20, 2);
+    add_fill_term_client(2, 20, 64, 8, 100, 12, 3);
+    add_fill_term_client(3, 33, 72, 4, 400, 0, 0);
+    add_fill_term_client(4, 2, 76, 2, 0, 5, 2);
+    add_fill_term_client(5, 11, 78, 1, 118, 2, 3);
+    add_fill_term_client(6, 40, 79, 1, 60, 0, 0);
+    map_mixed(1);
+    // a strobe every eight pages, the first one waited for, and reads that run past the last one
+    plan_run(power_on_ns() + provision_ns() + axi_ns(1 + FILL_TERM_CLIENTS) + cycles_ns(210)
+             + pages_ns(8 * (FILL_TERM_STEPS + 2)) + cycles_ns(2 * 60) + axi_ns(6 * FILL_TERM_CLIENTS + 1));
+    power_on();
+    provision();
+    set_ctrl(1, 1, 0);
+
+    // enables, all within one period
+    for (int i = 0; i < FILL_TERM_CLIENTS; i++) begin
+      c = fill_term_id[i];
+      framer.slots[c] = client_slots[c];
+      framer.enabled[c] = 1;
+      framer.hold[c] = 1;
+      framer.backlog[c] = 16.0 * fill_term_words[i];
+    end
+    @(posedge line_mfs);
+    core_wait(100);
+    fill_term_strobes = strobes_sent;
+    for (int i = 0; i < FILL_TERM_CLIENTS; i++)
+      write_ok(client_address(fill_term_id[i], 0), client_config(fill_term_id[i], 1));
+    check(strobes_sent == fill_term_strobes, "a strobe came between the enables");
+    core_wait(50);
+
+    // sweep 1 takes the nominal Cm, and words are counted from sweep 3
+    watch_fill_term(2);
+    release_fill_term_words(2);
+    watch_fill_term(3);
+    release_fill_term_words(3);
+    watch_fill_term(FILL_TERM_STEPS + 1);
+    read_fill_term_cm(1);
+    check(strobes_sent - fill_term_strobes == FILL_TERM_STEPS + 1,
+          $sformatf("strobe %0d came before the last reads", strobes_sent - fill_term_strobes));
+
+    // fills as predicted
+    for (int i = 0; i < FILL_TERM_CLIENTS; i++) begin
+      c = fill_term_id[i];
+      read_ok(client_address(c, 12), value);
+      check(value[12:0] == 16 * fill_term_words[i] && value[18:16] == 0,
+            $sformatf("CLI_STAT[%0d] reads %08h, expected a fill of %0d bytes", c, value, 16 * fill_term_words[i]));
+      $display("fill term: client %0d on %0d slots, nominal %0d, %0d words at step %0d, Cm%s", c, client_slots[c],
+               client_nominal[c], fill_term_words[i], fill_term_step[i], fill_term_sequence(i));
+    end
+    $display("fill term: %0d CLI_CM reads over %0d sweeps", fill_term_reads, strobes_sent - fill_term_strobes);
+    expect_no_errors("fill term");
+  endtask
