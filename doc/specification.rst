@@ -1572,7 +1572,9 @@ state, as in gate-level simulation.
        the end each client's credits are counted against its ring.
    * - capacity
      - Line faster than core_clk. Measures slot-words per 1,000 core cycles
-       over at least 10,000 slot-words (R3).
+       over at least 10,000 slot-words and requires one per core cycle,
+       within the slot-words of one egress FIFO loop (11.7 ns) at each edge
+       of the window (R3).
    * - adjacent
      - ODUflex clients on consecutive slots, on slots two apart and across the
        page wrap (R1), one of them on seven consecutive slots at full rate
@@ -1658,11 +1660,25 @@ state, as in gate-level simulation.
        core cycle later against the reader's after every seven pages, over
        a little more than one page of phases. SLIPS counts no discard,
        and the repeats are reported.
+   * - sticky_reset
+     - Clients 0 to 6 run dry in traffic. Clients 0 to 5 are then disabled
+       and get a word each after their flush, client 6 stays mapped short,
+       and clients 40 to 47, never enabled, get a word each. No CLI_STAT is
+       read except client 0's, which with ERRORS shows the events. After a
+       core reset of the minimum length every client's CLI_STAT reads 0 and
+       the other registers read their reset values.
+   * - fill_term
+     - Seven clients on 1 to 48 slots that are never mapped, so that their
+       count and fill are known exactly. Some get no word, and the others a
+       few words once, just after a strobe, so that one known sweep counts
+       them. Every read of CLI_CM follows the Cm_meas that the measurement's
+       arithmetic gives, in order from the nominal Cm through four sweeps,
+       and CLI_STAT shows the fill that the prediction assumes.
 
-The sign-off's bench check takes at most twelve runs, so deep_underflow and
-express_phases run as a second bench of the same top in the sign-off
-configuration, where coverage and the mutant draw use them at each grade's
-period. Every run also checks that ``cli_cr_tag`` holds while
+The sign-off's bench check takes at most twelve runs, so deep_underflow,
+express_phases, sticky_reset and fill_term run as a second bench of the same
+top in the sign-off configuration, where coverage and the mutant draw use
+them at each grade's period. Every run also checks that ``cli_cr_tag`` holds while
 ``cli_cr_valid`` is 0, and the gate probe checks on the RTL that the flops
 after the ingress tag array and the egress label array load only with a pop
 or a fetch.

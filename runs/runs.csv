@@ -160,3 +160,6 @@ final-25,final,core_clk,60.1,,5.6,1,0,18458,90113,rtl_repairs.rst
 bench-11,bench,,,,,,,,,rtl_repairs.rst
 signoff-17,sign-off,core_clk,59.1,,5.5,1,0,12282,90113,signoff_17.rst
 signoff-fast-3,sign-off,core_clk,12.7,,5.2,1,0,12163,88593,signoff_17.rst
+bench-12,bench,,,,,,,,,fault_tests.rst
+tests-1,sign-off,,,,,,,,,fault_tests.rst
+tests-fast-1,sign-off,,,,,,,,,fault_tests.rst
