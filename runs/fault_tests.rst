@@ -138,3 +138,8 @@ Not done or not shown
 - The capacity check's margin comes from the egress FIFO loop at the
   nominal line clock, and this run's line is faster. A fault that loses
   fewer than about 12 cycles in 12,000 would pass.
+
+The landing checks (``.ci/run`` in a clean clone of commit 20eb5d5 with an
+empty HOME) passed 6 of 6 steps in 897 s. Their sign-off of the sources ran
+the three new tests and gave the same bench, coverage and mutant results as
+``tests-1``.
